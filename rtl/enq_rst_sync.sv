@@ -1,0 +1,27 @@
+module enq_rst_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] async_stage;
+  logic [1:0] timed_stage;
+
+  // asynchronous assertion, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      async_stage <= 2'b00;
+    end else begin
+      async_stage <= {async_stage[0], 1'b1};
+    end
+  end
+
+  // two plain stages, so that both reset edges reach the logic on a clock edge
+  always_ff @(posedge clk) begin
+    timed_stage <= {timed_stage[0], async_stage[1]};
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : timed_stage[1];
+
+endmodule
