@@ -28,6 +28,14 @@ output_ns = [0.0, 0.730]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

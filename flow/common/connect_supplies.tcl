@@ -1,0 +1,2 @@
+# cells added since the grid was built join the supply nets by the grid's own rules
+global_connect

@@ -1,0 +1,7 @@
+# database and constraints as the flow has them, with the generated layer RC
+source $::env(FLOW_VARS)
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $design_db
+source $::env(PLATFORM_BUILD)/layer_rc.tcl

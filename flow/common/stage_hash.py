@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import shlex
+import sys
+import time
+
+import yaml
+
+# ORFS stages in order, with the results each one writes
+STAGES = [
+    ("synth", ["clock_period.txt", "1_*", "mem*.json"]),
+    ("floorplan", ["2_*"]),
+    ("place", ["3_*"]),
+    ("cts", ["4_*"]),
+    ("grt", ["5_1_*"]),
+    ("route", ["5_2_*", "5_3_*", "5_route*"]),
+    ("final", ["6_*"]),
+]
+
+
+def fail(message):
+    sys.exit(f"stage_hash: {message}")
+
+
+def read_variables(path):
+    variables = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"export (\w+)=(.*)$", line.rstrip("\n"))
+            if not match:
+                continue
+            words = shlex.split(match.group(2)) if match.group(2) else [""]
+            variables[match.group(1)] = " ".join(words)
+    if not variables:
+        fail(f"{path}: no variables")
+    return variables
+
+
+def variable_stages(path):
+    with open(path) as handle:
+        described = yaml.safe_load(handle)
+    first = STAGES[0][0]
+    stages = {}
+    for name, entry in described.items():
+        listed = entry.get("stages", ["All stages"])
+        known = [stage for stage, _ in STAGES if stage in listed]
+        stages[name] = known[0] if known and "All stages" not in listed else first
+    return stages
+
+
+def file_digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+# a word that names a file outside the installed flow stands for its content
+def setting(name, value, installed):
+    words = []
+    for word in value.split():
+        path = word.replace("${FLOW_HOME}", installed)
+        if os.path.isfile(path) and not os.path.realpath(path).startswith(os.path.realpath(installed) + os.sep):
+            words.append(f"{os.path.basename(path)}@{file_digest(path)}")
+        else:
+            words.append(word)
+    return f"{name}={' '.join(words)}"
+
+
+def stage_hashes(variables, stages_of, installed):
+    per_stage = {stage: [] for stage, _ in STAGES}
+    for name in sorted(set(variables) - {"DESIGN_CONFIG"}):
+        per_stage[stages_of.get(name, STAGES[0][0])].append(setting(name, variables[name], installed))
+    chain = hashlib.sha256()
+    hashes = {}
+    for stage, _ in STAGES:
+        chain.update(f"stage {stage}\n".encode())
+        for line in per_stage[stage]:
+            chain.update(f"{line}\n".encode())
+        hashes[stage] = chain.hexdigest()
+    return hashes, per_stage
+
+
+def outputs(results, patterns):
+    found = set()
+    for pattern in patterns:
+        found.update(path for path in glob.glob(os.path.join(results, pattern)) if os.path.isfile(path))
+    return sorted(found, key=os.path.getmtime)
+
+
+def hash_path(results, stage):
+    return os.path.join(results, f".stage_{stage}.sha256")
+
+
+def stored(results, stage):
+    path = hash_path(results, stage)
+    if not os.path.isfile(path):
+        return None
+    with open(path) as handle:
+        return handle.read().strip()
+
+
+def settings_path(results, stage):
+    return os.path.join(results, f".stage_{stage}.settings")
+
+
+def prepare(results, hashes, per_stage):
+    stale = False
+    moment = time.time()
+    for stage, patterns in STAGES:
+        files = outputs(results, patterns)
+        if not stale and files and stored(results, stage) != hashes[stage]:
+            print(f"stage_hash: {stage} inputs changed, removing it and every later stage")
+            if os.path.isfile(settings_path(results, stage)):
+                with open(settings_path(results, stage)) as handle:
+                    before = set(handle.read().splitlines())
+                for line in sorted(set(per_stage[stage]) - before):
+                    print(f"stage_hash:   now {line[:200]}")
+            stale = True
+        if stale:
+            for path in files + [hash_path(results, stage), settings_path(results, stage)]:
+                if os.path.exists(path):
+                    os.remove(path)
+            continue
+        for path in files:
+            moment += 0.001
+            os.utime(path, (moment, moment))
+        if files:
+            print(f"stage_hash: {stage} unchanged, {len(files)} results kept")
+
+
+# the flow ran on the inputs as they were at prepare, so record those
+def pending_path(results):
+    return os.path.join(results, ".stage_pending.json")
+
+
+def record(results, hashes, per_stage):
+    if os.path.isfile(pending_path(results)):
+        with open(pending_path(results)) as handle:
+            hashes, per_stage = json.load(handle)
+        os.remove(pending_path(results))
+    else:
+        print("stage_hash: no hashes from prepare, recording the inputs as they are now")
+    for stage, patterns in STAGES:
+        if outputs(results, patterns):
+            with open(hash_path(results, stage), "w") as handle:
+                handle.write(hashes[stage] + "\n")
+            with open(settings_path(results, stage), "w") as handle:
+                handle.write("".join(f"{line}\n" for line in per_stage[stage]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["prepare", "record", "show"])
+    parser.add_argument("--variables", required=True, help="vars.sh written by the flow's 'make vars'")
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--flow", default=os.environ.get("FLOW_HOME"))
+    args = parser.parse_args()
+    if not args.flow:
+        fail("FLOW_HOME is not set")
+
+    variables = read_variables(args.variables)
+    stages_of = variable_stages(os.path.join(args.flow, "scripts", "variables.yaml"))
+    hashes, per_stage = stage_hashes(variables, stages_of, args.flow)
+    os.makedirs(args.results, exist_ok=True)
+    if args.action == "prepare":
+        prepare(args.results, hashes, per_stage)
+        with open(pending_path(args.results), "w") as handle:
+            json.dump([hashes, per_stage], handle)
+    elif args.action == "record":
+        record(args.results, hashes, per_stage)
+    else:
+        for stage, _ in STAGES:
+            print(f"{stage} {hashes[stage]}")
+            for line in per_stage[stage]:
+                print(f"  {line[:160]}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,2 @@
+set_case_analysis 0 [get_ports scan_en]
+global_connect

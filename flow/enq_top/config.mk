@@ -1,0 +1,47 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = enq_top
+export DESIGN_NICKNAME = enq_top
+
+export TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/enq_top
+include $(PLATFORM_BUILD)/platform.mk
+
+# Synthesis takes enq_slice from its Liberty view, so its own module is left out here. A black box
+# made from its RTL would carry the slice's parameters into the netlist.
+export VERILOG_FILES      = $(PROJECT_ROOT)/rtl/enq_pkg.sv $(filter-out %/enq_pkg.sv %/enq_slice.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/enq_top.func.sdc
+export CORNER             = WC
+export ADDER_MAP_FILE    :=
+export ASAP7_USE_VT       = RVT LVT
+
+# slice views and corners
+export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/enq_slice.lef
+# The SRAM's view only lets the slice's units parse.
+export ADDITIONAL_LIBS = $(SLICE_VIEW_DIR)/enq_slice_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/enq_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/enq_slice_fast.lib
+
+# cells from the generated production list
+export LAYER_PARASITICS_FILE  = $(PLATFORM_BUILD)/layer_rc.tcl
+export MIN_BUF_CELL_AND_PORTS = $(PLATFORM_MIN_BUFFER_RVT) A Y
+export HOLD_BUF_CELL          = $(PLATFORM_MIN_BUFFER_RVT)
+export ABC_DRIVER_CELL        = $(PLATFORM_MIN_BUFFER_RVT)
+export CTS_BUF_LIST           = $(PLATFORM_CTS_BUFFERS_RVT)
+
+# floorplan: the outline follows the slice's abstract, so it is set by the first hook
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/die.tcl
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/slices.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY     = 0.55
+export GPL_TIMING_DRIVEN = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,1369 @@
+`timescale 1ns/1ps
+
+module enq_tb;
+
+  import enq_ref_pkg::*;
+
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int AHB_TIMEOUT     = 200;
+
+  // outputs sampled at this edge after a reset pin falls, and later, show the reset
+  localparam int RESET_SHOWN_EDGE = 2;
+
+  typedef enum int {GEN_NONE, GEN_SPREAD, GEN_RANDOM, GEN_FOCUS, GEN_VALIDATION, GEN_STALL} generate_t;
+  typedef enum int {DRAIN_OPEN, DRAIN_SHUT, DRAIN_RANDOM, DRAIN_BURSTY} drain_t;
+
+  typedef struct {
+    bit        select;
+    bit [1:0]  trans;
+    bit        write;
+    bit [2:0]  size;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit        track;
+    bit        done;
+    bit        error;
+    bit [31:0] rdata;
+    bit [31:0] expected;
+    int        waits;
+  } ahb_xfer_t;
+
+  // clocks and resets
+  real period_q = 0.909;
+  real period_f = 1.25;
+  logic clk_q = 1'b0;
+  logic clk_f = 1'b0;
+  logic rst_q_n = 1'b0;
+  logic rst_f_n = 1'b0;
+
+  // write channel and credits
+  logic         wr_valid = 1'b0;
+  logic         wr_ready;
+  logic [3:0]   wr_port = '0;
+  logic [511:0] wr_data = '0;
+  logic         cr_valid;
+  logic [3:0]   cr_port;
+
+  // drains and notifications
+  logic [7:0]    dr_valid;
+  logic [7:0]    dr_ready = '0;
+  logic [1023:0] dr_data;
+  logic [63:0]   dr_qid;
+  logic [31:0]   nt_valid;
+  logic [255:0]  nt_qid;
+
+  // configuration
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = '0;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = '0;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  // test
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  // one slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  enq_top dut (
+    .clk_q         (clk_q),
+    .clk_f         (clk_f),
+    .rst_q_n       (rst_q_n),
+    .rst_f_n       (rst_f_n),
+    .wr_valid      (wr_valid),
+    .wr_ready      (wr_ready),
+    .wr_port       (wr_port),
+    .wr_data       (wr_data),
+    .cr_valid      (cr_valid),
+    .cr_port       (cr_port),
+    .dr_valid      (dr_valid),
+    .dr_ready      (dr_ready),
+    .dr_data       (dr_data),
+    .dr_qid        (dr_qid),
+    .nt_valid      (nt_valid),
+    .nt_qid        (nt_qid),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // bench state
+  prng      traffic;
+  prng      drains;
+  prng      bus;
+  prng      choice;
+  enq_model model;
+  string    test_name = "spread";
+  int       seed = 1;
+  longint   cycle = 0;
+  real      last_q_edge = 0.0;
+  int       serial = 0;
+
+  bit       q_live = 1'b0;
+  bit       f_live = 1'b0;
+  bit       q_checks = 1'b0;
+  bit       f_checks = 1'b0;
+  int       q_fall_edges = 0;
+  int       q_rise_edges = 0;
+  int       f_fall_edges = 0;
+  int       f_rise_edges = 0;
+  bit       f_recovering = 1'b0;
+
+  line_t     line_queue[$];
+  line_t     current_line;
+  bit        offering = 1'b0;
+  bit        line_taken = 1'b0;
+  generate_t generate_mode = GEN_NONE;
+  int        generate_percent = 100;
+  int        port_low = 0;
+  int        port_high = PORTS - 1;
+  int        focus[$];
+  int        stall_slice = 0;
+  int        stall_percent = 75;
+  int        accepted_lines = 0;
+  longint    accept_cycles[$];
+  int        ready_low_cycles = 0;
+  bit        burst_window = 1'b0;
+
+  drain_t    drain_mode[SLICES];
+  int        drain_percent = 50;
+  int        drain_phase[SLICES];
+  bit        drain_rate_check = 1'b0;
+  bit        round_robin_check = 1'b0;
+  int        drain_index[SLICES];
+  int        last_served[QUEUES];
+  bit        stall_seen[SLICES];
+  logic [127:0] stall_data[SLICES];
+  logic [7:0]   stall_qid[SLICES];
+
+  bit        latency_log = 1'b0;
+  int        slice_latency[SLICES];
+
+  ahb_xfer_t ahb_list[$];
+  bit        ahb_active = 1'b0;
+  int        ahb_started = 0;
+
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (!failed)
+      $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", message, test_name, cycle, $realtime);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_q));
+    forever begin
+      #(period_q / 2.0) clk_q = ~clk_q;
+    end
+  end
+
+  initial begin
+    #(period_f / 4.0);
+    forever begin
+      #(period_f / 2.0) clk_f = ~clk_f;
+    end
+  end
+
+  // reset tracking, queue side
+  always @(negedge rst_q_n) begin
+    q_live = 1'b0;
+    q_fall_edges = 0;
+  end
+
+  always @(negedge rst_f_n) begin
+    f_live = 1'b0;
+    f_fall_edges = 0;
+    f_recovering = 1'b1;
+  end
+
+  function automatic void check_queue_outputs_low(string when);
+    if (wr_ready || cr_valid || dr_valid != 0 || nt_valid != 0)
+      fail($sformatf("%s: wr_ready %b cr_valid %b dr_valid %b nt_valid %h, all must be low",
+                     when, wr_ready, cr_valid, dr_valid, nt_valid));
+  endfunction
+
+  // queue-side monitor and scoreboard
+  always @(posedge clk_q) begin
+    cycle++;
+    last_q_edge = $realtime;
+    if (cycle > WATCHDOG_CYCLES)
+      fail("watchdog");
+
+    if (!rst_q_n) begin
+      q_fall_edges++;
+      q_rise_edges = 0;
+      if (q_checks && q_fall_edges >= RESET_SHOWN_EDGE)
+        check_queue_outputs_low("queue reset");
+    end else if (!q_live) begin
+      q_rise_edges++;
+      if (q_checks && q_rise_edges <= 4)
+        check_queue_outputs_low("leaving queue reset");
+      if (q_rise_edges >= 4) begin
+        q_live = 1'b1;
+        for (int s = 0; s < SLICES; s++)
+          stall_seen[s] = 1'b0;
+      end
+    end else
+      monitor_edge();
+  end
+
+  task automatic monitor_edge();
+    string message;
+    int    nt_queue[$];
+    bit [3:0] nt_banks[$];
+    int    nt_count[$];
+
+    // drain rate while elements wait
+    if (drain_rate_check)
+      for (int s = 0; s < SLICES; s++)
+        if (dr_ready[s] && !dr_valid[s] && model.slice_backlog(s) != 0)
+          fail($sformatf("drain %0d idle with %0d elements queued", s, model.slice_backlog(s)));
+
+    // drain hold while stalled
+    for (int s = 0; s < SLICES; s++) begin
+      if (stall_seen[s] && (!dr_valid[s] || dr_data[128*s +: 128] != stall_data[s] || dr_qid[8*s +: 8] != stall_qid[s]))
+        fail($sformatf("drain %0d changed its element while stalled", s));
+      stall_seen[s] = dr_valid[s] && !dr_ready[s];
+      stall_data[s] = dr_data[128*s +: 128];
+      stall_qid[s] = dr_qid[8*s +: 8];
+    end
+
+    // deliveries
+    for (int s = 0; s < SLICES; s++)
+      if (dr_valid[s] && dr_ready[s]) begin
+        if (round_robin_check)
+          check_turn(s, int'(dr_qid[8*s +: 8]));
+        message = model.deliver(s, dr_qid[8*s +: 8], dr_data[128*s +: 128]);
+        if (message != "")
+          fail(message);
+      end
+
+    // notifications, grouped per queue
+    for (int index = 0; index < 32; index++)
+      if (nt_valid[index]) begin
+        int qid = int'(nt_qid[8*index +: 8]);
+        int found = -1;
+        if (qid / SLICE_QUEUES != index / BANKS)
+          fail($sformatf("nt_valid[%0d] names queue %0d of another slice", index, qid));
+        foreach (nt_queue[i])
+          if (nt_queue[i] == qid)
+            found = i;
+        if (found < 0) begin
+          nt_queue.push_back(qid);
+          nt_banks.push_back(4'b0000);
+          nt_count.push_back(0);
+          found = nt_queue.size() - 1;
+        end
+        nt_banks[found][index % BANKS] = 1'b1;
+        nt_count[found]++;
+      end
+    foreach (nt_queue[i]) begin
+      if (latency_log && nt_count[i] == 1) begin
+        int latency = model.next_latency(nt_queue[i], cycle);
+        int slice = nt_queue[i] / SLICE_QUEUES;
+        if (latency > slice_latency[slice])
+          slice_latency[slice] = latency;
+      end
+      message = model.notify(nt_queue[i], nt_banks[i], nt_count[i], cycle);
+      if (message != "")
+        fail(message);
+    end
+
+    // credits
+    if (cr_valid) begin
+      message = model.credit(int'(cr_port), cycle);
+      if (message != "")
+        fail(message);
+    end
+
+    // acceptance
+    if (wr_valid && !wr_ready) begin
+      ready_low_cycles++;
+      if (burst_window)
+        fail("wr_ready fell during a burst that must not stall");
+    end
+    if (wr_valid && wr_ready) begin
+      model.accept(int'(wr_port), wr_data, cycle);
+      accepted_lines++;
+      accept_cycles.push_back(cycle);
+      line_taken = 1'b1;
+    end
+
+    if (model.error != "")
+      fail(model.error);
+  endtask
+
+  // With nothing arriving, every read after the buffered ones follows the round robin: a queue
+  // served twice must see every other queue that still holds elements served in between.
+  function automatic void check_turn(int slice, int qid);
+    drain_index[slice]++;
+    if (qid / SLICE_QUEUES != slice)
+      return;
+    if (drain_index[slice] > DRAIN_BUFFER && last_served[qid] > DRAIN_BUFFER)
+      for (int q = SLICE_QUEUES*slice; q < SLICE_QUEUES*(slice+1); q++)
+        if (q != qid && model.stored[q].size() != 0 && last_served[q] < last_served[qid])
+          fail($sformatf("drain %0d served queue %0d twice while queue %0d waited", slice, qid, q));
+    last_served[qid] = drain_index[slice];
+  endfunction
+
+  function automatic void start_turns();
+    for (int s = 0; s < SLICES; s++)
+      drain_index[s] = 0;
+    for (int q = 0; q < QUEUES; q++)
+      last_served[q] = -1;
+    round_robin_check = 1'b1;
+  endfunction
+
+  // fabric-side reset tracking and idle checks
+  always @(posedge clk_f) begin
+    if (!rst_f_n) begin
+      f_fall_edges++;
+      f_rise_edges = 0;
+      if (f_checks && f_fall_edges >= RESET_SHOWN_EDGE && (!ahb_hreadyout || ahb_hresp))
+        fail($sformatf("fabric reset: hreadyout %b hresp %b, must be 1 and 0", ahb_hreadyout, ahb_hresp));
+    end else if (!f_live) begin
+      f_rise_edges++;
+      if (f_checks && f_rise_edges <= 4 && (!ahb_hreadyout || ahb_hresp))
+        fail($sformatf("leaving fabric reset: hreadyout %b hresp %b, must be 1 and 0", ahb_hreadyout, ahb_hresp));
+      if (f_rise_edges >= 4)
+        f_live = 1'b1;
+    end else if (!ahb_active && !f_recovering && (!ahb_hreadyout || ahb_hresp))
+      fail($sformatf("AHB idle: hreadyout %b hresp %b, must be 1 and 0", ahb_hreadyout, ahb_hresp));
+  end
+
+  // line source
+  function automatic element_t element_to(int qid);
+    serial++;
+    return make_element(8'(qid), model.queue_type[qid], serial, traffic);
+  endfunction
+
+  function automatic line_t line_to(int port, int q0, int q1, int q2, int q3);
+    line_t line;
+    line.port = port;
+    line.data[127:0] = element_to(q0);
+    line.data[255:128] = element_to(q1);
+    line.data[383:256] = element_to(q2);
+    line.data[511:384] = element_to(q3);
+    return line;
+  endfunction
+
+  function automatic int repeats(int qids[LANES], int lanes, int qid);
+    int count = 0;
+    for (int i = 0; i < lanes; i++)
+      if (qids[i] == qid)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int pick_in(int low, int high, int qids[LANES], int lane);
+    for (int tries = 0; tries < 16; tries++) begin
+      int qid = traffic.between(low, high);
+      if (model.has_room(qid, repeats(qids, lane, qid)))
+        return qid;
+    end
+    return -1;
+  endfunction
+
+  function automatic line_t generate_line();
+    line_t line;
+    int    qids[LANES];
+    int    slices[SLICES];
+    int    port = traffic.between(port_low, port_high);
+    int    low = int'(model.base[port]);
+    int    high = int'(model.limit[port]);
+
+    for (int s = 0; s < SLICES; s++)
+      slices[s] = s;
+    for (int s = SLICES - 1; s > 0; s--) begin
+      int other = traffic.below(s + 1);
+      int keep = slices[s];
+      slices[s] = slices[other];
+      slices[other] = keep;
+    end
+
+    if (generate_mode == GEN_STALL && traffic.chance(stall_percent)) begin
+      line = stall_line(port);
+      if (line.port >= 0)
+        return line;
+    end
+
+    line.port = port;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int qid = -1;
+      bit wrong_type = 1'b0;
+      case (generate_mode)
+        GEN_SPREAD, GEN_STALL:
+          qid = pick_in(SLICE_QUEUES*slices[lane], SLICE_QUEUES*slices[lane] + SLICE_QUEUES - 1, qids, lane);
+        GEN_FOCUS: begin
+          for (int tries = 0; tries < 8 && qid < 0; tries++) begin
+            int choice = focus[traffic.below(focus.size())];
+            if (model.has_room(choice, repeats(qids, lane, choice)))
+              qid = choice;
+          end
+          if (qid < 0)
+            qid = pick_in(low, high, qids, lane);
+        end
+        GEN_VALIDATION: begin
+          if (low <= high && traffic.chance(60))
+            qid = pick_in(low, high, qids, lane);
+          else
+            qid = pick_in(0, QUEUES - 1, qids, lane);
+          wrong_type = traffic.chance(20);
+        end
+        default:
+          if (low <= high)
+            qid = pick_in(low, high, qids, lane);
+      endcase
+
+      // no queue with certain room: send an element that fails its type check instead
+      if (qid < 0) begin
+        qid = traffic.below(QUEUES);
+        wrong_type = 1'b1;
+      end
+      qids[lane] = qid;
+      line.data[128*lane +: 128] = element_to(qid);
+      if (wrong_type)
+        line.data[128*lane + 8 +: 2] = model.queue_type[qid] + 2'(traffic.between(1, 3));
+    end
+    return line;
+  endfunction
+
+  // four queues of one slice whose next slots share one bank, port -1 when there are none
+  function automatic line_t stall_line(int port);
+    line_t line;
+    int    candidates[$];
+    int    first_bank = traffic.below(BANKS);
+    line.port = port;
+    for (int i = 0; i < BANKS; i++) begin
+      int bank = (first_bank + i) % BANKS;
+      candidates.delete();
+      for (int q = SLICE_QUEUES*stall_slice; q < SLICE_QUEUES*(stall_slice+1); q++)
+        if ((model.allocated[q] + model.optional_total[q]) % BANKS == bank && model.has_room(q, 0))
+          candidates.push_back(q);
+      if (candidates.size() >= LANES)
+        break;
+    end
+    if (candidates.size() < LANES) begin
+      line.port = -1;
+      return line;
+    end
+    for (int i = candidates.size() - 1; i > 0; i--) begin
+      int other = traffic.below(i + 1);
+      int keep = candidates[i];
+      candidates[i] = candidates[other];
+      candidates[other] = keep;
+    end
+    return line_to(port, candidates[0], candidates[1], candidates[2], candidates[3]);
+  endfunction
+
+  always @(negedge clk_q) begin
+    if (line_taken) begin
+      offering = 1'b0;
+      line_taken = 1'b0;
+    end
+    if (!offering) begin
+      if (line_queue.size() != 0) begin
+        current_line = line_queue.pop_front();
+        offering = 1'b1;
+      end else if (generate_mode != GEN_NONE && traffic.chance(generate_percent)) begin
+        current_line = generate_line();
+        offering = 1'b1;
+      end
+    end
+    wr_valid = offering;
+    wr_port = 4'(current_line.port);
+    wr_data = current_line.data;
+  end
+
+  // drain ready
+  always @(negedge clk_q) begin
+    for (int s = 0; s < SLICES; s++) begin
+      case (drain_mode[s])
+        DRAIN_OPEN:   dr_ready[s] = 1'b1;
+        DRAIN_SHUT:   dr_ready[s] = 1'b0;
+        DRAIN_RANDOM: dr_ready[s] = drains.chance(drain_percent);
+        default: begin
+          if (drain_phase[s] <= 0) begin
+            dr_ready[s] = !dr_ready[s];
+            drain_phase[s] = dr_ready[s] ? drains.between(10, 120) : drains.between(40, 400);
+          end
+          drain_phase[s]--;
+        end
+      endcase
+    end
+  end
+
+  // AHB master, pipelined like a bus master
+  function automatic ahb_xfer_t transfer(bit write, bit [11:0] address, bit [31:0] data);
+    ahb_xfer_t item;
+    item.select = 1'b1;
+    item.trans = 2'b10;
+    item.write = write;
+    item.size = 3'd2;
+    item.address = address;
+    item.wdata = data;
+    return item;
+  endfunction
+
+  function automatic bit real_transfer(ahb_xfer_t item);
+    return item.select && item.trans[1];
+  endfunction
+
+  function automatic void ahb_drive(int index);
+    if (index < ahb_list.size()) begin
+      ahb_hsel = ahb_list[index].select;
+      ahb_htrans = ahb_list[index].trans;
+      ahb_hwrite = ahb_list[index].write;
+      ahb_hsize = ahb_list[index].size;
+      ahb_haddr = ahb_list[index].address;
+      if (ahb_list[index].track && real_transfer(ahb_list[index]))
+        model.begin_write(ahb_list[index].address, ahb_list[index].wdata);
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+    end
+  endfunction
+
+  task automatic ahb_execute();
+    int next = 0;
+    int current = -1;
+    int stuck = 0;
+    int finished = -1;
+    bit error_cycle = 1'b0;
+
+    ahb_active = 1'b1;
+    @(negedge clk_f);
+    ahb_drive(next);
+    forever begin
+      @(posedge clk_f);
+      if (!rst_f_n)
+        break;
+      finished = -1;
+      if (ahb_hreadyout) begin
+        stuck = 0;
+        if (current >= 0) begin
+          ahb_list[current].done = 1'b1;
+          ahb_list[current].error = ahb_hresp;
+          ahb_list[current].rdata = ahb_hrdata;
+          ahb_list[current].expected = model.read(ahb_list[current].address);
+          if (ahb_hresp && !error_cycle)
+            fail($sformatf("AHB ERROR to %h without its first cycle", ahb_list[current].address));
+          if (!ahb_hresp && error_cycle)
+            fail($sformatf("AHB ERROR first cycle to %h ended with OKAY", ahb_list[current].address));
+          if (!real_transfer(ahb_list[current]) && (ahb_list[current].waits != 0 || ahb_hresp))
+            fail($sformatf("AHB transfer with hsel %b htrans %b got a wait or ERROR",
+                           ahb_list[current].select, ahb_list[current].trans));
+          if (!ahb_hresp)
+            f_recovering = 1'b0;
+          finished = current;
+        end else if (ahb_hresp)
+          fail("AHB ERROR with no transfer in its data phase");
+        error_cycle = 1'b0;
+        if (next < ahb_list.size()) begin
+          current = next;
+          next++;
+          ahb_started++;
+        end else
+          current = -1;
+      end else begin
+        stuck++;
+        if (current < 0 && !f_recovering)
+          fail("ahb_hreadyout low with no transfer in its data phase");
+        if (error_cycle)
+          fail("AHB ERROR first cycle not followed by the second");
+        if (current >= 0) begin
+          error_cycle = ahb_hresp;
+          ahb_list[current].waits++;
+        end
+        if (stuck > AHB_TIMEOUT)
+          fail($sformatf("AHB transfer to %h not answered", ahb_haddr));
+      end
+
+      // the model changes just after the completing edge, so that a line accepted at the same instant counts as in progress
+      if (finished >= 0 && real_transfer(ahb_list[finished]) && ahb_list[finished].write) begin
+        #0.01;
+        if (ahb_list[finished].track)
+          model.end_write(!ahb_list[finished].error);
+        else if (!ahb_list[finished].error)
+          model.write(ahb_list[finished].address, ahb_list[finished].wdata);
+      end
+
+      if (current < 0 && next >= ahb_list.size())
+        break;
+      @(negedge clk_f);
+      ahb_hwdata = current >= 0 && ahb_list[current].write ? ahb_list[current].wdata : bus.word();
+      ahb_drive(next);
+    end
+    @(negedge clk_f);
+    ahb_drive(ahb_list.size());
+    ahb_active = 1'b0;
+  endtask
+
+  task automatic ahb_one(ahb_xfer_t item, output ahb_xfer_t result);
+    ahb_list.delete();
+    ahb_list.push_back(item);
+    ahb_execute();
+    result = ahb_list[0];
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    ahb_xfer_t result;
+    ahb_one(transfer(1'b1, address, data), result);
+    if (!result.done || result.error)
+      fail($sformatf("AHB write %h to %h: done %b error %b", data, address, result.done, result.error));
+  endtask
+
+  task automatic reg_check(bit [11:0] address);
+    ahb_xfer_t result;
+    ahb_one(transfer(1'b0, address, 32'h0), result);
+    if (!result.done || result.error)
+      fail($sformatf("AHB read of %h: done %b error %b", address, result.done, result.error));
+    if (result.rdata != result.expected)
+      fail($sformatf("AHB read of %h gave %h, expected %h", address, result.rdata, result.expected));
+  endtask
+
+  task automatic reg_value(bit [11:0] address, output bit [31:0] value);
+    ahb_xfer_t result;
+    ahb_one(transfer(1'b0, address, 32'h0), result);
+    if (!result.done || result.error)
+      fail($sformatf("AHB read of %h: done %b error %b", address, result.done, result.error));
+    value = result.rdata;
+  endtask
+
+  // a list of transfers back to back, every read checked against the model
+  task automatic ahb_burst(ahb_xfer_t items[$]);
+    ahb_list = items;
+    ahb_execute();
+    foreach (ahb_list[i]) begin
+      if (!ahb_list[i].done)
+        fail($sformatf("AHB transfer %0d to %h not completed", i, ahb_list[i].address));
+      if (real_transfer(ahb_list[i]) && !register_mapped(ahb_list[i].address) != ahb_list[i].error
+          && ahb_list[i].size == 3'd2)
+        fail($sformatf("AHB transfer to %h: error %b", ahb_list[i].address, ahb_list[i].error));
+      if (real_transfer(ahb_list[i]) && ahb_list[i].size != 3'd2 && !ahb_list[i].error)
+        fail($sformatf("AHB transfer of size %0d to %h not refused", ahb_list[i].size, ahb_list[i].address));
+      if (real_transfer(ahb_list[i]) && !ahb_list[i].write && !ahb_list[i].error
+          && ahb_list[i].rdata != ahb_list[i].expected)
+        fail($sformatf("AHB read of %h gave %h, expected %h", ahb_list[i].address, ahb_list[i].rdata, ahb_list[i].expected));
+    end
+  endtask
+
+  task automatic check_counters();
+    ahb_xfer_t items[$];
+    for (int p = 0; p < PORTS; p++) begin
+      items.push_back(transfer(1'b0, 12'(12'h200 + 4*p), 32'h0));
+      items.push_back(transfer(1'b0, 12'(12'h300 + 4*p), 32'h0));
+    end
+    ahb_burst(items);
+  endtask
+
+  // helpers
+  task automatic wait_q(int cycles);
+    repeat (cycles) @(posedge clk_q);
+  endtask
+
+  task automatic wait_f(int cycles);
+    repeat (cycles) @(posedge clk_f);
+  endtask
+
+  task automatic wait_sent();
+    while (line_queue.size() != 0 || offering)
+      @(posedge clk_q);
+  endtask
+
+  task automatic wait_accepted(int lines);
+    while (accepted_lines < lines)
+      @(posedge clk_q);
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited = 0;
+    @(posedge clk_q);
+    while (model.outstanding() != 0 || !q_live) begin
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%0d elements or credits still outstanding after %0d cycles", model.outstanding(), limit));
+      @(posedge clk_q);
+    end
+  endtask
+
+  task automatic all_drains(drain_t mode);
+    for (int s = 0; s < SLICES; s++)
+      drain_mode[s] = mode;
+  endtask
+
+  task automatic burst(line_t lines[$]);
+    wait_quiet(500);
+    wait_q(4);
+    burst_window = 1'b1;
+    foreach (lines[i])
+      line_queue.push_back(lines[i]);
+    wait_sent();
+    burst_window = 1'b0;
+  endtask
+
+  function automatic real line_rate(int first, int last);
+    return real'(last - first) / real'(accept_cycles[last] - accept_cycles[first]);
+  endfunction
+
+  // the next edge of clk_q is far enough away for an asynchronous pin change
+  task automatic clear_of_clk_q();
+    while ($realtime - last_q_edge < 0.1 || last_q_edge + period_q - $realtime < 0.1)
+      #0.05;
+  endtask
+
+  task automatic queue_reset(int low_cycles);
+    @(posedge clk_q);
+    #(period_q * 0.3);
+    rst_q_n = 1'b0;
+    model.reset();
+    line_taken = 1'b0;
+    wait_q(low_cycles);
+    #(period_q * 0.3);
+    rst_q_n = 1'b1;
+    while (!q_live)
+      @(posedge clk_q);
+  endtask
+
+  task automatic finish_run(bit read_counters);
+    string message;
+    generate_mode = GEN_NONE;
+    wait_sent();
+    all_drains(DRAIN_OPEN);
+    wait_quiet(4000);
+    wait_q(40);
+    message = model.final_check();
+    if (message != "")
+      fail(message);
+    if (read_counters)
+      check_counters();
+    $display("lines %0d, elements delivered %0d, in-progress elements stored %0d and dropped %0d, wr_ready low %0d cycles",
+             model.lines, model.elements_delivered, model.optional_stored, model.optional_dropped, ready_low_cycles);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // tests
+  task automatic run_spread();
+    generate_mode = GEN_SPREAD;
+    generate_percent = 100;
+    wait_accepted(1100);
+    $display("FIGURE spread_lines_per_cycle %0.3f", line_rate(100, 1099));
+    finish_run(1'b1);
+  endtask
+
+  task automatic run_random_workload();
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    generate_mode = GEN_RANDOM;
+    generate_percent = 100;
+    wait_accepted(800);
+    check_counters();
+    wait_accepted(2400);
+    check_counters();
+    wait_accepted(2600);
+    $display("FIGURE random_lines_per_cycle %0.3f", line_rate(100, 2599));
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    finish_run(1'b0);
+  endtask
+
+  task automatic run_latency();
+    int far_slices[LANES] = '{0, 4, 7, 2};
+    int worst = 0;
+    latency_log = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      int qids[LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        int slice = far_slices[(lane + round) % LANES];
+        qids[lane] = SLICE_QUEUES*slice + choice.below(SLICE_QUEUES);
+      end
+      wait_quiet(200);
+      wait_q(10);
+      line_queue.push_back(line_to(choice.below(PORTS), qids[0], qids[1], qids[2], qids[3]));
+      wait_sent();
+    end
+    wait_quiet(200);
+    foreach (far_slices[i]) begin
+      $display("slice %0d: write latency %0d cycles", far_slices[i], slice_latency[far_slices[i]]);
+      if (slice_latency[far_slices[i]] > worst)
+        worst = slice_latency[far_slices[i]];
+    end
+    if (model.latency_samples != 48)
+      fail($sformatf("%0d write latencies measured, expected 48", model.latency_samples));
+    $display("FIGURE write_latency_cycles %0d", worst);
+    if (worst > 8)
+      fail($sformatf("write latency %0d cycles, limit 8", worst));
+    finish_run(1'b1);
+  endtask
+
+  task automatic run_same_queue();
+    line_t lines[$];
+    int    target[4] = '{5, 77, 230, 140};
+
+    // whole lines to one queue, wrapping the slots
+    foreach (target[t]) begin
+      for (int round = 0; round < 2; round++) begin
+        lines.delete();
+        for (int i = 0; i < 6; i++)
+          lines.push_back(line_to(choice.below(PORTS), target[t], target[t], target[t], target[t]));
+        burst(lines);
+      end
+    end
+
+    // lanes split over two queues, and ports interleaved on one queue
+    lines.delete();
+    for (int i = 0; i < 6; i++)
+      lines.push_back(line_to(i, 40, 41, 40, 41));
+    burst(lines);
+    lines.delete();
+    for (int i = 0; i < 6; i++)
+      lines.push_back(line_to(15 - i, 250, 250, 250, 251));
+    burst(lines);
+    lines.delete();
+    for (int i = 0; i < 6; i++)
+      lines.push_back(line_to(i % 3, 12, 100, 12, 12));
+    burst(lines);
+
+    // one queue written from many ports back to back, with drain stalls
+    drain_mode[6] = DRAIN_RANDOM;
+    drain_percent = 40;
+    lines.delete();
+    for (int i = 0; i < 6; i++)
+      lines.push_back(line_to(i, 200, 201, 200, 200));
+    burst(lines);
+    finish_run(1'b1);
+  endtask
+
+  task automatic configure_validation();
+    ahb_xfer_t items[$];
+    bit [15:0] ranges[7] = '{16'h3F00, 16'h7F40, 16'hBF80, 16'hFFC0, 16'h9F20, 16'h4050, 16'h7777};
+    foreach (ranges[p])
+      items.push_back(transfer(1'b1, 12'(4*p), {16'h0000, ranges[p]}));
+    for (int w = 0; w < 16; w++)
+      items.push_back(transfer(1'b1, 12'(12'h100 + 4*w), choice.word()));
+    ahb_burst(items);
+  endtask
+
+  task automatic run_validation();
+    configure_validation();
+    generate_mode = GEN_VALIDATION;
+    generate_percent = 80;
+    all_drains(DRAIN_OPEN);
+    wait_accepted(500);
+    generate_mode = GEN_NONE;
+    wait_sent();
+    wait_quiet(500);
+    check_counters();
+
+    // a second configuration, narrow ranges on the upper ports
+    reg_write(12'h020, 32'h0000_1F10);
+    reg_write(12'h034, 32'hFFFF_E0E0);
+    reg_write(12'h03C, 32'h0000_0001);
+    reg_write(12'h11C, choice.word());
+    generate_mode = GEN_VALIDATION;
+    port_low = 6;
+    wait_accepted(900);
+    finish_run(1'b1);
+  endtask
+
+  task automatic run_overflow();
+    line_t lines[$];
+    int    queue_far = 8'hA7;
+    int    queue_near = 8'h1C;
+
+    // fill with the drain stalled, and let the drain buffer take its share
+    drain_mode[5] = DRAIN_SHUT;
+    for (int i = 0; i < 7; i++)
+      line_queue.push_back(line_to(3, queue_far, queue_far, queue_far, queue_far));
+    wait_sent();
+    wait_q(80);
+    model.settle(5);
+    if (model.buffer_known(5) != DRAIN_BUFFER)
+      fail("test fault: drain 5 buffer not settled");
+    line_queue.push_back(line_to(3, queue_far, queue_far, queue_far, queue_far));
+    line_queue.push_back(line_to(4, queue_far, queue_far, queue_far, queue_far));
+    line_queue.push_back(line_to(3, queue_far, queue_far, 8'h33, 8'h45));
+
+    // the queue fills within this line
+    line_queue.push_back(line_to(3, queue_far, queue_far, queue_far, queue_far));
+    line_queue.push_back(line_to(3, queue_far, queue_far, queue_far, queue_far));
+    line_queue.push_back(line_to(4, queue_far, queue_far, queue_far, queue_far));
+    line_queue.push_back(line_to(9, queue_far, queue_far, queue_far, queue_far));
+    line_queue.push_back(line_to(9, queue_far, 8'h21, queue_far, 8'hB0));
+    wait_sent();
+    wait_q(60);
+    if (model.notified[queue_far] != QUEUE_SLOTS + DRAIN_BUFFER)
+      fail($sformatf("queue %0d: %0d notified, expected %0d", queue_far, model.notified[queue_far], QUEUE_SLOTS + DRAIN_BUFFER));
+
+    // a full queue drains at one element per cycle
+    drain_rate_check = 1'b1;
+    drain_mode[5] = DRAIN_OPEN;
+    wait_quiet(400);
+    drain_rate_check = 1'b0;
+    check_counters();
+
+    // the near slice, and the queue in use again afterwards
+    drain_mode[0] = DRAIN_SHUT;
+    for (int i = 0; i < 7; i++)
+      line_queue.push_back(line_to(12, queue_near, queue_near, queue_near, queue_near));
+    wait_sent();
+    wait_q(80);
+    model.settle(0);
+    for (int i = 0; i < 3; i++)
+      line_queue.push_back(line_to(12, queue_near, queue_near, queue_near, queue_near));
+    line_queue.push_back(line_to(13, 8'h60, queue_near, queue_near, 8'hE1));
+    line_queue.push_back(line_to(12, queue_near, queue_near, queue_near, queue_near));
+    wait_sent();
+    wait_q(60);
+    drain_mode[0] = DRAIN_OPEN;
+    wait_quiet(400);
+    for (int i = 0; i < 2; i++)
+      line_queue.push_back(line_to(12, queue_near, queue_far, queue_near, queue_far));
+    finish_run(1'b1);
+  endtask
+
+  task automatic run_drain_stalls();
+    for (int i = 0; i < 48; i++)
+      focus.push_back(choice.below(QUEUES));
+    all_drains(DRAIN_BURSTY);
+    drain_mode[2] = DRAIN_RANDOM;
+    drain_mode[5] = DRAIN_RANDOM;
+    drain_percent = 30;
+    generate_mode = GEN_FOCUS;
+    generate_percent = 60;
+    wait_q(2500);
+    generate_mode = GEN_NONE;
+    wait_sent();
+
+    // every port full, then all open together
+    all_drains(DRAIN_SHUT);
+    wait_q(150);
+    drain_rate_check = 1'b1;
+    start_turns();
+    all_drains(DRAIN_OPEN);
+    wait_quiet(1500);
+    drain_rate_check = 1'b0;
+    round_robin_check = 1'b0;
+    finish_run(1'b1);
+  endtask
+
+  task automatic run_ahb();
+    ahb_xfer_t items[$];
+    ahb_xfer_t item;
+    ahb_xfer_t result;
+    bit [11:0] unmapped[10] = '{12'h040, 12'h0FC, 12'h140, 12'h1FC, 12'h240, 12'h2FC, 12'h340, 12'h400, 12'h800, 12'hFFC};
+
+    // reset values
+    for (int p = 0; p < PORTS; p++) begin
+      items.push_back(transfer(1'b0, 12'(4*p), 32'h0));
+      items.push_back(transfer(1'b0, 12'(12'h100 + 4*p), 32'h0));
+    end
+    ahb_burst(items);
+
+    // write and read back, unused bits included
+    items.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      items.push_back(transfer(1'b1, 12'(4*p), choice.word()));
+      items.push_back(transfer(1'b0, 12'(4*p), 32'h0));
+    end
+    items.push_back(transfer(1'b1, 12'h104, 32'hFFFF_FFFF));
+    items.push_back(transfer(1'b0, 12'h104, 32'h0));
+    items.push_back(transfer(1'b1, 12'h13C, 32'h1B1B_E4E4));
+    items.push_back(transfer(1'b1, 12'h224, 32'hFFFF_FFFE));
+    items.push_back(transfer(1'b1, 12'h33C, 32'h8000_0001));
+    items.push_back(transfer(1'b0, 12'h13C, 32'h0));
+    items.push_back(transfer(1'b0, 12'h224, 32'h0));
+    items.push_back(transfer(1'b0, 12'h33C, 32'h0));
+    ahb_burst(items);
+
+    // every counter loads a written value and its complement
+    for (int pass = 0; pass < 2; pass++) begin
+      items.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        bit [31:0] pattern = choice.word();
+        items.push_back(transfer(1'b1, 12'(12'h200 + 4*p), pass == 0 ? pattern : ~model.drop_count[p]));
+        items.push_back(transfer(1'b1, 12'(12'h300 + 4*p), pass == 0 ? ~pattern : ~model.ovf_count[p]));
+      end
+      ahb_burst(items);
+      check_counters();
+    end
+
+    // refused transfers change nothing
+    items.delete();
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        item = transfer(1'b1, 12'h108, choice.word());
+        item.size = 3'(size);
+        items.push_back(item);
+        item = transfer(1'b0, 12'h008, 32'h0);
+        item.size = 3'(size);
+        items.push_back(item);
+      end
+    foreach (unmapped[i]) begin
+      items.push_back(transfer(1'b1, unmapped[i], choice.word()));
+      items.push_back(transfer(1'b0, unmapped[i], 32'h0));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      items.push_back(transfer(1'b1, 12'(12'h10C + offset), choice.word()));
+      items.push_back(transfer(1'b0, 12'(12'h20C + offset), 32'h0));
+      items.push_back(transfer(1'b1, 12'(12'h030 + offset), choice.word()));
+    end
+    items.push_back(transfer(1'b0, 12'h108, 32'h0));
+    items.push_back(transfer(1'b0, 12'h10C, 32'h0));
+    items.push_back(transfer(1'b0, 12'h030, 32'h0));
+    items.push_back(transfer(1'b0, 12'h008, 32'h0));
+    ahb_burst(items);
+    for (int i = 0; i < 10; i++)
+      if (!register_mapped(unmapped[i]) == 1'b0)
+        fail("test fault: unmapped address list");
+
+    // idle, busy and unselected transfers are zero-wait OKAY and change nothing
+    items.delete();
+    item = transfer(1'b1, 12'h110, 32'h5555_5555);
+    item.trans = 2'b00;
+    items.push_back(item);
+    item.trans = 2'b01;
+    items.push_back(item);
+    item.trans = 2'b10;
+    item.select = 1'b0;
+    items.push_back(item);
+    item.trans = 2'b11;
+    items.push_back(item);
+    items.push_back(transfer(1'b0, 12'h110, 32'h0));
+    item = transfer(1'b1, 12'h114, 32'hAAAA_AAAA);
+    item.trans = 2'b11;
+    items.push_back(item);
+    items.push_back(transfer(1'b0, 12'h114, 32'h0));
+    ahb_burst(items);
+
+    // a counter wraps from its written value
+    reg_write(12'h21C, 32'hFFFF_FFFE);
+    reg_write(12'h01C, 32'h0000_1F10);
+    line_queue.push_back(line_to(7, 8'h05, 8'h15, 8'h30, 8'h1F));
+    wait_sent();
+    wait_quiet(200);
+    reg_check(12'h21C);
+
+    // configuration written while lines stream past it
+    reg_write(12'h018, 32'h0000_FF40);
+    reg_write(12'h128, 32'h0000_0000);
+    fork
+      begin
+        for (int i = 0; i < 150; i++) begin
+          line_queue.push_back(line_to(6, 8'h40 + i % 32, 8'h80 + i % 16, 8'hA0 + i % 16, 8'h60 + i % 32));
+          wait_sent();
+          @(negedge clk_q);
+        end
+      end
+      begin
+        wait_q(20);
+        item = transfer(1'b1, 12'h018, 32'h0000_FF80);
+        item.track = 1'b1;
+        ahb_one(item, result);
+        wait_q(30);
+        item = transfer(1'b1, 12'h128, 32'h5555_5555);
+        item.track = 1'b1;
+        ahb_one(item, result);
+        wait_q(30);
+        item = transfer(1'b1, 12'h018, 32'h0000_FF40);
+        item.track = 1'b1;
+        ahb_one(item, result);
+        if (result.error)
+          fail("configuration write during traffic refused");
+      end
+    join
+    finish_run(1'b1);
+  endtask
+
+  task automatic run_reset_q();
+    ahb_xfer_t item;
+    ahb_xfer_t result;
+    int        started;
+
+    reg_write(12'h008, 32'h0000_3010);
+    reg_write(12'h10C, 32'hAAAA_AAAA);
+    reg_write(12'h224, 32'h0000_1234);
+    generate_mode = GEN_VALIDATION;
+    generate_percent = 80;
+    all_drains(DRAIN_RANDOM);
+    drain_percent = 60;
+    wait_q(300);
+
+    // the shortest reset alone in mid-traffic, with an access while the pin is low
+    fork
+      begin
+        queue_reset(2);
+        generate_mode = GEN_RANDOM;
+      end
+      begin
+        wait_q(2);
+        ahb_one(transfer(1'b0, 12'h008, 32'h0), result);
+        if (!result.error)
+          fail("AHB read during queue reset not refused");
+      end
+    join
+    wait_f(20);
+    reg_check(12'h008);
+    reg_check(12'h10C);
+    reg_check(12'h224);
+    wait_q(300);
+
+    // reset during an access, then an access in the first clk_f cycle after the pin rises
+    fork
+      begin
+        ahb_one(transfer(1'b1, 12'h03C, 32'h0000_0505), result);
+        if (!result.error)
+          fail("AHB write in progress at queue reset not refused");
+      end
+      begin
+        started = ahb_started;
+        while (ahb_started == started)
+          @(posedge clk_f);
+        wait_f(2);
+        clear_of_clk_q();
+        rst_q_n = 1'b0;
+        model.reset();
+        line_taken = 1'b0;
+      end
+    join
+    wait_q(6);
+    @(posedge clk_f);
+    fork
+      begin
+        ahb_one(transfer(1'b1, 12'h038, 32'h0000_0606), result);
+        if (!result.error)
+          fail("AHB write in the first cycle after the queue reset pin rose not refused");
+      end
+      begin
+        @(negedge clk_f);
+        #0.05;
+        clear_of_clk_q();
+        rst_q_n = 1'b1;
+      end
+    join
+    while (!q_live)
+      @(posedge clk_q);
+    wait_f(20);
+    reg_check(12'h03C);
+    reg_check(12'h038);
+    reg_check(12'h224);
+    wait_q(300);
+    finish_run(1'b1);
+  endtask
+
+  task automatic run_reset_f();
+    ahb_xfer_t result;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] value;
+    int        started;
+
+    port_low = 0;
+    port_high = 12;
+    generate_mode = GEN_RANDOM;
+    generate_percent = 70;
+    all_drains(DRAIN_RANDOM);
+    drain_percent = 70;
+
+    for (int round = 0; round < 6; round++) begin
+      old_value = choice.word();
+      new_value = ~old_value;
+      reg_write(12'h23C, old_value);
+      reg_write(12'h038, 32'h0000_4433);
+
+      // reset while a write or a read is in progress
+      fork
+        begin
+          if (round % 2 == 0)
+            ahb_one(transfer(1'b1, 12'h23C, new_value), result);
+          else
+            ahb_one(transfer(1'b0, 12'h038, 32'h0), result);
+        end
+        begin
+          started = ahb_started;
+          while (ahb_started == started)
+            @(posedge clk_f);
+          wait_f(round);
+          #(period_f * 0.3);
+          rst_f_n = 1'b0;
+        end
+      join
+      if (!result.done)
+        $display("round %0d: access cut by the fabric reset", round);
+      wait_f(2 + round % 2);
+      #(period_f * 0.3);
+      rst_f_n = 1'b1;
+      wait_f(4);
+
+      // the first transfer after the reset ends
+      if (round % 2 == 0) begin
+        reg_value(12'h23C, value);
+        if (value != old_value && value != new_value)
+          fail($sformatf("DROP_COUNT[15] reads %h after a fabric reset, neither %h nor %h", value, old_value, new_value));
+        model.drop_count[15] = value;
+        reg_check(12'h23C);
+      end else begin
+        reg_write(12'h034, 32'h0000_2211 + round);
+        reg_check(12'h034);
+        reg_check(12'h038);
+      end
+    end
+    wait_q(200);
+    finish_run(1'b1);
+  endtask
+
+  task automatic replay_pattern(int slice, bit stall, int lines);
+    int groups[BANKS][$];
+    int chosen = -1;
+    int first = SLICE_QUEUES * slice;
+    line_t batch[$];
+
+    // fill the drain buffer from queues 24 to 31, so that no drain read takes a bank
+    if (stall) begin
+      drain_mode[slice] = DRAIN_SHUT;
+      line_queue.push_back(line_to(1, first + 24, first + 25, first + 26, first + 27));
+      line_queue.push_back(line_to(2, first + 28, first + 29, first + 30, first + 31));
+      wait_sent();
+      wait_q(80);
+      model.settle(slice);
+      if (model.buffer_known(slice) != DRAIN_BUFFER)
+        fail($sformatf("test fault: drain %0d buffer not settled", slice));
+    end
+
+    for (int q = first; q < first + 24; q++)
+      groups[(model.allocated[q] + model.optional_total[q]) % BANKS].push_back(q);
+    for (int b = 0; b < BANKS; b++)
+      if (groups[b].size() >= 4 * lines && chosen < 0)
+        chosen = b;
+    if (chosen < 0)
+      fail("test fault: no queues share a bank");
+    for (int i = 0; i < lines; i++)
+      batch.push_back(line_to(choice.below(PORTS), groups[chosen][4*i], groups[chosen][4*i + 1],
+                              groups[chosen][4*i + 2], groups[chosen][4*i + 3]));
+    foreach (batch[i])
+      line_queue.push_back(batch[i]);
+    wait_sent();
+    wait_q(80);
+    for (int i = 0; i < 4 * lines; i++) begin
+      int q = groups[chosen][i];
+      if (model.notified[q] != model.allocated[q])
+        fail($sformatf("queue %0d: %0d of %0d elements written", q, model.notified[q], model.allocated[q]));
+    end
+    drain_mode[slice] = DRAIN_OPEN;
+    wait_quiet(400);
+  endtask
+
+  task automatic run_replay_room();
+    replay_pattern(3, 1'b1, 3);
+    replay_pattern(7, 1'b1, 3);
+    replay_pattern(3, 1'b1, 3);
+    replay_pattern(3, 1'b1, 3);
+    replay_pattern(5, 1'b0, 3);
+    replay_pattern(6, 1'b1, 6);
+    replay_pattern(0, 1'b0, 6);
+    finish_run(1'b1);
+  endtask
+
+  task automatic run_hold_stall();
+    int low_before;
+    stall_slice = 6;
+    stall_percent = 75;
+    generate_mode = GEN_STALL;
+    generate_percent = 100;
+    wait_accepted(150);
+    low_before = ready_low_cycles;
+    drain_mode[6] = DRAIN_RANDOM;
+    drain_percent = 70;
+    wait_accepted(350);
+    drain_mode[6] = DRAIN_OPEN;
+    wait_accepted(500);
+    generate_mode = GEN_NONE;
+    wait_sent();
+    if (ready_low_cycles == 0)
+      fail("wr_ready never fell while one slice was blocked");
+    wait_q(30);
+    if (!wr_ready)
+      fail("wr_ready did not recover");
+    $display("wr_ready low for %0d of the offered cycles (%0d after the first 150 lines)", ready_low_cycles, ready_low_cycles - low_before);
+    finish_run(1'b1);
+  endtask
+
+  // sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    traffic = new(seed);
+    drains = new(seed + 1000);
+    bus = new(seed + 2000);
+    choice = new(seed + 3000);
+    model = new();
+    all_drains(DRAIN_OPEN);
+    for (int s = 0; s < SLICES; s++) begin
+      drain_phase[s] = 0;
+      slice_latency[s] = 0;
+      stall_seen[s] = 1'b0;
+    end
+
+    // both resets together
+    rst_q_n = 1'b0;
+    rst_f_n = 1'b0;
+    wait_f(6);
+    @(negedge clk_q);
+    rst_q_n = 1'b1;
+    @(negedge clk_f);
+    rst_f_n = 1'b1;
+    while (!q_live || !f_live)
+      @(posedge clk_q);
+
+    // the fabric side may take 16 cycles to see the queue domain out of reset
+    wait_f(17);
+    f_recovering = 1'b0;
+    q_checks = 1'b1;
+    f_checks = 1'b1;
+    for (int i = 0; i < 100 && !wr_ready; i++)
+      @(posedge clk_q);
+    if (!wr_ready)
+      fail("wr_ready not high 100 cycles after reset");
+
+    case (test_name)
+      "spread":          run_spread();
+      "random_workload": run_random_workload();
+      "latency":         run_latency();
+      "same_queue":      run_same_queue();
+      "validation":      run_validation();
+      "overflow":        run_overflow();
+      "drain_stalls":    run_drain_stalls();
+      "ahb":             run_ahb();
+      "reset_q":         run_reset_q();
+      "reset_f":         run_reset_f();
+      "replay_room":     run_replay_room();
+      "hold_stall":      run_hold_stall();
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+// Overwrite model of the fakeram_256x128 macro for simulation. The kit's own
+// model ORs each write into the stored word, which corrupts a reused slot.
+// Reads keep the macro's behaviour: old data on a write, X without ce_in.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
