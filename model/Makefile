@@ -1,5 +1,5 @@
 MODEL_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
-BUILD ?= $(abspath $(MODEL_DIR)../build/work/model)
+MODEL_BUILD ?= $(abspath $(MODEL_DIR)../build/work/model)
 THREADS ?= 4
 TIMEOUT ?= 300
 RUMUR ?= rumur
@@ -26,86 +26,107 @@ message_gated_valids.set := GATED_VALIDS=1
 message_gated_valids.expect := one credit per line
 message_gated_valids.threads := 1
 
-pipeline_q2_r1.src := enq_pipeline.m
-pipeline_q2_r1.set := QUEUES=2 REPLAY_DEPTH=1
-pipeline_q2_r1.expect := pass
+pipeline_2q_1r.src := enq_pipeline.m
+pipeline_2q_1r.set := QUEUES=2 REPLAY_DEPTH=1
+pipeline_2q_1r.expect := pass
 
-pipeline_q2_r2.src := enq_pipeline.m
-pipeline_q2_r2.set := QUEUES=2 REPLAY_DEPTH=2
-pipeline_q2_r2.expect := pass
+pipeline_2q_2r.src := enq_pipeline.m
+pipeline_2q_2r.set := QUEUES=2 REPLAY_DEPTH=2
+pipeline_2q_2r.expect := pass
 
-pipeline_q3_r1.src := enq_pipeline.m
-pipeline_q3_r1.set := QUEUES=3 REPLAY_DEPTH=1
-pipeline_q3_r1.expect := pass
+pipeline_3q_1r.src := enq_pipeline.m
+pipeline_3q_1r.set := QUEUES=3 REPLAY_DEPTH=1
+pipeline_3q_1r.expect := pass
 
 # the drains liveness property takes this run past five minutes, so it is left
 # out here and the bounded-progress assertion alone covers deadlock
-pipeline_q3_r2.src := enq_pipeline.m
-pipeline_q3_r2.set := QUEUES=3 REPLAY_DEPTH=2
-pipeline_q3_r2.cut := liveness
-pipeline_q3_r2.expect := pass
+pipeline_3q_2r.src := enq_pipeline.m
+pipeline_3q_2r.set := QUEUES=3 REPLAY_DEPTH=2
+pipeline_3q_2r.cut := liveness
+pipeline_3q_2r.expect := pass
+
+pipeline_2q_2r_4b.src := enq_pipeline.m
+pipeline_2q_2r_4b.set := QUEUES=2 BANKS=4 REPLAY_DEPTH=2
+pipeline_2q_2r_4b.expect := pass
+
+pipeline_freed_alone.src := enq_pipeline.m
+pipeline_freed_alone.set := QUEUES=2 BANKS=4 REPLAY_DEPTH=2 ROOM_FREED_ALONE=1
+pipeline_freed_alone.expect := pass
 
 # four banks, so that the traces replay unchanged on the slice
-pipeline_no_s2_term_r1.src := enq_pipeline.m
-pipeline_no_s2_term_r1.set := QUEUES=2 BANKS=4 REPLAY_DEPTH=1 ROOM_S2_TERM=0
-pipeline_no_s2_term_r1.cut := liveness
-pipeline_no_s2_term_r1.expect := replay overflow
-pipeline_no_s2_term_r1.threads := 1
+pipeline_no_s2_term_1r.src := enq_pipeline.m
+pipeline_no_s2_term_1r.set := QUEUES=2 BANKS=4 REPLAY_DEPTH=1 ROOM_S2_TERM=0
+pipeline_no_s2_term_1r.cut := liveness
+pipeline_no_s2_term_1r.expect := replay overflow
+pipeline_no_s2_term_1r.threads := 1
 
-pipeline_no_s2_term_r2.src := enq_pipeline.m
-pipeline_no_s2_term_r2.set := QUEUES=3 BANKS=4 REPLAY_DEPTH=2 ROOM_S2_TERM=0
-pipeline_no_s2_term_r2.cut := liveness
-pipeline_no_s2_term_r2.expect := replay overflow
-pipeline_no_s2_term_r2.threads := 1
+pipeline_no_s2_term_2r.src := enq_pipeline.m
+pipeline_no_s2_term_2r.set := QUEUES=3 BANKS=4 REPLAY_DEPTH=2 ROOM_S2_TERM=0
+pipeline_no_s2_term_2r.cut := liveness
+pipeline_no_s2_term_2r.expect := replay overflow
+pipeline_no_s2_term_2r.threads := 1
+
+# replay ahead of the drain read lets the read lose its bank cycle after cycle
+pipeline_drain_losses.src := enq_pipeline.m
+pipeline_drain_losses.set := QUEUES=3 BANKS=4 REPLAY_DEPTH=2 DRAIN_LOSS_CHECK=1
+pipeline_drain_losses.cut := liveness
+pipeline_drain_losses.expect := drain read lost its bank twice
+pipeline_drain_losses.threads := 1
+
+pipeline_drain_holdover.src := enq_pipeline.m
+pipeline_drain_holdover.set := QUEUES=2 REPLAY_DEPTH=2 DRAIN_HOLDOVER=1 DRAIN_LOSS_CHECK=1
+pipeline_drain_holdover.expect := pass
 
 RUNS := message message_two_repeaters message_hold_3 message_gated_valids \
-  pipeline_q2_r1 pipeline_q2_r2 pipeline_q3_r1 pipeline_q3_r2 \
-  pipeline_no_s2_term_r1 pipeline_no_s2_term_r2
+  pipeline_2q_1r pipeline_2q_2r pipeline_3q_1r pipeline_3q_2r pipeline_2q_2r_4b \
+  pipeline_freed_alone \
+  pipeline_no_s2_term_1r pipeline_no_s2_term_2r \
+  pipeline_drain_losses pipeline_drain_holdover
 
 .PHONY: model clean
 .NOTPARALLEL:
 .SECONDEXPANSION:
 
-model: $(RUNS:%=$(BUILD)/%.log)
+model: $(RUNS:%=$(MODEL_BUILD)/%.log)
 
 # a run that times out, stops with another error or passes when it must
 # fail leaves no log, so make fails and runs it again next time
-$(BUILD)/%.log: $(MODEL_DIR)$$($$*.src) $(MODEL_DIR)Makefile
+$(MODEL_BUILD)/%.log: $(MODEL_DIR)$$($$*.src) $(MODEL_DIR)Makefile
 	@command -v $(RUMUR) > /dev/null || { echo "$*: rumur not found (apt-get install rumur)"; exit 1; }
-	@mkdir -p $(BUILD)
-	@cp $< $(BUILD)/$*.m
+	@mkdir -p $(MODEL_BUILD)
+	@cp $< $(MODEL_BUILD)/$*.m
 	@for setting in $($*.set); do \
 	  name=$${setting%%=*}; \
 	  value=$${setting#*=}; \
-	  grep -q "^  $$name: " $(BUILD)/$*.m || { echo "$*: no constant $$name"; exit 1; }; \
-	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $(BUILD)/$*.m; \
+	  grep -q "^  $$name: " $(MODEL_BUILD)/$*.m || { echo "$*: no constant $$name"; exit 1; }; \
+	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $(MODEL_BUILD)/$*.m; \
 	done
 	@if [ "$($*.cut)" = liveness ]; then \
-	  grep -q "^liveness" $(BUILD)/$*.m || { echo "$*: no liveness property"; exit 1; }; \
-	  sed -i '/^liveness/,$$d' $(BUILD)/$*.m; \
+	  grep -q "^liveness" $(MODEL_BUILD)/$*.m || { echo "$*: no liveness property"; exit 1; }; \
+	  sed -i '/^liveness/,$$d' $(MODEL_BUILD)/$*.m; \
 	fi
-	@$(RUMUR) --threads $(or $($*.threads),$(THREADS)) --output $(BUILD)/$*.c $(BUILD)/$*.m
-	@$(CC) -O2 -mcx16 -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
+	@$(RUMUR) --threads $(or $($*.threads),$(THREADS)) --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
+	@$(CC) -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@start=$$(date +%s); \
 	status=0; \
-	timeout $(TIMEOUT) $(BUILD)/$* > $(BUILD)/$*.out 2>&1 || status=$$?; \
+	timeout $(TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.out 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	states=$$(grep -o '[0-9]* states' $(BUILD)/$*.out | tail -n 1); \
+	states=$$(grep -o '[0-9]* states' $(MODEL_BUILD)/$*.out | tail -n 1); \
 	if [ $$status -eq 124 ]; then \
 	  echo "$*: FAIL, no verdict within $(TIMEOUT) s"; exit 1; \
 	elif [ "$($*.expect)" = pass ]; then \
-	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.out; then \
-	    echo "$*: FAIL, see $(BUILD)/$*.out"; exit 1; \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.out; then \
+	    echo "$*: FAIL, see $(MODEL_BUILD)/$*.out"; exit 1; \
 	  fi; \
 	  verdict="no error"; \
 	else \
-	  if [ $$status -eq 0 ] || ! grep -qF '$($*.expect)' $(BUILD)/$*.out; then \
-	    echo "$*: FAIL, expected '$($*.expect)', see $(BUILD)/$*.out"; exit 1; \
+	  if [ $$status -eq 0 ] || ! grep -qF '$($*.expect)' $(MODEL_BUILD)/$*.out; then \
+	    echo "$*: FAIL, expected '$($*.expect)', see $(MODEL_BUILD)/$*.out"; exit 1; \
 	  fi; \
 	  verdict="fails as expected: $($*.expect)"; \
 	fi; \
-	printf '%-26s %-40s %14s %5d s\n' "$*" "$$verdict" "$$states" $$seconds
-	@mv $(BUILD)/$*.out $@
+	printf '%-24s %-50s %14s %5d s\n' "$*" "$$verdict" "$$states" $$seconds
+	@mv $(MODEL_BUILD)/$*.out $@
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(MODEL_BUILD)

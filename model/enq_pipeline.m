@@ -1,6 +1,7 @@
 -- one slice from S1 allocation to the drain read, one rule firing per clk_q edge
 
 const
+  -- the edge rule takes its line as two lanes, so LANES stays 2
   LANES: 2;
   BANKS: 2;
   QUEUES: 3;
@@ -8,8 +9,14 @@ const
   REPLAY_DEPTH: 2;
   -- 0 drops the S2 line from the replay room rule, which must fail
   ROOM_S2_TERM: 1;
+  -- 1 counts a replay head as freed only when no other ready head shares its bank
+  ROOM_FREED_ALONE: 0;
   -- 1 stores each queue shifted so that its head lies in the first bank row
   CANONICAL: 1;
+  -- 1 gives a drain read that has lost its bank the bank in the next cycle
+  DRAIN_HOLDOVER: 0;
+  -- 1 checks that a drain read never loses its bank twice
+  DRAIN_LOSS_CHECK: 0;
 
 type
   lane_t: 0..LANES-1;
@@ -46,6 +53,7 @@ type
     valid: boolean;
     q: queue_t;
     ptr: ptr_t;
+    lost: boolean;
   end;
 
 var
@@ -86,6 +94,14 @@ begin
   return replay[i].entry[0].e.ptr = written[replay[i].entry[0].e.q];
 end;
 
+function read_held(): boolean;
+begin
+  if DRAIN_HOLDOVER = 0 | !read.valid then
+    return false;
+  end;
+  return read.lost;
+end;
+
 function replay_wins(i: lane_t): boolean;
   var b: bank_t;
 begin
@@ -93,6 +109,11 @@ begin
     return false;
   end;
   b := bank_of(replay[i].entry[0].e.ptr);
+  if read_held() then
+    if bank_of(read.ptr) = b then
+      return false;
+    end;
+  end;
   for j: lane_t do
     if j != i & head_ready(j) then
       if bank_of(replay[j].entry[0].e.ptr) = b then
@@ -118,10 +139,25 @@ begin
   return false;
 end;
 
+function bank_shared(i: lane_t): boolean;
+begin
+  for j: lane_t do
+    if j != i & head_ready(j) then
+      if bank_of(replay[j].entry[0].e.ptr) = bank_of(replay[i].entry[0].e.ptr) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function read_wins(): boolean;
 begin
   if !read.valid then
     return false;
+  end;
+  if read_held() then
+    return true;
   end;
   return !bank_has_replay(bank_of(read.ptr));
 end;
@@ -134,7 +170,11 @@ begin
   if ROOM_S2_TERM = 1 & s2[i].valid then
     used := used + 1;
   end;
-  if replay_wins(i) then
+  if ROOM_FREED_ALONE = 1 then
+    if head_ready(i) & !bank_shared(i) then
+      used := used - 1;
+    end;
+  elsif replay_wins(i) then
     used := used - 1;
   end;
   return used <= REPLAY_DEPTH - 1;
@@ -295,6 +335,7 @@ begin
   read.valid := false;
   undefine read.q;
   undefine read.ptr;
+  undefine read.lost;
   undefine bank;
 end;
 
@@ -354,7 +395,7 @@ begin
     busy[b] := true;
   end;
 
-  -- the oldest replayed element writes in every cycle
+  -- the oldest replayed element writes in every cycle but one taken by a held read
   any := false;
   oldest := 0;
   for i: lane_t do
@@ -368,7 +409,13 @@ begin
     end;
   end;
   if any then
-    assert replay_win[oldest] "oldest replayed element held back";
+    if !replay_win[oldest] then
+      assert read_held() & bank_of(read.ptr) = bank_of(replay[oldest].entry[0].e.ptr)
+        "oldest replayed element held back";
+    end;
+  end;
+  if DRAIN_LOSS_CHECK = 1 & read.valid then
+    assert read_win | !read.lost "drain read lost its bank twice";
   end;
 
   -- new elements in lane order, a queue's lanes only from its written pointer
@@ -458,9 +505,16 @@ begin
     read.valid := false;
     undefine read.q;
     undefine read.ptr;
+    undefine read.lost;
+  end;
+  if read.valid & (DRAIN_HOLDOVER = 1 | DRAIN_LOSS_CHECK = 1) then
+    read.lost := true;
   end;
   if drain then
     assert !read.valid "read issued while one is pending";
+    if DRAIN_HOLDOVER = 1 | DRAIN_LOSS_CHECK = 1 then
+      read.lost := false;
+    end;
     read.valid := true;
     read.q := pick;
     read.ptr := issued[pick];
