@@ -171,7 +171,10 @@ transferred at a rising edge of ``clk_q`` at which ``dr_valid[s]`` and ``dr_read
 are both high. While ``dr_valid[s]`` is high and ``dr_ready[s]`` low, the element and
 its queue ID stay unchanged. ``dr_valid`` and the data are driven from registers, and
 ``dr_ready`` may change in any cycle. With ``dr_ready[s]`` held high, port ``s``
-delivers one element per cycle while any of its queues holds elements.
+delivers one element per cycle while any of its queues holds elements that have been
+written. A drain read loses its bank to an older element waiting for the same bank at
+most once in a row, so the port can pause for one cycle at a time, never for two
+cycles in a row once its buffer has run dry.
 
 The queues of one port are served round robin, one element per turn. The interleaving
 of different queues on one port is otherwise free. Order within a queue is as stated
@@ -314,7 +317,9 @@ Requests that meet
    * - back-to-back lines to one queue
      - slots in acceptance order; no stall
    * - a write and a drain read on one bank in one cycle
-     - the drain read goes first and the write waits; order within every queue is kept
+     - the drain read goes before a new element, which waits; an element already
+       waiting goes before the drain read unless the read lost its bank in the
+       previous cycle; order within every queue is kept
    * - two elements on one bank in one cycle
      - the older element goes first; the other waits in its lane's replay entry
    * - a line whose queue becomes full within the line

@@ -87,7 +87,9 @@ Allocation
 Banks and replay
   Slot ``s`` of queue ``q`` lives in bank ``s mod 4`` at address ``{q, s[4:2]}``. Each bank
   takes one access a cycle. The oldest replay entry goes first, then the drain read,
-  then the new elements in lane order. A new element that loses its bank, or that must
+  then the new elements in lane order. A replay head that is not next in its queue
+  requests no bank. Age is the order in which lines entered S2, the lower lane first
+  within a line. A new element that loses its bank, or that must
   wait for an older element of its queue, goes into its lane's replay FIFO of
   ``REPLAY_DEPTH`` entries. Only the head of each FIFO competes, and heads are ordered by
   a short line sequence number.
@@ -110,8 +112,13 @@ Replay room
 
 Drain
   A round-robin arbiter over the queues whose next unread slot is written issues one
-  read a cycle against a credit. The read competes for its bank in S2 and the head
-  advances when it wins. The read data is captured in the cycle after the read,
+  read a cycle against a credit. There is one pending read per slice, so the issued
+  pointer of a queue is its head plus the pending read. The read competes for its bank
+  in S2 and the head advances when it wins; the slot can be allocated again from the
+  next cycle. A read that lost its bank in one cycle takes it in the next ahead of the
+  replay heads, so a drain port pauses for at most one cycle at a time. The oldest
+  replayed element can then wait one cycle in two, and still leaves replay within
+  2 x 4 x ``REPLAY_DEPTH`` cycles. The read data is captured in the cycle after the read,
   because the kit model drives X on a cycle without ``ce_in``.
 
 Backpressure
@@ -225,3 +232,36 @@ The static drop limit of 2.5% of the supply is shared between the levels, since 
 drops add: 0.5% inside the slice, measured from its M6 pins, and 2.0% at the top, from
 the bumps to the slice pins and the top's own cells. Every 256x128 macro is counted at
 5 mW, as the specification requires.
+
+Models
+------
+
+Two Murphi models, run by ``make model`` with rumur, check the ordering and flow-control
+rules above before and beside the RTL. Each runs at the smallest size at which requests
+collide, and a model that would run past five minutes is cut down.
+
+The message model holds the front end (F0 with its skid, F1, the bus register and the
+credit issue), one repeater, S0, the input queue with ``hold`` and the junction
+register. Allocation may stall in any cycle and any other slice may raise ``hold`` in
+any cycle. It shows that with a threshold of 4 and 7 entries the input queue and F0
+never overflow, every line is allocated once and in order, and every line returns one
+credit, in order. A threshold of 3 overflows the input queue, and valid bits on the
+gated clock repeat a line and its credit, as the derivation and the second review say.
+Two repeaters need a threshold of 5 and pass with 8 entries.
+
+The pipeline model holds one slice from S1 to the drain read with every table: tails,
+written, issued and head pointers, the S2 line, the replay FIFOs, the read register and
+the bank contents. It runs with 2 lanes, 2 or 4 banks, 2 or 3 queues of 4 slots and
+``REPLAY_DEPTH`` 1 and 2. It checks one access per bank per cycle, every write at its
+queue's written pointer, no write over an unread slot, reads in slot order with the data
+written, no replay overflow, and that the oldest replayed element writes in every cycle.
+Leaving out the S2 term of the room rule overflows replay at both depths (review finding
+R1). Under the plan's first priority a drain read lost its bank to replay writes
+several cycles in a row, which led to the hold-over rule above; the model passes with
+it.
+
+What the models leave out: 4 lanes, 32 slots and depths 3 and 4 rest on the argument
+above, not on a run; the 3-queue run at depth 2 checks progress by the oldest-writes
+assertion rather than full liveness; the SRAM's one-edge delay, notifications, the top
+drain buffer and its credit loop, validation and resets are outside both models. Each
+counterexample is a run of the testbench (``hold_stall`` and ``replay_room``).

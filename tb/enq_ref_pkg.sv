@@ -106,7 +106,6 @@ package enq_ref_pkg;
 
     // statistics
     int        lines;
-    int        elements_stored;
     int        elements_delivered;
     int        optional_stored;
     int        optional_dropped;

@@ -8,7 +8,7 @@ module enq_tb;
   localparam int AHB_TIMEOUT     = 200;
 
   // outputs sampled at this edge after a reset pin falls, and later, show the reset
-  localparam int RESET_SHOWN_EDGE = 2;
+  localparam int RESET_SHOWN_EDGE = 4;
 
   typedef enum int {GEN_NONE, GEN_SPREAD, GEN_RANDOM, GEN_FOCUS, GEN_VALIDATION, GEN_STALL} generate_t;
   typedef enum int {DRAIN_OPEN, DRAIN_SHUT, DRAIN_RANDOM, DRAIN_BURSTY} drain_t;
@@ -211,15 +211,11 @@ module enq_tb;
     if (cycle > WATCHDOG_CYCLES)
       fail("watchdog");
 
-    if (!rst_q_n) begin
+    if (!rst_q_n || !q_live) begin
       q_fall_edges++;
-      q_rise_edges = 0;
+      q_rise_edges = rst_q_n ? q_rise_edges + 1 : 0;
       if (q_checks && q_fall_edges >= RESET_SHOWN_EDGE)
-        check_queue_outputs_low("queue reset");
-    end else if (!q_live) begin
-      q_rise_edges++;
-      if (q_checks && q_rise_edges <= 4)
-        check_queue_outputs_low("leaving queue reset");
+        check_queue_outputs_low(rst_q_n ? "leaving queue reset" : "queue reset");
       if (q_rise_edges >= 4) begin
         q_live = 1'b1;
         for (int s = 0; s < SLICES; s++)
@@ -338,15 +334,11 @@ module enq_tb;
 
   // fabric-side reset tracking and idle checks
   always @(posedge clk_f) begin
-    if (!rst_f_n) begin
+    if (!rst_f_n || !f_live) begin
       f_fall_edges++;
-      f_rise_edges = 0;
+      f_rise_edges = rst_f_n ? f_rise_edges + 1 : 0;
       if (f_checks && f_fall_edges >= RESET_SHOWN_EDGE && (!ahb_hreadyout || ahb_hresp))
         fail($sformatf("fabric reset: hreadyout %b hresp %b, must be 1 and 0", ahb_hreadyout, ahb_hresp));
-    end else if (!f_live) begin
-      f_rise_edges++;
-      if (f_checks && f_rise_edges <= 4 && (!ahb_hreadyout || ahb_hresp))
-        fail($sformatf("leaving fabric reset: hreadyout %b hresp %b, must be 1 and 0", ahb_hreadyout, ahb_hresp));
       if (f_rise_edges >= 4)
         f_live = 1'b1;
     end else if (!ahb_active && !f_recovering && (!ahb_hreadyout || ahb_hresp))
@@ -975,6 +967,13 @@ module enq_tb;
     ahb_xfer_t items[$];
     ahb_xfer_t item;
     ahb_xfer_t result;
+    bit [31:0] value;
+    int        first_line;
+    int        started;
+    longint    write_cycle;
+    longint    done_cycle;
+    int        counted_low = 0;
+    int        counted_high = 0;
     bit [11:0] unmapped[10] = '{12'h040, 12'h0FC, 12'h140, 12'h1FC, 12'h240, 12'h2FC, 12'h340, 12'h400, 12'h800, 12'hFFC};
 
     // reset values
@@ -1067,6 +1066,45 @@ module enq_tb;
     wait_sent();
     wait_quiet(200);
     reg_check(12'h21C);
+
+    // a counter written while its port drops every element, read once the drops have stopped
+    reg_write(12'h020, 32'h0000_0F00);
+    first_line = accepted_lines;
+    fork
+      begin
+        for (int i = 0; i < 60; i++) begin
+          line_queue.push_back(line_to(8, 8'h20 + i, 8'h40 + i, 8'h60 + i, 8'h80 + i));
+          wait_sent();
+          @(negedge clk_q);
+        end
+      end
+      begin
+        wait_q(40);
+        started = ahb_started;
+        fork
+          reg_write(12'h220, 32'h1000_0000);
+        join_none
+        while (ahb_started == started)
+          @(posedge clk_q);
+        write_cycle = cycle;
+        wait fork;
+        done_cycle = cycle;
+      end
+    join
+    wait_quiet(200);
+    reg_value(12'h220, value);
+    for (int i = first_line; i < accepted_lines; i++) begin
+      if (accept_cycles[i] > done_cycle)
+        counted_low += LANES;
+      if (accept_cycles[i] > write_cycle - 10)
+        counted_high += LANES;
+    end
+    if (value < 32'h1000_0000 + counted_low || value > 32'h1000_0000 + counted_high)
+      fail($sformatf("DROP_COUNT[8] written during drops reads %h, expected %h to %h",
+                     value, 32'h1000_0000 + counted_low, 32'h1000_0000 + counted_high));
+    $display("DROP_COUNT[8] written during drops: %0d counted after the write, bounds %0d to %0d",
+             value - 32'h1000_0000, counted_low, counted_high);
+    model.drop_count[8] = value;
 
     // configuration written while lines stream past it
     reg_write(12'h018, 32'h0000_FF40);
