@@ -33,3 +33,6 @@ mutants:
 
 clean:
 	rm -rf $(BUILD)/*
+
+ci:
+	bash scripts/ci.sh

@@ -2,7 +2,6 @@ include flow/common/orfs.mk
 
 SLICE_WORK    := build/enq_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/enq_slice/base
-REPLAY_DEPTH  ?= 1
 SLICE_CORES   := 8
 
 -include $(PLATFORM_OUT)/platform.mk
@@ -12,7 +11,6 @@ SLICE_FLOW = \
   WORK_HOME=$(CURDIR)/$(SLICE_WORK) \
   PROJECT_ROOT=$(CURDIR) \
   PLATFORM_BUILD=$(CURDIR)/$(PLATFORM_OUT) \
-  REPLAY_DEPTH=$(REPLAY_DEPTH) \
   NUM_CORES=$(SLICE_CORES) \
   DONT_USE_CELLS="$(PLATFORM_DONT_USE)"
 

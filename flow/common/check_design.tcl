@@ -89,10 +89,16 @@ foreach inst [$block getInsts] {
 if {$floating} {
   fail supply "$floating supply pins are not connected"
 }
+# cells off the rows touch no rail yet, so before legalization the grid is judged with the fixed cells alone
+set grid_scope {}
+if {[catch {check_placement} message]} {
+  set grid_scope -floorplanning
+  puts "note: placement not legal yet ($message), grids judged with macros, taps and pins only"
+}
 foreach net {VDD VSS} {
   if {[$block findNet $net] eq "NULL"} {
     fail supply "no net $net"
-  } elseif {[catch {check_power_grid -net $net} message]} {
+  } elseif {[catch {check_power_grid -net $net {*}$grid_scope} message]} {
     fail supply "$net: $message"
   }
 }

@@ -1,4 +1,4 @@
-# database and constraints as the flow has them, with the generated layer RC
+# the database with every Liberty view of the flow and the generated layer RC
 source $::env(FLOW_VARS)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib

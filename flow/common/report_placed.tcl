@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^BUF} $name]} { incr buffers }
 }
 
-puts "cells $cells (flops $flops, buffers $buffers), taps $taps"
+puts "cells $cells (sequential $flops, buffers $buffers), taps $taps"
 puts [format "SLVT %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_design_area
 report_worst_slack -max -digits 1

@@ -6,9 +6,8 @@ SLICE_DIR = $(PROJECT_ROOT)/flow/enq_slice
 include $(PLATFORM_BUILD)/platform.mk
 
 # synthesis
-export VERILOG_FILES      = $(PROJECT_ROOT)/rtl/enq_pkg.sv $(filter-out %/enq_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/enq_slice.json))
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = REPLAY_DEPTH $(REPLAY_DEPTH)
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/enq_slice.func.sdc
 export SLICE_SDC          = $(SDC_FILE)
 export CORNER             = WC

@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# SI joins scan_en until the chains are stitched: it is then constant in both modes and needs no tie cell
+# SI joins scan_en until the chains are stitched, which keeps it constant in both modes without tie cells
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

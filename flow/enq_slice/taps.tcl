@@ -1,4 +1,4 @@
-# the kit allows 30 um from a cell to its tap; taps every 25 um in each well leave margin
+# taps every 25 um along each well keep every cell well inside the kit's 30 um
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
