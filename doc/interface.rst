@@ -130,10 +130,14 @@ order, so two or more lanes of one line that name the same queue get consecutive
 lane 0 first. An element whose queue already holds 32 elements is dropped and
 ``OVF_COUNT[p]`` of the line's port increases by one. A queue holds an element from the
 moment it is given a slot until the drain has read it from the bank. Elements that
-have been read into the drain buffer (up to eight for each drain port, see below) no
-longer count, so with the drain port stalled a queue can have up to 40 elements
-between the buffer and the slots. Whether a queue is full therefore depends on drain
+have been read into the drain buffer no longer count. While ``dr_ready[s]`` is low, port
+``s`` reads ahead until its buffer holds eight elements or its queues are empty, so
+such elements can number up to eight, and with the drain port stalled a queue can
+have up to 40 elements between the buffer and the slots. Whether a queue is full therefore depends on drain
 timing, and a test of the limit must wait until the drain has settled.
+
+After a queue-domain reset every queue is empty and its next element takes slot 0,
+which lies in bank 0.
 
 Every queue delivers its elements in acceptance order, lane order within a line, and
 without loss or duplication. This holds across producer ports: two ports that write

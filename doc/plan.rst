@@ -216,13 +216,336 @@ The slice's port delays are 730 ps (909 less 27 of uncertainty less about 150 in
 The top plans its wires between a top register and a slice pin at 430 ps, keeping about
 75 ps of the remainder as margin for the 5% late derate on the wire and for detour.
 
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core holds the standard cells, the taps and the four SRAMs at 54%
+utilization. At the first synthesis (``REPLAY_DEPTH`` 1) the standard cells take
+4,293 um2, the scan flops add 504 um2 over plain flops, taps about 90 um2, and the four
+``fakeram_256x128`` 5,618 um2, which is 10,505 um2 and a core of 19,454 um2 at 54%. The
+two SRAMs of a column stand 168.24 um tall and the drain logic and east pins need rows
+above them, so the core keeps 822 rows (221.94 um) and takes its width from the area,
+87.642 um. With margins the outline is 88.722 x 224.10 um.
+
+The SRAMs stand in two columns of two on the west and east sides, flush with the core
+edge, the west column mirrored so that every SRAM's pins face the logic between the
+columns. Bus, hold, overflow, clock, reset and scan pins are on the south edge on M5;
+drain and notification pins on the east edge above the east SRAM column on M4. The
+slice routes on M1 to M6.
+
+Top level
+~~~~~~~~~
+
+The outline of ``enq_top`` is the lower-left three quarters of a square of side 2Q.
+The scheduler occupies the northeast quarter (the notch), and no cell, wire, pin or
+supply shape of ``enq_top`` lies in it. The die is a six-vertex polygon in the database
+(``initialize_floorplan -die_area`` with a polygon, which the installed OpenROAD
+supports), so rows, pins, the power grid and the router all stop at the notch edges
+without blockages of their own.
+
+All sizes below are in um and follow from the slice abstract, which is 88.722 x 224.1
+at this cut. The floorplan script reads the slice size from its LEF and derives every
+position from it, so a new slice outline moves the slots and Q with it.
+
+Q
+^
+
+Q must hold a slice and its strips in height, and the north row with its channels and
+the notch strip beside N2 in width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Terms
+     - Sum
+   * - height
+     - south strip 46.0 + slice 224.1 + notch strip 20.0
+     - 290.1
+   * - width
+     - 3 slices 266.166 + 2 channels 20.0 + notch-west strip 10.0
+     - 296.166
+
+The width binds. Q is the larger sum rounded up to a multiple of 1.08 (four rows and
+twenty sites), so Q = 297.0 and the die is 594.0 on a side, 264,627 um2 in area. The
+height left over from the width goes to the notch strip, which is then 26.9 tall.
+
+The strips and channels have these widths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip or channel
+     - Width
+     - Reason
+   * - south strip
+     - 46.0
+     - south bus and the slices' return signals (track budget below)
+   * - vertical channels between slices
+     - 10.0
+     - one drain and its notifications (174 wires) at 69% of derated capacity; the
+       requirement caps channels at 12
+   * - seam between the south and north rows (west of the notch)
+     - 12.0
+     - W1's drain (174 wires) at 56%, and W1's drain buffer at the notch corner
+   * - notch strip along the notch's south edge
+     - 26.9
+     - drain buffers and notification registers of W2, E0, E1 and E2
+   * - notch-west strip between N2 and the notch
+     - 10.8
+     - N2's drain buffer and notification register
+   * - east strip beside E2
+     - 10.0
+     - E2's drain
+   * - north strip
+     - 87.8
+     - north bus, the drains of N0 and N1, their drain buffers and the north repeater
+
+Rows stop half a channel (5.0) from the east and west sides of every slice, so the
+vertical channels hold no cells and carry wires only. Rows stop 2.0 from the slices'
+north and south edges and 1.08 from the die's horizontal edges. The seam keeps 8.0 of
+rows for W1's drain buffer beside the notch corner, and the notch strip has 23.8 of
+rows. The top's cells sit in the front end, the south strip, the seam, the notch strip,
+the notch-west strip (5.8 of rows), the east strip (5.0 of rows) and the north strip.
+
+Slots
+^^^^^
+
+Each slot is Q/3 wide and Q tall to within a channel. The slices are placed by
+``place_macro`` on the routing grid, and the south row is counted from the east edge so
+that E0 to E2 lie wholly below the notch. Slice ``k`` serves drain port ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Instance
+     - Lower-left corner
+     - Orientation
+   * - front end
+     - ``u_front``, ``u_cfg``, reset synchronizers, hold junction
+     - x 0 to 100.4, y 0 to 282.1 (no slice)
+     - 
+   * - W1
+     - slice 0
+     - (100.416, 46.032)
+     - R0
+   * - W2
+     - slice 1
+     - (199.152, 46.032)
+     - R0
+   * - E0
+     - slice 2
+     - (297.840, 46.032)
+     - R0
+   * - E1
+     - slice 3
+     - (396.576, 46.032)
+     - R0
+   * - E2
+     - slice 4
+     - (495.312, 46.032)
+     - R0
+   * - N0
+     - slice 5
+     - (0.000, 282.132)
+     - MX
+   * - N1
+     - slice 6
+     - (98.736, 282.132)
+     - MX
+   * - N2
+     - slice 7
+     - (197.472, 282.132)
+     - MX
+
+The south row faces its bus pins to the south strip. The north row is mirrored about
+the x axis, so its bus pins face the north strip and its drain pins sit 18 to 35 above
+the seam. No slice is turned by 90 degrees. The notch corner (297.0, 297.0) falls in the
+channel between W2 and E0.
+
+Routes
+^^^^^^
+
+The south repeater drives the south bus east along the south strip to W1, W2, E0, E1
+and E2. The north bus leaves the front end northward, crosses the seam, runs north over
+N0 on M7, and turns east in the north strip to N1 and N2. Each drain runs from the
+slice's east edge to its drain buffer and on to its pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Drain route
+     - Pins
+   * - W1
+     - north in the W1 to W2 channel, east in the seam to the notch corner
+     - notch south edge, x 298.0 to 331.2
+   * - W2
+     - north in the W2 to E0 channel into the notch strip
+     - notch south edge, x 332.4 to 365.6
+   * - E0
+     - north in the channel east of the slice into the notch strip
+     - notch south edge, x 374.8 to 408.1
+   * - E1
+     - north in the channel east of the slice into the notch strip
+     - notch south edge, x 473.6 to 506.8
+   * - E2
+     - north in the east strip into the notch strip
+     - notch south edge, x 559.6 to 592.8
+   * - N2
+     - east across the notch-west strip
+     - notch west edge, y 298.0 to 331.2
+   * - N1
+     - north in the N1 to N2 channel, east in the north strip
+     - notch west edge, y 507.2 to 540.4
+   * - N0
+     - north in the N0 to N1 channel, east in the north strip
+     - notch west edge, y 541.6 to 574.8
+
+Track budget
+^^^^^^^^^^^^
+
+The top routes on M2 to M7. Strips and channels are budgeted on M4 and M6 for
+horizontal wires and on M5 and M7 for vertical ones, which give 20.83 + 15.63 = 36.46
+tracks per um each way. The top's supply straps take 1.85 tracks per um of M6 (two
+0.288 straps every 5.4), 1.11 of M5 (two 0.12 straps every 5.4) and 1.67 of M7 (two
+0.544 straps every 10.8). The platform's global-route derate of 0.25 applies to what
+remains, so derated capacity is 25.95 per um horizontally, 25.26 per um vertically,
+and 10.47 per um on M7 alone over a slice. Demand must stay at or below 75% of derated
+capacity.
+
+Demand counts the wires that cross the strip or channel. The bus carries 512 data and
+4 port wires, plus 4 valids per slice (536 wires to the south row, 528 to the north
+row). Each slice returns 21 wires (hold, ``ovf_valid``, ``ovf_port``) and takes 3 more
+(reset, scan in and out). A drain with its credit and notifications is 174 wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip or channel
+     - Width
+     - Layers
+     - Derated capacity
+     - Demand
+     - Use
+   * - south strip, east of the front end
+     - 46.0
+     - M4, M6
+     - 1,194
+     - 536 + 5 x 24 + 1 = 657
+     - 55%
+   * - front end, northward to the seam
+     - 100.4
+     - M5, M7
+     - 2,536
+     - 528 + 3 x 24 = 600
+     - 24%
+   * - over N0
+     - 88.7
+     - M7
+     - 929
+     - 600
+     - 65%
+   * - north strip, above N2
+     - 87.8
+     - M4, M6
+     - 2,278
+     - 528 + 24 + 2 x 174 = 900
+     - 40%
+   * - seam
+     - 12.0
+     - M4, M6
+     - 311
+     - 174
+     - 56%
+   * - each vertical channel (W1 to W2, W2 to E0, E0 to E1, E1 to E2, N0 to N1, N1 to N2)
+     - 10.0
+     - M5, M7
+     - 253
+     - 174
+     - 69%
+   * - east strip
+     - 10.0
+     - M5, M7
+     - 253
+     - 174
+     - 69%
+   * - notch strip, at the notch corner
+     - 26.9
+     - M4, M6
+     - 698
+     - 2 x 174 = 348
+     - 50%
+   * - notch-west strip, along N2's pin group (33.4 long)
+     - 33.4
+     - M4, M6
+     - 867
+     - 174
+     - 20%
+
+The global route of the placed top measures the same cuts; its figures are in the run
+record.
+
+Pins
+^^^^
+
+Pins are placed by script on the die edges, each wholly inside the die, on M4 along
+vertical edges and on M5 along horizontal ones, on the layer's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+     - Pitch
+   * - west
+     - ``wr_valid``, ``wr_port``, ``wr_data``, ``wr_ready``, ``cr_valid``, ``cr_port``
+       (523 pins)
+     - y 46.2 to 271.7, beside the front end
+     - 0.432
+   * - south
+     - ``clk_f``, ``rst_f_n``, ``ahb_*`` (88 pins)
+     - x 4.0 to 37.4, below the front end
+     - 0.384
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (22 pins)
+     - x 104.4 to 112.5, below W1
+     - 0.384
+   * - south
+     - ``clk_q``, ``rst_q_n``
+     - x 243.5 and 243.9, below the middle of W2
+     - 0.384
+   * - notch south edge
+     - drain and notification ports of slices 0 to 4 (5 x 174 pins)
+     - as in the route table
+     - 0.192
+   * - notch west edge
+     - drain and notification ports of slices 5 to 7 (3 x 174 pins)
+     - as in the route table
+     - 0.192
+
+Each drain group holds, in order, ``dr_valid[k]``, ``dr_ready[k]``, ``dr_qid``,
+``dr_data``, ``nt_valid`` and ``nt_qid`` of port ``k``.
+
+
 Power grid
 ----------
 
 The slice has M1 and M2 rails along its rows and M5 and M6 straps, with M5 straps over
-the SRAMs to reach their M4 supply pins. Its supply pins are the M6 straps. The top has
-the same structure in its own cell areas, and an M8 and M9 mesh over the whole L that is
-joined to the slices' M6 straps through M7. Nothing of the grid enters the notch.
+the SRAMs to reach their M4 supply pins. Its supply pins are the M6 straps.
+
+The top's own cells have M1 and M2 rails, M5 straps (0.12 wide, pairs every 5.4) and M6
+straps (0.288 wide, pairs every 5.4), as in the slice. M5 and M6 stop 2 short of every
+slice. A mesh covers the whole L and nothing of the notch: M7 straps 0.544 wide in pairs
+every 10.8 run over the slices and join their M6 straps, and M8 and M9 straps 1.6 wide,
+one net every 12.5, carry the supply from the bumps. M9 is the top's supply pin layer.
+Vias between M6 and M7 use a cut pitch of 0.078 and those between M8 and M9 a cut pitch
+of 0.114, which the kit's rules need. The top routes signals on M2 to M7 only.
 
 The package is a flip-chip with bumps on a staggered 50 um pitch for each net, under
 16 um pads. For the drop analysis each bump is a set of source points on the M9 straps

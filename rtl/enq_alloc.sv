@@ -10,6 +10,7 @@ module enq_alloc
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic [LANES-1:0]                   head_valid,
+  input  logic [LANES-1:0][QUEUE_BITS-1:0]   head_queue,
   input  logic [LANES-1:0][ELEM_BITS-1:0]    head_data,
   input  logic [LANES-1:0][COUNT_BITS-1:0]   replay_count,
   input  logic [LANES-1:0]                   replay_free,
@@ -33,24 +34,20 @@ module enq_alloc
   logic [SLICE_QUEUES-1:0][LANES:0]          queue_room;
   logic [SEQ_BITS-1:0]                       seq;
 
-  logic [LANES-1:0][QUEUE_BITS-1:0]   lane_queue;
-  logic [LANES-1:0][SLICE_QUEUES-1:0] lane_select;
+  logic [LANES-1:0][SLICE_QUEUES-1:0]    lane_select;
   logic [LANES-1:0][LANE_COUNT_BITS-1:0] lane_offset;
-  logic [LANES-1:0][POINTER_BITS-1:0] lane_slot;
-  logic [LANES-1:0]                   lane_fits;
-  logic [LANES-1:0][COUNT_BITS:0]     replay_total;
-  logic [LANES-1:0]                   replay_room;
+  logic [LANES-1:0][POINTER_BITS-1:0]    lane_slot;
+  logic [LANES-1:0]                      lane_fits;
+  logic [LANES-1:0][COUNT_BITS:0]        replay_total;
+  logic [LANES-1:0]                      replay_room;
 
   // queue decode, and each lane's place among earlier lanes of its queue
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_queue[i]  = QUEUE_BITS'(head_data[i]);
-      lane_select[i] = head_valid[i] ? (SLICE_QUEUES'(1) << lane_queue[i]) : '0;
-    end
-    for (int i = 0; i < LANES; i++) begin
+      lane_select[i] = head_valid[i] ? (SLICE_QUEUES'(1) << head_queue[i]) : '0;
       lane_offset[i] = '0;
       for (int j = 0; j < LANES; j++)
-        if ((j < i) && head_valid[j] && (lane_queue[j] == lane_queue[i]))
+        if ((j < i) && head_valid[j] && (head_queue[j] == head_queue[i]))
           lane_offset[i] = lane_offset[i] + 1'b1;
     end
   end
@@ -104,7 +101,7 @@ module enq_alloc
     end
   end
 
-  // replay room, counting the line in S2 and the entries freed this cycle
+  // replay room, counting the line in S2 and the heads that leave this cycle
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       replay_total[i] = {1'b0, replay_count[i]} + (COUNT_BITS + 1)'(s2_valid[i]);
@@ -135,7 +132,7 @@ module enq_alloc
   end
 
   always_ff @(posedge clk) begin
-    s2_queue <= lane_queue;
+    s2_queue <= head_queue;
     s2_slot  <= lane_slot;
     s2_seq   <= seq;
     s2_data  <= head_data;

@@ -33,22 +33,23 @@ module enq_bank_arb
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int ROW_BITS  = SLOT_BITS - BANK_BITS;
 
-  logic [LANES-1:0]                   head_valid;
-  logic [LANES-1:0]                   head_ready;
-  logic [LANES-1:0][QUEUE_BITS-1:0]   head_queue;
-  logic [LANES-1:0][POINTER_BITS-1:0] head_slot;
-  logic [LANES-1:0][SEQ_BITS-1:0]     head_seq;
-  logic [LANES-1:0][ELEM_BITS-1:0]    head_data;
-  logic [LANES-1:0][BANK_BITS-1:0]    head_bank;
-  logic [LANES-1:0][POINTER_BITS-1:0] head_next;
-  logic [LANES-1:0][SLICE_QUEUES-1:0] head_select;
-  logic [LANES-1:0]                   head_contend;
-  logic [LANES-1:0][REPLAY_DEPTH-1:0] held_valid;
+  logic [LANES-1:0]                                   head_valid;
+  logic [LANES-1:0]                                   head_ready;
+  logic [LANES-1:0][QUEUE_BITS-1:0]                   head_queue;
+  logic [LANES-1:0][POINTER_BITS-1:0]                 head_slot;
+  logic [LANES-1:0][SEQ_BITS-1:0]                     head_seq;
+  logic [LANES-1:0][ELEM_BITS-1:0]                    head_data;
+  logic [LANES-1:0][BANK_BITS-1:0]                    head_bank;
+  logic [LANES-1:0][POINTER_BITS-1:0]                 head_next;
+  logic [LANES-1:0][SLICE_QUEUES-1:0]                 head_select;
+  logic [LANES-1:0]                                   head_contend;
+  logic [LANES-1:0][REPLAY_DEPTH-1:0]                 held_valid;
   logic [LANES-1:0][REPLAY_DEPTH-1:0][QUEUE_BITS-1:0] held_queue;
-  logic [LANES-1:0]                   replay_win;
-  logic [BANKS-1:0]                   busy;
-  logic [BANKS-1:0]                   taken;
-  logic [BANK_BITS-1:0]               request_bank;
+  logic [LANES-1:0]                                   replay_win;
+  logic [BANKS-1:0]                                   busy;
+  logic [BANKS-1:0]                                   taken;
+  logic [BANK_BITS-1:0]                               request_bank;
+  logic                                               request_first;
 
   logic [LANES-1:0][BANK_BITS-1:0]    lane_bank;
   logic [LANES-1:0][POINTER_BITS-1:0] lane_next;
@@ -65,12 +66,12 @@ module enq_bank_arb
   logic [SLICE_QUEUES-1:0]                   written_load;
   logic [SLICE_QUEUES-1:0][POINTER_BITS-1:0] written_value;
 
-  logic [BANKS-1:0]                 ce_next;
-  logic [BANKS-1:0]                 we_next;
-  logic [BANKS-1:0][ADDR_BITS-1:0]  addr_next;
-  logic [BANKS-1:0][ELEM_BITS-1:0]  wdata_next;
+  logic [BANKS-1:0]                ce_next;
+  logic [BANKS-1:0]                we_next;
+  logic [BANKS-1:0][ADDR_BITS-1:0] addr_next;
+  logic [BANKS-1:0][ELEM_BITS-1:0] wdata_next;
 
-  // replay entries, one fifo per lane
+  // replay FIFOs, one per lane
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
     enq_replay #(
       .DEPTH    (REPLAY_DEPTH),
@@ -101,8 +102,7 @@ module enq_bank_arb
     );
   end
 
-
-  // replay heads: the oldest ready head wins its bank
+  // the oldest ready replay head wins its bank
   always_comb begin
     for (int h = 0; h < LANES; h++) begin
       head_bank[h]    = BANK_BITS'(head_slot[h]);
@@ -122,7 +122,7 @@ module enq_bank_arb
           elder = (age < 0);
         beaten[o] = head_contend[o] && (o != h) && (head_bank[o] == head_bank[h]) && elder;
       end
-      replay_win[h] = head_contend[h] & ~(|beaten);
+      replay_win[h] = head_contend[h] & ~(|beaten) & ~(request_first && (request_bank == head_bank[h]));
     end
     for (int b = 0; b < BANKS; b++) begin
       busy[b] = 1'b0;
@@ -132,16 +132,24 @@ module enq_bank_arb
     // allocation counts a head as freed only when it is alone on its bank,
     // because the age compare does not fit in front of the allocation decision
     for (int h = 0; h < LANES; h++) begin
-      replay_free[h] = head_contend[h];
+      replay_free[h] = head_contend[h] & ~(request_first && (request_bank == head_bank[h]));
       for (int o = 0; o < LANES; o++)
         if ((o != h) && head_contend[o] && (head_bank[o] == head_bank[h]))
           replay_free[h] = 1'b0;
     end
   end
 
-  // drain read comes next
+  // the drain read comes next, but a read that lost its bank goes first in the
+  // following cycle, so that a drain port never pauses two cycles in a row
   assign request_bank = BANK_BITS'(request_slot);
-  assign drain_win    = request_valid & ~busy[request_bank];
+  assign drain_win    = request_valid & (request_first | ~busy[request_bank]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_first <= 1'b0;
+    else
+      request_first <= request_valid & ~drain_win;
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)

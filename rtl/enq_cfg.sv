@@ -24,7 +24,9 @@ module enq_cfg
   output logic [5:0]                    cfg_addr,
   output logic [31:0]                   cfg_wdata,
   input  logic [PORTS-1:0][31:0]        drop_count,
-  input  logic [PORTS-1:0][31:0]        ovf_count
+  input  logic [PORTS-1:0]              drop_pending,
+  input  logic [PORTS-1:0][31:0]        ovf_count,
+  input  logic [PORTS-1:0]              ovf_pending
 );
 
   // fabric side
@@ -115,6 +117,8 @@ module enq_cfg
     .data_out ({ack_sync, ready_sync})
   );
 
+  logic        hold_read;
+
   assign start = q_ready & request_sync & ~ack & ~busy_q;
 
   // after reset the request must be seen low on four edges in a row before
@@ -129,8 +133,8 @@ module enq_cfg
     end else begin
       recent <= {recent[1:0], request_sync};
       q_ready <= q_ready | ~(|{recent, request_sync});
-      busy_q <= start;
-      ack <= busy_q | (ack & request_sync);
+      busy_q <= start | (busy_q & hold_read);
+      ack <= (busy_q & ~hold_read) | (ack & request_sync);
     end
   end
 
@@ -158,6 +162,15 @@ module enq_cfg
       2'd1:    read_word = type_words[cmd_addr[3:0]];
       2'd2:    read_word = drop_count[cmd_addr[3:0]];
       default: read_word = ovf_count[cmd_addr[3:0]];
+    endcase
+  end
+
+  // a counter is read only while its carry is not in flight
+  always_comb begin
+    case (cmd_addr[5:4])
+      2'd2:    hold_read = ~cmd_write & drop_pending[cmd_addr[3:0]];
+      2'd3:    hold_read = ~cmd_write & ovf_pending[cmd_addr[3:0]];
+      default: hold_read = 1'b0;
     endcase
   end
 

@@ -54,8 +54,9 @@ module enq_drain_arb
     end
   end
 
-  // one read per cycle against a drain buffer credit
-  assign issue = (~request_valid | drain_win) & (|pending) & (credits != '0);
+  // one read per cycle against a drain buffer credit; a credit arriving in this
+  // cycle counts already, or the loop is one edge longer than the credits cover
+  assign issue = (~request_valid | drain_win) & (|pending) & ((credits != '0) | credit_return);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

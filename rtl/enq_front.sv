@@ -20,7 +20,9 @@ module enq_front
   input  logic [5:0]                         cfg_addr,
   input  logic [31:0]                        cfg_wdata,
   output logic [PORTS-1:0][31:0]             drop_count,
+  output logic [PORTS-1:0]                   drop_pending,
   output logic [PORTS-1:0][31:0]             ovf_count,
+  output logic [PORTS-1:0]                   ovf_pending,
 
   input  logic [SLICES-1:0][LANES-1:0]       ovf_valid,
   input  logic [SLICES-1:0][LANES-1:0][PORT_BITS-1:0] ovf_port,
@@ -176,45 +178,32 @@ module enq_front
 
   // drop counters
   for (genvar port = 0; port < PORTS; port++) begin : g_drop
-    logic        counter_clk;
-    logic        load;
-    logic        count;
-    logic [31:0] value;
-
-    assign load = cfg_write & (cfg_addr == {2'd2, 4'(port)});
-    assign count = (drop_events != 3'd0) & (cr_port == 4'(port));
-
-    enq_icg u_icg (
-      .clk     (clk_q),
-      .en      (load | count | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (counter_clk)
+    enq_counter #(
+      .ADD_BITS (3)
+    ) u_count (
+      .clk_q      (clk_q),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .load       (cfg_write & (cfg_addr == {2'd2, 4'(port)})),
+      .load_value (cfg_wdata),
+      .add        ((cr_port == 4'(port)) ? drop_events : 3'd0),
+      .value      (drop_count[port]),
+      .pending    (drop_pending[port])
     );
-
-    always_ff @(posedge counter_clk) begin
-      if (!rst_n) begin
-        value <= 32'd0;
-      end else if (load) begin
-        value <= cfg_wdata;
-      end else begin
-        value <= value + {29'd0, drop_events};
-      end
-    end
-
-    assign drop_count[port] = value;
   end
 
   // overflow counters
   enq_ovf_count u_ovf (
-    .clk_q     (clk_q),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ovf_valid (ovf_valid),
-    .ovf_port  (ovf_port),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .ovf_count (ovf_count)
+    .clk_q       (clk_q),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ovf_valid   (ovf_valid),
+    .ovf_port    (ovf_port),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .ovf_count   (ovf_count),
+    .ovf_pending (ovf_pending)
   );
 
 endmodule

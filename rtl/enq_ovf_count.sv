@@ -9,7 +9,8 @@ module enq_ovf_count
   input  logic                                  cfg_write,
   input  logic [5:0]                            cfg_addr,
   input  logic [31:0]                           cfg_wdata,
-  output logic [PORTS-1:0][31:0]                ovf_count
+  output logic [PORTS-1:0][31:0]                ovf_count,
+  output logic [PORTS-1:0]                      ovf_pending
 );
 
   localparam int EVENTS = SLICES * LANES;
@@ -74,32 +75,18 @@ module enq_ovf_count
 
   // counters
   for (genvar port = 0; port < PORTS; port++) begin : g_count
-    logic        counter_clk;
-    logic        load;
-    logic        count;
-    logic [31:0] value;
-
-    assign load = cfg_write & (cfg_addr == {2'd3, 4'(port)});
-    assign count = sum_q[port] != '0;
-
-    enq_icg u_icg (
-      .clk     (clk_q),
-      .en      (load | count | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (counter_clk)
+    enq_counter #(
+      .ADD_BITS (SUM_BITS)
+    ) u_count (
+      .clk_q      (clk_q),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .load       (cfg_write & (cfg_addr == {2'd3, 4'(port)})),
+      .load_value (cfg_wdata),
+      .add        (sum_q[port]),
+      .value      (ovf_count[port]),
+      .pending    (ovf_pending[port])
     );
-
-    always_ff @(posedge counter_clk) begin
-      if (!rst_n) begin
-        value <= 32'd0;
-      end else if (load) begin
-        value <= cfg_wdata;
-      end else begin
-        value <= value + {{(32-SUM_BITS){1'b0}}, sum_q[port]};
-      end
-    end
-
-    assign ovf_count[port] = value;
   end
 
 endmodule

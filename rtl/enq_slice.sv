@@ -24,8 +24,9 @@ module enq_slice
   output logic                           scan_out
 );
 
-  // replay ages span at most 4 * REPLAY_DEPTH lines, kept under half the sequence range
-  localparam int SEQ_BITS     = $clog2(LANES * REPLAY_DEPTH + 1) + 1;
+  // the oldest replay entry leaves at least every other cycle, so live entries
+  // span at most 2 * LANES * REPLAY_DEPTH lines, under half the sequence range
+  localparam int SEQ_BITS     = $clog2(2 * LANES * REPLAY_DEPTH + 1) + 1;
   localparam int QUEUE_BITS   = $clog2(SLICE_QUEUES);
   localparam int SLOT_BITS    = $clog2(QUEUE_SLOTS);
   localparam int POINTER_BITS = SLOT_BITS + 1;
@@ -39,6 +40,7 @@ module enq_slice
   logic [LANES-1:0][ELEM_BITS-1:0] s0_data;
 
   logic [LANES-1:0]                head_valid;
+  logic [LANES-1:0][QUEUE_BITS-1:0] head_queue;
   logic [LANES-1:0][PORT_BITS-1:0] head_port;
   logic [LANES-1:0][ELEM_BITS-1:0] head_data;
   logic                            hold_next;
@@ -67,11 +69,13 @@ module enq_slice
   logic [BANKS-1:0]                read_bank;
   logic [ELEM_BITS-1:0]            read_data;
 
-  // input pins
+  // the reset pin is registered like the other inputs, so the slice leaves
+  // reset one edge after rst_q_n rises
   always_ff @(posedge clk_q) begin
     rst_n <= rst_q_n;
   end
 
+  // input pins
   always_ff @(posedge clk_q) begin
     if (!rst_n) begin
       s0_valid      <= '0;
@@ -87,7 +91,7 @@ module enq_slice
     s0_data <= in_data;
   end
 
-  // S1: input queue and allocation
+  // S1 input queue and allocation
   enq_inq u_inq (
     .clk        (clk_q),
     .rst_n      (rst_n),
@@ -97,6 +101,7 @@ module enq_slice
     .in_data    (s0_data),
     .take       (take),
     .head_valid (head_valid),
+    .head_queue (head_queue),
     .head_port  (head_port),
     .head_data  (head_data),
     .hold_next  (hold_next)
@@ -109,6 +114,7 @@ module enq_slice
     .clk          (clk_q),
     .rst_n        (rst_n),
     .head_valid   (head_valid),
+    .head_queue   (head_queue),
     .head_data    (head_data),
     .replay_count (replay_count),
     .replay_free  (replay_free),
@@ -123,7 +129,7 @@ module enq_slice
     .s2_data      (s2_data)
   );
 
-  // S2: bank arbitration and drain requests
+  // S2 bank arbitration and drain requests
   enq_bank_arb #(
     .REPLAY_DEPTH (REPLAY_DEPTH),
     .SEQ_BITS     (SEQ_BITS)

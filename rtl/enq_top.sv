@@ -72,7 +72,9 @@ module enq_top
   logic [5:0]             cfg_addr;
   logic [31:0]            cfg_wdata;
   logic [PORTS-1:0][31:0] drop_count;
+  logic [PORTS-1:0]       drop_pending;
   logic [PORTS-1:0][31:0] ovf_count;
+  logic [PORTS-1:0]       ovf_pending;
 
   enq_cfg u_cfg (
     .clk_q         (clk_q),
@@ -96,7 +98,9 @@ module enq_top
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
     .drop_count    (drop_count),
-    .ovf_count     (ovf_count)
+    .drop_pending  (drop_pending),
+    .ovf_count     (ovf_count),
+    .ovf_pending   (ovf_pending)
   );
 
   // hold junction
@@ -119,29 +123,31 @@ module enq_top
   logic [SLICES-1:0][LANES-1:0][PORT_BITS-1:0] ovf_port;
 
   enq_front u_front (
-    .clk_q       (clk_q),
-    .rst_n       (rst_q_sync_n),
-    .slices_live (slice_rst_n),
-    .stall       (stall),
-    .scan_en     (scan_en),
-    .wr_valid    (wr_valid),
-    .wr_ready    (wr_ready),
-    .wr_port     (wr_port),
-    .wr_data     (wr_data),
-    .cr_valid    (cr_valid),
-    .cr_port     (cr_port),
-    .port_range  (port_range),
-    .queue_type  (queue_type),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .drop_count  (drop_count),
-    .ovf_count   (ovf_count),
-    .ovf_valid   (ovf_valid),
-    .ovf_port    (ovf_port),
-    .bus_valid   (bus_valid),
-    .bus_port    (bus_port),
-    .bus_data    (bus_data)
+    .clk_q        (clk_q),
+    .rst_n        (rst_q_sync_n),
+    .slices_live  (slice_rst_n),
+    .stall        (stall),
+    .scan_en      (scan_en),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_port      (wr_port),
+    .wr_data      (wr_data),
+    .cr_valid     (cr_valid),
+    .cr_port      (cr_port),
+    .port_range   (port_range),
+    .queue_type   (queue_type),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .drop_count   (drop_count),
+    .drop_pending (drop_pending),
+    .ovf_count    (ovf_count),
+    .ovf_pending  (ovf_pending),
+    .ovf_valid    (ovf_valid),
+    .ovf_port     (ovf_port),
+    .bus_valid    (bus_valid),
+    .bus_port     (bus_port),
+    .bus_data     (bus_data)
   );
 
   // bus repeaters, one for each arm
@@ -179,53 +185,184 @@ module enq_top
     .out_data  (north_data)
   );
 
-  // slices with their drain buffers and notification registers
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    logic [PORT_BITS-1:0]          in_port;
-    logic [LINE_BITS-1:0]          in_data;
-    logic                          slice_dr_valid;
-    logic [ELEM_BITS-1:0]          slice_dr_data;
-    logic [QID_BITS-1:0]           slice_dr_qid;
-    logic                          dr_credit;
-    logic [BANKS-1:0]              slice_nt_valid;
-    logic [BANKS*QID_BITS-1:0]     slice_nt_qid;
+  // slices
+  logic [SLICES-1:0]                          slice_dr_valid;
+  logic [SLICES-1:0][ELEM_BITS-1:0]           slice_dr_data;
+  logic [SLICES-1:0][QID_BITS-1:0]            slice_dr_qid;
+  logic [SLICES-1:0]                          dr_credit;
+  logic [SLICES-1:0][BANKS-1:0]               slice_nt_valid;
+  logic [SLICES-1:0][BANKS*QID_BITS-1:0]      slice_nt_qid;
 
-    if (slice < SOUTH_SLICES) begin : g_south
-      assign in_port = south_port;
-      assign in_data = south_data;
-    end else begin : g_north
-      assign in_port = north_port;
-      assign in_data = north_data;
-    end
+  enq_slice u_slice0 (
+    .clk_q     (clk_q),
+    .rst_q_n   (slice_rst_n),
+    .in_valid  (slice_valid[0]),
+    .in_port   ({LANES{south_port}}),
+    .in_data   (south_data),
+    .hold      (hold[0]),
+    .ovf_valid (ovf_valid[0]),
+    .ovf_port  (ovf_port[0]),
+    .dr_valid  (slice_dr_valid[0]),
+    .dr_credit (dr_credit[0]),
+    .dr_data   (slice_dr_data[0]),
+    .dr_qid    (slice_dr_qid[0]),
+    .nt_valid  (slice_nt_valid[0]),
+    .nt_qid    (slice_nt_qid[0]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[0]),
+    .scan_out  (scan_out[0])
+  );
 
-    enq_slice u_slice (
-      .clk_q     (clk_q),
-      .rst_q_n   (slice_rst_n),
-      .in_valid  (slice_valid[slice]),
-      .in_port   ({LANES{in_port}}),
-      .in_data   (in_data),
-      .hold      (hold[slice]),
-      .ovf_valid (ovf_valid[slice]),
-      .ovf_port  (ovf_port[slice]),
-      .dr_valid  (slice_dr_valid),
-      .dr_credit (dr_credit),
-      .dr_data   (slice_dr_data),
-      .dr_qid    (slice_dr_qid),
-      .nt_valid  (slice_nt_valid),
-      .nt_qid    (slice_nt_qid),
-      .scan_en   (scan_en),
-      .scan_in   (scan_in[slice]),
-      .scan_out  (scan_out[slice])
-    );
+  enq_slice u_slice1 (
+    .clk_q     (clk_q),
+    .rst_q_n   (slice_rst_n),
+    .in_valid  (slice_valid[1]),
+    .in_port   ({LANES{south_port}}),
+    .in_data   (south_data),
+    .hold      (hold[1]),
+    .ovf_valid (ovf_valid[1]),
+    .ovf_port  (ovf_port[1]),
+    .dr_valid  (slice_dr_valid[1]),
+    .dr_credit (dr_credit[1]),
+    .dr_data   (slice_dr_data[1]),
+    .dr_qid    (slice_dr_qid[1]),
+    .nt_valid  (slice_nt_valid[1]),
+    .nt_qid    (slice_nt_qid[1]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[1]),
+    .scan_out  (scan_out[1])
+  );
 
+  enq_slice u_slice2 (
+    .clk_q     (clk_q),
+    .rst_q_n   (slice_rst_n),
+    .in_valid  (slice_valid[2]),
+    .in_port   ({LANES{south_port}}),
+    .in_data   (south_data),
+    .hold      (hold[2]),
+    .ovf_valid (ovf_valid[2]),
+    .ovf_port  (ovf_port[2]),
+    .dr_valid  (slice_dr_valid[2]),
+    .dr_credit (dr_credit[2]),
+    .dr_data   (slice_dr_data[2]),
+    .dr_qid    (slice_dr_qid[2]),
+    .nt_valid  (slice_nt_valid[2]),
+    .nt_qid    (slice_nt_qid[2]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[2]),
+    .scan_out  (scan_out[2])
+  );
+
+  enq_slice u_slice3 (
+    .clk_q     (clk_q),
+    .rst_q_n   (slice_rst_n),
+    .in_valid  (slice_valid[3]),
+    .in_port   ({LANES{south_port}}),
+    .in_data   (south_data),
+    .hold      (hold[3]),
+    .ovf_valid (ovf_valid[3]),
+    .ovf_port  (ovf_port[3]),
+    .dr_valid  (slice_dr_valid[3]),
+    .dr_credit (dr_credit[3]),
+    .dr_data   (slice_dr_data[3]),
+    .dr_qid    (slice_dr_qid[3]),
+    .nt_valid  (slice_nt_valid[3]),
+    .nt_qid    (slice_nt_qid[3]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[3]),
+    .scan_out  (scan_out[3])
+  );
+
+  enq_slice u_slice4 (
+    .clk_q     (clk_q),
+    .rst_q_n   (slice_rst_n),
+    .in_valid  (slice_valid[4]),
+    .in_port   ({LANES{south_port}}),
+    .in_data   (south_data),
+    .hold      (hold[4]),
+    .ovf_valid (ovf_valid[4]),
+    .ovf_port  (ovf_port[4]),
+    .dr_valid  (slice_dr_valid[4]),
+    .dr_credit (dr_credit[4]),
+    .dr_data   (slice_dr_data[4]),
+    .dr_qid    (slice_dr_qid[4]),
+    .nt_valid  (slice_nt_valid[4]),
+    .nt_qid    (slice_nt_qid[4]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[4]),
+    .scan_out  (scan_out[4])
+  );
+
+  enq_slice u_slice5 (
+    .clk_q     (clk_q),
+    .rst_q_n   (slice_rst_n),
+    .in_valid  (slice_valid[5]),
+    .in_port   ({LANES{north_port}}),
+    .in_data   (north_data),
+    .hold      (hold[5]),
+    .ovf_valid (ovf_valid[5]),
+    .ovf_port  (ovf_port[5]),
+    .dr_valid  (slice_dr_valid[5]),
+    .dr_credit (dr_credit[5]),
+    .dr_data   (slice_dr_data[5]),
+    .dr_qid    (slice_dr_qid[5]),
+    .nt_valid  (slice_nt_valid[5]),
+    .nt_qid    (slice_nt_qid[5]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[5]),
+    .scan_out  (scan_out[5])
+  );
+
+  enq_slice u_slice6 (
+    .clk_q     (clk_q),
+    .rst_q_n   (slice_rst_n),
+    .in_valid  (slice_valid[6]),
+    .in_port   ({LANES{north_port}}),
+    .in_data   (north_data),
+    .hold      (hold[6]),
+    .ovf_valid (ovf_valid[6]),
+    .ovf_port  (ovf_port[6]),
+    .dr_valid  (slice_dr_valid[6]),
+    .dr_credit (dr_credit[6]),
+    .dr_data   (slice_dr_data[6]),
+    .dr_qid    (slice_dr_qid[6]),
+    .nt_valid  (slice_nt_valid[6]),
+    .nt_qid    (slice_nt_qid[6]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[6]),
+    .scan_out  (scan_out[6])
+  );
+
+  enq_slice u_slice7 (
+    .clk_q     (clk_q),
+    .rst_q_n   (slice_rst_n),
+    .in_valid  (slice_valid[7]),
+    .in_port   ({LANES{north_port}}),
+    .in_data   (north_data),
+    .hold      (hold[7]),
+    .ovf_valid (ovf_valid[7]),
+    .ovf_port  (ovf_port[7]),
+    .dr_valid  (slice_dr_valid[7]),
+    .dr_credit (dr_credit[7]),
+    .dr_data   (slice_dr_data[7]),
+    .dr_qid    (slice_dr_qid[7]),
+    .nt_valid  (slice_nt_valid[7]),
+    .nt_qid    (slice_nt_qid[7]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[7]),
+    .scan_out  (scan_out[7])
+  );
+
+  // drain buffers and notification registers beside the notch
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_port
     enq_drain_buf u_drain (
       .clk_q     (clk_q),
       .rst_n     (rst_q_sync_n),
       .scan_en   (scan_en),
-      .in_valid  (slice_dr_valid),
-      .in_data   (slice_dr_data),
-      .in_qid    (slice_dr_qid),
-      .credit    (dr_credit),
+      .in_valid  (slice_dr_valid[slice]),
+      .in_data   (slice_dr_data[slice]),
+      .in_qid    (slice_dr_qid[slice]),
+      .credit    (dr_credit[slice]),
       .out_valid (dr_valid[slice]),
       .out_ready (dr_ready[slice]),
       .out_data  (dr_data[slice*ELEM_BITS +: ELEM_BITS]),
@@ -236,12 +373,12 @@ module enq_top
       if (!rst_q_sync_n) begin
         nt_valid[slice*BANKS +: BANKS] <= '0;
       end else begin
-        nt_valid[slice*BANKS +: BANKS] <= slice_nt_valid;
+        nt_valid[slice*BANKS +: BANKS] <= slice_nt_valid[slice];
       end
     end
 
     always_ff @(posedge clk_q) begin
-      nt_qid[slice*BANKS*QID_BITS +: BANKS*QID_BITS] <= slice_nt_qid;
+      nt_qid[slice*BANKS*QID_BITS +: BANKS*QID_BITS] <= slice_nt_qid[slice];
     end
   end
 
