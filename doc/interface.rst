@@ -133,8 +133,9 @@ moment it is given a slot until the drain has read it from the bank. Elements th
 have been read into the drain buffer no longer count. While ``dr_ready[s]`` is low, port
 ``s`` reads ahead until its buffer holds eight elements or its queues are empty, so
 such elements can number up to eight, and with the drain port stalled a queue can
-have up to 40 elements between the buffer and the slots. Whether a queue is full therefore depends on drain
-timing, and a test of the limit must wait until the drain has settled.
+have up to 40 elements between the buffer and the slots. Whether a queue is full
+therefore depends on drain timing, and a test of the limit must wait until the drain
+has settled.
 
 After a queue-domain reset every queue is empty and its next element takes slot 0,
 which lies in bank 0.
@@ -271,8 +272,9 @@ than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that is not in the ma
 gets an ERROR response and changes nothing.
 
 The registers are held in the queue domain. Every access crosses into it and back, so
-``ahb_hreadyout`` stays low for several cycles of ``clk_f`` (typically 8 to 12) before an
-OKAY response. An ERROR response takes the two cycles that AHB-Lite prescribes
+``ahb_hreadyout`` stays low for several cycles of ``clk_f`` before an OKAY response:
+7 data-phase cycles for a read and 9 for a write when the slave is idle, and one or
+two more when a transfer follows another at once. An ERROR response takes the two cycles that AHB-Lite prescribes
 (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
 
 .. list-table:: Register map (byte addresses)
