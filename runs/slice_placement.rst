@@ -21,9 +21,13 @@ REPLAY_DEPTH   cells    flops   area (um2)   SLVT   register-to-register slack
 3              30,675   8,071   10,387       18.3%
 =============  =======  ======  ===========  =====  =========================
 
-The planned 24,000 cells is not reached at any depth. Depth 1 comes nearest (15% over)
-and becomes the RTL default, provided the bench still measures the random throughput
-target with it. ``-noabc`` gave 3.5% more cells for the same slack, so the default
+The planned 24,000 cells is not reached at any depth. Depth 1 comes nearest (15% over),
+but with it the bench's ``spread`` run measured 0.991 lines per cycle against the
+required 1.0 (random traffic 0.982), so the RTL keeps depth 2. On the final RTL depth 2
+synthesizes to 29,796 cells (7,579 flops, 4,541 um2 of standard cells), and the outline
+was derived again from that count: 4,541 + 553 for scan + 90 for taps + 5,618 for the
+SRAMs is 10,801 um2, a core of 20,002 um2 at 54%, 90.126 um wide over the same 822
+rows, and an outline of 91.206 x 224.10 um (run 6). ``-noabc`` gave 3.5% more cells for the same slack, so the default
 script stays.
 
 Outline
@@ -42,8 +46,8 @@ core at 54%                                            19,454
 
 The two SRAMs of a column stand 168.24 um tall, and the drain logic and the east pins
 need the rows above them, so the core keeps 822 rows (221.94 um) and takes its width
-from the area, 87.642 um. The outline is 88.722 x 224.10 um against the first cut of
-86 x 224.
+from the area, 87.642 um. The outline was 88.722 x 224.10 um against the first cut of
+86 x 224, until run 6 re-derived it for depth 2.
 
 Placement
 ---------
@@ -67,6 +71,7 @@ run                                           WNS (ps)  TNS     cells    SLVT   
 1, first complete run                         +5.0      0       27,793   12.8%   55%    13,838
 2, scan_en buffered, supplies connected       -9.0      -15     28,244   12.6%   55.3%  0
 5, RTL after the allocation rework            +37.3     0       27,291   13.3%   54.7%  0
+6, REPLAY_DEPTH 2, outline 91.206 wide        +34.3     0       29,878   16.2%   56%    0
 ============================================  ========  ======  =======  ======  =====  ====
 
 In run 2 the worst paths ran from the input queue's count through the allocation's

@@ -26,9 +26,9 @@ export HOLD_BUF_CELL          = $(PLATFORM_MIN_BUFFER_LVT)
 export ABC_DRIVER_CELL        = $(PLATFORM_MIN_BUFFER_LVT)
 export CTS_BUF_LIST           = $(PLATFORM_CTS_BUFFERS_LVT)
 
-# floorplan: outline 88.722 x 224.1 um, core from 54% utilization at the first synthesis
-export DIE_AREA            = 0 0 88.722 224.100
-export CORE_AREA           = 0.540 1.080 88.182 223.020
+# floorplan: outline 91.206 x 224.1 um, core from 54% utilization at synthesis (REPLAY_DEPTH 2)
+export DIE_AREA            = 0 0 91.206 224.100
+export CORE_AREA           = 0.540 1.080 90.666 223.020
 export FOOTPRINT_TCL       = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(SLICE_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl

@@ -1,6 +1,3 @@
-// Overwrite model of the fakeram_256x128 macro for simulation. The kit's own
-// model ORs each write into the stored word, which corrupts a reused slot.
-// Reads keep the macro's behaviour: old data on a write, X without ce_in.
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -12,6 +9,8 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
+  // a write replaces the word, where the kit's model ORs it into the old one;
+  // reads behave as on the macro, with old data on a write and X without ce_in
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
