@@ -588,3 +588,37 @@ above, not on a run; the 3-queue run at depth 2 checks progress by the oldest-wr
 assertion rather than full liveness; the SRAM's one-edge delay, notifications, the top
 drain buffer and its credit loop, validation and resets are outside both models. Each
 counterexample is a run of the testbench (``hold_stall`` and ``replay_room``).
+
+Sizes
+-----
+
+The planned sizes were checked at the first synthesis of the full RTL and corrected
+from the counts (run records in runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First plan
+     - Synthesized
+     - Flops
+     - Main contributors
+   * - ``enq_slice``, ``REPLAY_DEPTH`` 2
+     - 24,000
+     - 29,796
+     - 7,579
+     - input queue (7 x 532 bits), replay entries, S0 to S2 registers, tails and
+       pointers of 32 queues
+   * - ``enq_top``, own cells
+     - 15,000
+     - about 47,500
+     - 15,850
+     - drain buffers (9,952 flops for 8 x 9 entries of 136 bits with their input
+       registers), front end (3,412), repeaters (1,064), configuration (927)
+
+``REPLAY_DEPTH`` is the slice's area parameter. Depth 1 gives 27,679 cells but holds
+only 0.991 lines per cycle on spread traffic against the required 1.0, so the design
+uses depth 2. The slice is therefore planned at 30,000 cells and the top's own logic at
+48,000. The top's growth over the first plan comes from the credit-based drain that the
+first review required (finding R3): each drain port needs eight buffered elements to
+cover its credit loop at one element per cycle.

@@ -21,9 +21,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "enq_slice"
-lef = "build/enq_slice/views/enq_slice.lef"
+lef = "build/enq_top/slice_view/enq_slice.lef"
 gds = "build/enq_slice/results/asap7/enq_slice/base/6_final.gds"
-lib = { slow = "build/enq_slice/views/enq_slice_slow.lib", fast = "build/enq_slice/views/enq_slice_fast.lib", typical = "build/enq_slice/views/enq_slice_typical.lib" }
+lib = { slow = "build/enq_top/slice_view/enq_slice_slow.lib", fast = "build/enq_top/slice_view/enq_slice_fast.lib", typical = "build/enq_top/slice_view/enq_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
