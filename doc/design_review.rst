@@ -27,7 +27,8 @@ First review
      - S1 allocates only when every lane the line uses keeps one entry free, counting
        the entries in use, one more for the S2 line, less those freed in the cycle,
        all from registered state.
-     - pipeline model; bench run ``replay_room``
+     - pipeline model (fails without the S2 term, passes with it); bench run
+       ``replay_room`` passes
    * - R2
      - The backpressure threshold was one line short. Lines launched in the cycles
        before the junction register stops the bus still arrive, and the sixth line of
@@ -35,7 +36,8 @@ First review
      - serious
      - The threshold is derived from the stage count (4 lines, see the plan) and the
        input queue holds 7 lines.
-     - message model; bench run ``hold_stall``
+     - message model (fails at threshold 3, passes at 4); bench run ``hold_stall``
+       passes
    * - R3
      - The drain ready loop was longer than its buffering. The slice saw a falling
        ``dr_ready`` two cycles late and sent three more elements into a one-entry
@@ -43,7 +45,8 @@ First review
      - serious
      - Credit-based drain: an 8-entry buffer per port at the top alone sees
        ``dr_ready``, and the slice reads only against credits that cover the loop.
-     - bench run ``drain_stalls``; ``spread`` for one element per cycle
+     - bench runs ``drain_stalls`` and ``overflow`` pass, after the credit loop was
+       shortened to eight edges; ``spread`` holds one line per cycle
    * - R4
      - A fabric reset alone in mid-access broke the AHB handshake: the held address,
        data and request toggle were cleared while the queue side was still
@@ -51,39 +54,41 @@ First review
      - serious
      - Four-phase level handshake, holding registers without reset, one action per
        rising request, ERROR while the queue domain is in reset.
-     - bench runs ``reset_f`` and ``reset_q``
+     - bench runs ``reset_f`` and ``reset_q`` pass
    * - R5
      - The hold path did not fit the boundary budgets once skew and OCV were counted.
      - serious
      - Hold is registered once more at the junction of the arms, the front end is
        stalled through clock-gate enables, and the slice ports are registered with
        about 150 ps inside the slice.
-     - placed timing of the hold path at SS (run records); flat timing after routing
-       (not run yet)
+     - placed timing at SS of both levels with the slice's 730 ps port budgets (run
+       records); flat timing after routing not run yet
    * - R6
      - The strips were too thin for the drains: the north strip beside N2 needed 131%
        of its derated tracks.
      - serious
      - Slice reshaped, strips widened, bus north over N0 on M7, W1's drain through a
        seam channel, and a track budget for every strip and channel.
-     - track budget in the plan; top global route with no overflow (run records)
+     - track budget in the plan (every strip and channel at most 69%); the top's
+       global route has not completed yet, so this row stays open
    * - R7
      - Write latency read from notifications included their own register stages.
      - minor
      - The notification offset (2 edges) is specified and subtracted by the bench.
-     - bench figure ``write_latency_cycles``
+     - bench figure ``write_latency_cycles`` is 7 for slices 0, 2, 4 and 7
    * - R8
      - The kit's SRAM model ORs each write into the old word, so a reused slot reads
        old data ORed with new in the project's own simulations.
      - minor
      - The project's simulations use an overwrite model of the macro, which is also its
        sign-off model; read data is captured in the cycle after the read.
-     - bench run ``random_workload``, which wraps queues
+     - bench run ``random_workload``, which writes about 40 elements to each queue
+       on average, so most queues wrap their 32 slots
    * - R9
      - The top's own cell count was understated.
      - minor
      - Counted at the first synthesis and the planned size corrected.
-     - first synthesis record
+     - first synthesis: about 47,500 own cells; the plan's sizes are corrected
    * - R10
      - One scan chain pair cannot serve two clock domains when chains stay within one.
      - minor
@@ -112,7 +117,8 @@ Second review
      - serious
      - ``enq_rst_sync`` follows its two asynchronous stages with two plain flops, and
        all logic is reset from the last one, so both reset edges are clocked and timed.
-     - timing of the reset nets at sign-off; bench runs ``reset_q`` and ``reset_f``
+     - bench runs ``reset_q`` and ``reset_f`` pass; timing of the reset nets at
+       sign-off not run yet
    * - S2
      - Stalling the front end by clock gating repeats lines and credits. With the bus
        register gated and its valids left high, the repeater and S0 copy the line in
@@ -122,7 +128,7 @@ Second review
      - Only the payload registers of F1, F2 and the bus are gated. The valids,
        ``cr_valid``, ``wr_ready`` and the skid run on the free clock, and the bus valids
        and ``cr_valid`` are low while the front end is stalled.
-     - message model; bench run ``hold_stall``
+     - message model (fails with gated valids); bench run ``hold_stall`` passes
    * - S3
      - The first outline left no seam between the rows for W1's drain (about 174
        wires, 8.6 um of tracks) and no rows beside the notch for the drain buffers of
@@ -131,4 +137,5 @@ Second review
      - The outline includes a seam channel between the rows and a strip along the
        notch edges for the drain buffers, and the top is placed and globally routed
        before the outline is frozen.
-     - top floorplan and global route (run records)
+     - top floorplan (seam 12 um, notch strip 26.9 um); the top's global route has not
+       completed yet, so this row stays open

@@ -37,15 +37,18 @@ top-synth: $(PLATFORM_OUT)/platform.mk
 top-floorplan: $(PLATFORM_OUT)/platform.mk
 	$(call orfs_run,$(TOP_WORK),enq_top,$(TOP_FLOW),floorplan)
 
+# the placed database includes the flow's setup repair after legalization
 top-place: $(PLATFORM_OUT)/platform.mk
-	$(call orfs_run,$(TOP_WORK),enq_top,$(TOP_FLOW),place)
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/enq_top_placed.odb
+	$(call orfs_run,$(TOP_WORK),enq_top,$(TOP_FLOW),place place_repair_timing)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_WORK)/enq_top_placed.odb
 	$(TOP_ENV) DESIGN_DB=$(TOP_WORK)/enq_top_placed.odb DESIGN_SDC=constraints/enq_top.func.sdc \
 	  $(TOP_OPENROAD) flow/common/report_placed.tcl | tee $(TOP_WORK)/placed_timing.rpt
 
-top-grt: top-place
+# fails on any overflow, after printing the strip and channel budget
+top-grt:
 	$(TOP_ENV) PROJECT_ROOT=$(CURDIR) DESIGN_DB=$(TOP_WORK)/enq_top_placed.odb DESIGN_SDC=constraints/enq_top.func.sdc \
-	  $(TOP_OPENROAD) flow/enq_top/global_route.tcl | tee $(TOP_WORK)/global_route.rpt
+	  $(TOP_OPENROAD) flow/enq_top/global_route.tcl > $(TOP_WORK)/global_route.rpt 2>&1; \
+	status=$$?; grep -v '^\[WARNING STA' $(TOP_WORK)/global_route.rpt | tail -40; exit $$status
 
 top-image:
 	$(TOP_ENV) PROJECT_ROOT=$(CURDIR) DESIGN_DB=$(TOP_WORK)/enq_top_placed.odb DESIGN_IMAGE=$(TOP_WORK)/enq_top_placed.png \

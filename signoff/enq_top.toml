@@ -25,6 +25,51 @@ lef = "build/enq_top/slice_view/enq_slice.lef"
 gds = "build/enq_slice/results/asap7/enq_slice/base/6_final.gds"
 lib = { slow = "build/enq_top/slice_view/enq_slice_slow.lib", fast = "build/enq_top/slice_view/enq_slice_fast.lib", typical = "build/enq_top/slice_view/enq_slice_typical.lib" }
 
+# ports that the specification gives no budget in functional mode
+[[timing.port]]
+name = "scan_in[9]"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[9]"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.455]
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

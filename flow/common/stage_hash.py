@@ -74,6 +74,14 @@ def stage_hashes(variables, stages_of, installed):
     per_stage = {stage: [] for stage, _ in STAGES}
     for name in sorted(set(variables) - {"DESIGN_CONFIG"}):
         per_stage[stages_of.get(name, STAGES[0][0])].append(setting(name, variables[name], installed))
+    # hooks source further scripts that no variable names, so the floorplan and every
+    # later stage also follow the content of the level's and the shared script folders
+    config = variables.get("DESIGN_CONFIG")
+    if config:
+        folders = [os.path.dirname(config), os.path.join(os.path.dirname(os.path.dirname(config)), "common")]
+        scripts = sorted(path for folder in folders for path in glob.glob(os.path.join(folder, "*"))
+                         if os.path.isfile(path) and not path.endswith(".mk"))
+        per_stage["floorplan"].append("hooks=" + " ".join(f"{os.path.basename(path)}@{file_digest(path)}" for path in scripts))
     chain = hashlib.sha256()
     hashes = {}
     for stage, _ in STAGES:

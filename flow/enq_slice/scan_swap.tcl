@@ -28,9 +28,15 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# reset synchronizer stages keep their asynchronous reset and stay off the chains
 set plain 0
+set asynchronous 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match DFFASRHQN* [$master getName]]} {
+    incr asynchronous
+    continue
+  }
   if {[$master isSequential] && ![$master isBlock] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
     incr plain
     utl::warn FLW 922 "[$inst getName] ([$master getName]) has no scan flop"
@@ -39,4 +45,4 @@ foreach inst [$block getInsts] {
 if {$plain} {
   utl::error FLW 923 "$plain flops left without scan"
 }
-utl::info FLW 924 "$swapped flops swapped for scan flops"
+utl::info FLW 924 "$swapped flops swapped for scan flops, $asynchronous asynchronous-reset flops left plain"

@@ -34,13 +34,20 @@ export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/die.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/slices.tcl
-export MACRO_ROWS_HALO_X   = 2
+# Rows stop half a channel (10) short of the slices' sides, so vertical channels carry wires
+# only. The seam keeps rows, since W1's drain buffer sits there beside the notch corner.
+export MACRO_ROWS_HALO_X   = 5
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 
-# placement
-export PLACE_DENSITY     = 0.55
-export GPL_TIMING_DRIVEN = 1
+# placement: the bus nets span whole rows of slices, where the top has only M7, so the placer's
+# congestion estimate sees overflow that no cell move can relieve and is left out
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# the stock reports at every stage take minutes at this size, and the top's own reports replace them
+export SKIP_REPORT_METRICS = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

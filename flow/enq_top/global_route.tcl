@@ -8,7 +8,8 @@ source $::env(TOP_FLOW_DIR)/outline.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 set report_dir [file dirname $design_db]
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
+# the route finishes even when congested, so that the overflow and the budget below are reported
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 write_guides $report_dir/enq_top.guide
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -82,3 +83,11 @@ foreach {name vertical position low high width} $cuts {
   set capacity [expr {$width * $per_um * 0.75}]
   puts [format "%-26s %8.1f %8d %8.0f %5.0f%%" $name $width $demand $capacity [expr {100.0 * $demand / $capacity}]]
 }
+
+set stream [open $report_dir/congestion.rpt]
+set overflowed [regexp -all {violation type} [read $stream]]
+close $stream
+if {$overflowed} {
+  error "global route: $overflowed congested gcells, listed in $report_dir/congestion.rpt"
+}
+puts "global route: no overflow"

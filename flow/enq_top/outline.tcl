@@ -19,8 +19,13 @@ set wide [expr {3 * $slice_width + 2 * $channel + $notch_west_strip}]
 set quarter [expr {ceil(max($tall, $wide) / $grid) * $grid}]
 set side [expr {2 * $quarter}]
 
-# lower-left three quarters of a square of side 2Q
+# lower-left three quarters of a square of side 2Q; rows stop four rows short of the horizontal
+# edges, so that the outer rails and the straps that end on them stay inside the die
 set die_polygon [list 0 0 $side 0 $side $quarter $quarter $quarter $quarter $side 0 $side]
+set core_bottom $grid
+set core_notch [expr {$quarter - $grid}]
+set core_top [expr {$side - $grid}]
+set core_polygon [list 0 $core_bottom $side $core_bottom $side $core_notch $quarter $core_notch $quarter $core_top 0 $core_top]
 
 # slots: south row from the east edge, north row from the west edge
 set pitch [expr {$slice_width + $channel}]

@@ -8,7 +8,9 @@ foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(SLICE_DB)
 source $::env(PLATFORM_BUILD)/layer_rc.tcl
 
-# the slice's own constraints drive no clock port, so no driver is counted into the arcs
+# with timing_view set the slice's constraints put no driver on the clock port, which
+# write_timing_model would otherwise count into every arc
+set ::timing_view 1
 read_sdc $::env(SLICE_SDC)
 
 set placed 0
