@@ -20,13 +20,32 @@ foreach instance [[ord::get_db_block] getInsts] {
     break
   }
 }
+# before the slice's clock tree, clk_q and each clock gate drive their registers
+# directly, and the delay of those unbuffered nets would stand in the view as insertion
+set clock_sinks [llength [[[ord::get_db_block] findNet clk_q] getITerms]]
+set tree_built [expr {$clock_sinks <= 100}]
 if {$placed} {
   estimate_parasitics -placement
 } else {
   puts "slice view: $::env(SLICE_DB) is not placed, arcs carry no wire"
 }
 
-write_timing_model -library_name enq_slice_$corner -cell_name enq_slice $::env(VIEW_DIR)/enq_slice_$corner.lib
+set view $::env(VIEW_DIR)/enq_slice_$corner.lib
+write_timing_model -library_name enq_slice_$corner -cell_name enq_slice $view
+
+# without a tree the top is placed on ideal clocks at both levels, so the view's
+# insertion is set to zero
+if {!$tree_built} {
+  puts "slice view: clk_q drives $clock_sinks pins directly, no tree yet, insertion set to zero"
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*} $text {\10.00000} text
+  regsub -all {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("0.00000"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*} $text {\10.00000} text
+  set handle [open $view w]
+  puts -nonewline $handle $text
+  close $handle
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/enq_slice.lef
 }
