@@ -59,3 +59,33 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 20,002 core
      - 29,878
      - slice_placement.rst
+   * - top, first placement (slice 88.722 um)
+     - detailed placement, two-round global route
+     - -70.0
+     - -6,907
+     - not judged
+     - 112,979 edges
+     - not run
+     - 264,627 die (L)
+     - 51,853
+     - top_placement.rst
+   * - top, timing driven, rows kept out of channels
+     - detailed placement
+     - -22.0
+     - -43.2
+     - not judged
+     - route not finished
+     - not run
+     - 264,627 die (L)
+     - 52,871
+     - top_placement.rst
+   * - top, rerun on pre-tree slice views with insertion
+     - global placement repair
+     - -1,584.8
+     - -5,210,113
+     - not judged
+     - not run
+     - not run
+     - 
+     - 
+     - top_placement.rst
