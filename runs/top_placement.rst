@@ -96,3 +96,41 @@ Not run or open: the top's placement on the slice outline of run 6 (91.206 um), 
 global route and strip budget as measured, the scan-enable buffer tree (31,889 SE and
 SI pins unbuffered in functional mode, 2.2 us of slew), the shift mode at sign-off, and
 the reset distribution (one register drives every top reset; 890 ps of buffer tree).
+
+Units held in their floorplan places
+------------------------------------
+
+This run placed the top on the slice outline of run 6 (91.206 um, so Q = 304.56 um and a
+die of 609.12 um on a side) with each unit held in a box beside its pins: the front end in
+its slot, each drain buffer with its notification registers (1,288 cells) by its pin
+group, and the repeaters where the bus leaves the front end and turns east in the north
+strip. OpenROAD fences did not serve. Made before global placement, each region's placer
+counted everything outside it as fixed and diverged::
+
+    [INFO GPL-0019] Utilization:                    -0.461 %
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+Made after global placement, they left about 20,000 unnamed gates for the legalizer to
+push out, which had not finished after 7 minutes. The units' named cells were instead
+laid out in their boxes and fixed for global placement, then freed. The result was worse
+than without boxes:
+
+================================================  ========  ========  =============
+step                                              WNS (ps)  TNS (ps)  GR overflow
+================================================  ========  ========  =============
+legalization                                      -588.4    -5,795.6
+setup repair                                      -344.9    -799.5
+two-round global route                            -470.5              240,921 edges
+================================================  ========  ========  =============
+
+Two causes were read from the paths and the congestion report. The hold junction sat in
+the front end's box, about 500 um from E2 (``u_slice4/hold`` through 8 buffers and an OR4
+to ``stall``, arriving at 1,194 ps); the plan puts it where the arms meet. And the north
+row is mirrored, so N0's and N1's drain pins face the seam while their buffers sat by the
+notch's west edge, 250 um up and 280 um east: their nets crossed N1 and N2 diagonally,
+where the top has no horizontal track, and nearly all overflowing gcells lie over the
+north row (N2 9,425, N0 7,758, N1 1,381, the south row 129). The measured use of the
+notch-west strip was 95% against the plan's 20%, because N2's drain buffer filled it.
+The boxes were therefore not kept in the flow. The next floorplan must put the junction
+register at the meeting of the arms, keep each north drain's arrival register beside its
+slice, and budget the north drains' route to the notch in the strips.
