@@ -4,7 +4,7 @@ module enq_tb;
 
   import enq_ref_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 60000;
   localparam int AHB_TIMEOUT     = 200;
 
   // outputs sampled at this edge after a reset pin falls, and later, show the reset
@@ -157,6 +157,22 @@ module enq_tb;
 
   bit        latency_log = 1'b0;
   int        slice_latency[SLICES];
+  int        latency_off = 0;
+
+  // drain pauses while written elements wait
+  localparam int GAP_DELAY = 12;
+  bit        gap_check = 1'b0;
+  int        written_total[SLICES];
+  int        taken_total[SLICES];
+  int        written_history[SLICES][64];
+  int        ready_run[SLICES];
+  int        idle_run[SLICES];
+  int        longest_gap = 0;
+
+  // bank write order by age, for phases with one slice's drain stalled
+  int        age_slice = -1;
+  longint    bank_age[BANKS];
+  int        age_checked = 0;
 
   ahb_xfer_t ahb_list[$];
   bit        ahb_active = 1'b0;
@@ -218,8 +234,14 @@ module enq_tb;
         check_queue_outputs_low(rst_q_n ? "leaving queue reset" : "queue reset");
       if (q_rise_edges >= 4) begin
         q_live = 1'b1;
-        for (int s = 0; s < SLICES; s++)
+        for (int s = 0; s < SLICES; s++) begin
           stall_seen[s] = 1'b0;
+          written_total[s] = 0;
+          taken_total[s] = 0;
+          ready_run[s] = 0;
+          for (int i = 0; i < 64; i++)
+            written_history[s][i] = 0;
+        end
       end
     end else
       monitor_edge();
@@ -244,6 +266,22 @@ module enq_tb;
       stall_seen[s] = dr_valid[s] && !dr_ready[s];
       stall_data[s] = dr_data[128*s +: 128];
       stall_qid[s] = dr_qid[8*s +: 8];
+    end
+
+    // a drain port with elements written long ago pauses for one cycle at most
+    for (int s = 0; s < SLICES; s++) begin
+      bit waiting = written_history[s][(cycle - GAP_DELAY) % 64] > taken_total[s];
+      if (gap_check && ready_run[s] > GAP_DELAY && waiting && !dr_valid[s]) begin
+        idle_run[s]++;
+        if (idle_run[s] > longest_gap)
+          longest_gap = idle_run[s];
+        if (idle_run[s] > 1)
+          fail($sformatf("drain %0d idle for %0d cycles in a row with written elements waiting", s, idle_run[s]));
+      end else
+        idle_run[s] = 0;
+      ready_run[s] = dr_ready[s] ? ready_run[s] + 1 : 0;
+      if (dr_valid[s] && dr_ready[s])
+        taken_total[s]++;
     end
 
     // deliveries
@@ -274,14 +312,21 @@ module enq_tb;
         end
         nt_banks[found][index % BANKS] = 1'b1;
         nt_count[found]++;
+        written_total[index / BANKS]++;
       end
+    for (int s = 0; s < SLICES; s++)
+      written_history[s][cycle % 64] = written_total[s];
     foreach (nt_queue[i]) begin
       if (latency_log && nt_count[i] == 1) begin
         int latency = model.next_latency(nt_queue[i], cycle);
         int slice = nt_queue[i] / SLICE_QUEUES;
         if (latency > slice_latency[slice])
           slice_latency[slice] = latency;
+        if (latency != 7)
+          latency_off++;
       end
+      if (nt_queue[i] / SLICE_QUEUES == age_slice)
+        check_bank_age(nt_queue[i], nt_count[i]);
       message = model.notify(nt_queue[i], nt_banks[i], nt_count[i], cycle);
       if (message != "")
         fail(message);
@@ -310,6 +355,28 @@ module enq_tb;
     if (model.error != "")
       fail(model.error);
   endtask
+
+  // Every element of the slice targets one bank or waits behind a stalled drain, so
+  // the oldest waiting element takes the bank in each cycle. Lanes of one line tie.
+  function automatic void check_bank_age(int qid, int count);
+    if (model.optional_total[qid] != 0 || model.unwritten[qid].size() < count)
+      return;
+    for (int i = 0; i < count; i++) begin
+      int     bank = (model.notified[qid] + i) % BANKS;
+      longint accepted = model.unwritten[qid][i].accepted;
+      if (accepted < bank_age[bank])
+        fail($sformatf("bank %0d of slice %0d: queue %0d element accepted at cycle %0d written after one accepted at cycle %0d",
+                       bank, age_slice, qid, accepted, bank_age[bank]));
+      bank_age[bank] = accepted;
+      age_checked++;
+    end
+  endfunction
+
+  function automatic void start_age(int slice);
+    for (int b = 0; b < BANKS; b++)
+      bank_age[b] = 0;
+    age_slice = slice;
+  endfunction
 
   // With nothing arriving, every read after the buffered ones follows the round robin: a queue
   // served twice must see every other queue that still holds elements served in between.
@@ -806,6 +873,8 @@ module enq_tb;
     end
     if (model.latency_samples != 48)
       fail($sformatf("%0d write latencies measured, expected 48", model.latency_samples));
+    if (latency_off != 0)
+      fail($sformatf("%0d of 48 uncontended elements not written with latency 7", latency_off));
     $display("FIGURE write_latency_cycles %0d", worst);
     if (worst > 8)
       fail($sformatf("write latency %0d cycles, limit 8", worst));
@@ -861,6 +930,8 @@ module enq_tb;
   endtask
 
   task automatic run_validation();
+    for (int p = 0; p < PORTS; p++)
+      reg_write(12'(12'h200 + 4*p), 32'h0000_FFF0 + p);
     configure_validation();
     generate_mode = GEN_VALIDATION;
     generate_percent = 80;
@@ -886,6 +957,10 @@ module enq_tb;
     line_t lines[$];
     int    queue_far = 8'hA7;
     int    queue_near = 8'h1C;
+
+    // counters start just below a carry into their upper half
+    for (int p = 0; p < PORTS; p++)
+      reg_write(12'(12'h300 + 4*p), 32'h0000_FFF0 + p);
 
     // fill with the drain stalled, and let the drain buffer take its share
     drain_mode[5] = DRAIN_SHUT;
@@ -935,7 +1010,154 @@ module enq_tb;
     wait_quiet(400);
     for (int i = 0; i < 2; i++)
       line_queue.push_back(line_to(12, queue_near, queue_far, queue_near, queue_far));
+    wait_sent();
+    wait_quiet(400);
+
+    // lines of two to four lanes to a queue with 28 to 31 elements in its slots
+    for (int held = 28; held < QUEUE_SLOTS; held++)
+      for (int lanes = 2; lanes <= LANES; lanes++)
+        last_slots(held, lanes, (held + lanes) % 2 == 1);
+    check_counters();
+
+    // every queue near full takes a last line, then drops a whole one
+    fill_every_queue(31, 28, 4'b1111);
+    fill_every_queue(2, 29, 4'b1111);
+    fill_every_queue(9, 31, 4'b1101);
+    check_counters();
+    begin
+      int total = 0;
+      foreach (model.ovf_count[p])
+        total += int'(model.ovf_count[p]);
+      $display("%0d elements dropped for a full queue so far", total);
+    end
+
+    // drops from lines that waited in the input queue behind lines to one bank
+    fill_queues('{8'h0B}, QUEUE_SLOTS);
+    stall_slice = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        line_t line = stall_line(choice.below(PORTS));
+        if (line.port < 0)
+          fail("test fault: no four queues on one bank");
+        line_queue.push_back(line);
+      end
+      for (int i = 0; i < 8; i++)
+        line_queue.push_back(line_to(clear_bit_one(i + round), 8'h0B, 8'h0B, 8'h0B, 8'h0B));
+    end
+    wait_sent();
+    wait_q(80);
+    all_drains(DRAIN_OPEN);
+    wait_quiet(600);
+    check_counters();
     finish_run(1'b1);
+  endtask
+
+  // ports with bit 1 clear
+  function automatic int clear_bit_one(int index);
+    return 4 * ((index / 2) % 4) + index % 2;
+  endfunction
+
+  // each drain stalled, its buffer takes eight elements and the slots hold the rest
+  task automatic fill_queues(int qids[$], int held);
+    int remaining = held + DRAIN_BUFFER;
+    int first = remaining < 28 ? remaining : 28;
+    foreach (qids[k])
+      drain_mode[qids[k] / SLICE_QUEUES] = DRAIN_SHUT;
+    for (int step = 0; step < 2; step++) begin
+      int count = step == 0 ? first : remaining - first;
+      while (count > 0) begin
+        foreach (qids[k]) begin
+          line_t line;
+          line.port = choice.below(PORTS);
+          for (int lane = 0; lane < LANES; lane++)
+            line.data[128*lane +: 128] = lane < count ? element_to(qids[k]) : wrong_type();
+          line_queue.push_back(line);
+        end
+        count -= LANES;
+      end
+      wait_sent();
+      wait_q(80);
+      if (step == 0)
+        foreach (qids[k]) begin
+          model.settle(qids[k] / SLICE_QUEUES);
+          if (model.buffer_known(qids[k] / SLICE_QUEUES) != DRAIN_BUFFER)
+            fail($sformatf("test fault: drain %0d buffer not settled", qids[k] / SLICE_QUEUES));
+        end
+    end
+  endtask
+
+  // an element that fails its type check, so that it reaches no slice
+  function automatic element_t wrong_type();
+    int       qid = choice.below(QUEUES);
+    element_t element = element_to(qid);
+    element[9:8] = model.queue_type[qid] + 2'(choice.between(1, 3));
+    return element;
+  endfunction
+
+  // one queue in every slice
+  task automatic last_slots(int held, int lanes, bit high);
+    int qids[$];
+    for (int slice = 0; slice < SLICES; slice++)
+      qids.push_back(SLICE_QUEUES*slice + (11 + 3*slice + held + 5*lanes) % SLICE_QUEUES);
+    fill_queues(qids, held);
+    foreach (qids[k]) begin
+      line_t line;
+      line.port = clear_bit_one(held + lanes + k);
+      for (int lane = 0; lane < LANES; lane++)
+        line.data[128*lane +: 128] = wrong_type();
+      for (int i = 0; i < lanes; i++)
+        line.data[128*(high ? LANES - 1 - i : i) +: 128] = element_to(qids[k]);
+      line_queue.push_back(line);
+    end
+    wait_sent();
+    wait_q(20);
+    all_drains(DRAIN_OPEN);
+    wait_quiet(600);
+  endtask
+
+  // Every slice stalled, its buffer filled from a spare queue, so that every other
+  // queue holds 28 to 31 elements in its slots when it gets its last line, and a
+  // full queue when it gets a line that is dropped whole.
+  task automatic fill_every_queue(int spare, int held, bit [3:0] last_lanes);
+    all_drains(DRAIN_SHUT);
+    for (int round = 0; round < 2; round++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int qid = SLICE_QUEUES*slice + (spare + 5*slice) % SLICE_QUEUES;
+        line_queue.push_back(line_to(choice.below(PORTS), qid, qid, qid, qid));
+      end
+    wait_sent();
+    wait_q(80);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.settle(slice);
+      if (model.buffer_known(slice) != DRAIN_BUFFER)
+        fail($sformatf("test fault: drain %0d buffer not settled", slice));
+    end
+    for (int q = 0; q < SLICE_QUEUES; q++)
+      for (int round = 0; round < 10; round++)
+        for (int slice = 0; slice < SLICES; slice++)
+          if (q != (spare + 5*slice) % SLICE_QUEUES) begin
+            int    qid = SLICE_QUEUES*slice + q;
+            int    port = round < 9 ? choice.below(PORTS) : (q + slice + spare) % PORTS;
+            line_t line = line_to(port, qid, qid, qid, qid);
+            if (round == 7) begin
+              if (held == 28)
+                continue;
+              for (int lane = held - 28; lane < LANES; lane++)
+                line.data[128*lane +: 128] = wrong_type();
+            end
+            if (round == 8)
+              for (int lane = 0; lane < LANES; lane++)
+                if (!last_lanes[lane])
+                  line.data[128*lane +: 128] = wrong_type();
+            line_queue.push_back(line);
+          end
+    wait_sent();
+    wait_q(80);
+    for (int qid = 0; qid < QUEUES; qid++)
+      if (model.notified[qid] != model.allocated[qid])
+        fail($sformatf("queue %0d: %0d of %0d elements written", qid, model.notified[qid], model.allocated[qid]));
+    all_drains(DRAIN_OPEN);
+    wait_quiet(1500);
   endtask
 
   task automatic run_drain_stalls();
@@ -1210,6 +1432,63 @@ module enq_tb;
     reg_check(12'h038);
     reg_check(12'h224);
     wait_q(300);
+
+    // a queue reset at each point of a write in progress, the write never performed
+    for (int round = 0; round < 6; round++) begin
+      fork
+        begin
+          ahb_one(transfer(1'b1, 12'h034, 32'h0000_0700 + round), result);
+          if (!result.error)
+            fail($sformatf("AHB write in progress at queue reset not refused (round %0d)", round));
+        end
+        begin
+          started = ahb_started;
+          while (ahb_started == started)
+            @(posedge clk_f);
+          wait_f(round / 2);
+          #(period_f * 0.5 * (round % 2));
+          clear_of_clk_q();
+          rst_q_n = 1'b0;
+          model.reset();
+          line_taken = 1'b0;
+          wait_q(4 + round % 3);
+          clear_of_clk_q();
+          rst_q_n = 1'b1;
+        end
+      join
+      while (!q_live)
+        @(posedge clk_q);
+      wait_f(20);
+      reg_check(12'h034);
+    end
+
+    // a write that starts just after the pin falls, with the shortest reset
+    for (int round = 0; round < 6; round++) begin
+      fork
+        begin
+          @(posedge clk_f);
+          #(period_f * 0.2);
+          clear_of_clk_q();
+          rst_q_n = 1'b0;
+          model.reset();
+          line_taken = 1'b0;
+          wait_q(4);
+          clear_of_clk_q();
+          rst_q_n = 1'b1;
+        end
+        begin
+          @(posedge clk_f);
+          #(period_f * (0.3 + 0.5 * round));
+          ahb_one(transfer(1'b1, 12'h030, 32'h0000_0900 + round), result);
+          if (!result.error)
+            fail($sformatf("AHB write started during a queue reset not refused (round %0d)", round));
+        end
+      join
+      while (!q_live)
+        @(posedge clk_q);
+      wait_f(20);
+      reg_check(12'h030);
+    end
     finish_run(1'b1);
   endtask
 
@@ -1302,10 +1581,13 @@ module enq_tb;
     for (int i = 0; i < lines; i++)
       batch.push_back(line_to(choice.below(PORTS), groups[chosen][4*i], groups[chosen][4*i + 1],
                               groups[chosen][4*i + 2], groups[chosen][4*i + 3]));
+    if (stall)
+      start_age(slice);
     foreach (batch[i])
       line_queue.push_back(batch[i]);
     wait_sent();
     wait_q(80);
+    age_slice = -1;
     for (int i = 0; i < 4 * lines; i++) begin
       int q = groups[chosen][i];
       if (model.notified[q] != model.allocated[q])
@@ -1313,6 +1595,137 @@ module enq_tb;
     end
     drain_mode[slice] = DRAIN_OPEN;
     wait_quiet(400);
+  endtask
+
+  // Lines to a few queues of one slice, back to back, so that elements of one queue
+  // wait in replay behind each other and on every lane. With the drain stalled no
+  // read takes a bank; with it open the reads do.
+  task automatic replay_storm(int slice, bit stall, int hot, int lines);
+    int    first = SLICE_QUEUES * slice;
+    int    pool[$];
+    int    planned[int];
+    line_t batch[$];
+
+    if (stall) begin
+      drain_mode[slice] = DRAIN_SHUT;
+      line_queue.push_back(line_to(1, first + 24, first + 25, first + 26, first + 27));
+      line_queue.push_back(line_to(2, first + 28, first + 29, first + 30, first + 31));
+      wait_sent();
+      wait_q(80);
+    end
+
+    while (pool.size() < hot) begin
+      int q = first + choice.below(24);
+      bit known = 1'b0;
+      foreach (pool[i])
+        if (pool[i] == q)
+          known = 1'b1;
+      if (!known) begin
+        pool.push_back(q);
+        planned[q] = 0;
+      end
+    end
+
+    for (int i = 0; i < lines; i++) begin
+      int    qids[LANES];
+      line_t line;
+      line.port = choice.below(PORTS);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int qid = -1;
+        if (choice.chance(80)) begin
+          qid = pool[choice.below(hot)];
+          if (!model.has_room(qid, planned[qid]))
+            qid = -1;
+          else
+            planned[qid]++;
+        end
+        if (qid < 0)
+          qid = (first + SLICE_QUEUES * choice.between(1, SLICES - 1) + choice.below(SLICE_QUEUES)) % QUEUES;
+        qids[lane] = qid;
+        line.data[128*lane +: 128] = element_to(qid);
+      end
+      batch.push_back(line);
+    end
+    gap_check = !stall;
+    foreach (batch[i])
+      line_queue.push_back(batch[i]);
+    wait_sent();
+    wait_q(80);
+    gap_check = 1'b0;
+    foreach (pool[i])
+      if (model.notified[pool[i]] != model.allocated[pool[i]])
+        fail($sformatf("queue %0d: %0d of %0d elements written", pool[i], model.notified[pool[i]], model.allocated[pool[i]]));
+    drain_mode[slice] = DRAIN_OPEN;
+    wait_quiet(600);
+  endtask
+
+  // An element of queue q waits in entry e of lane l's replay behind older elements
+  // on bank b when lane i brings the next element of q with its own bank free. That
+  // element must wait as well, or q would be written out of slot order.
+  task automatic order_case(int slice, int l, int e, int i);
+    int    groups[BANKS][$];
+    int    bank = 0;
+    int    next = 0;
+    int    a;
+    int    q;
+    line_t line;
+
+    for (int qid = SLICE_QUEUES*slice; qid < SLICE_QUEUES*slice + 24; qid++)
+      if (model.has_room(qid, 2))
+        groups[(model.allocated[qid] + model.optional_total[qid]) % BANKS].push_back(qid);
+    for (int b = 1; b < BANKS; b++)
+      if (groups[b].size() > groups[bank].size())
+        bank = b;
+    if (groups[bank].size() < 5)
+      fail("test fault: too few queues share a bank");
+
+    line.port = choice.below(PORTS);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane == l)
+        line.data[128*lane +: 128] = wrong_type();
+      else begin
+        line.data[128*lane +: 128] = element_to(groups[bank][next]);
+        next++;
+      end
+    line_queue.push_back(line);
+
+    a = groups[bank][next++];
+    line.port = choice.below(PORTS);
+    for (int lane = 0; lane < LANES; lane++)
+      line.data[128*lane +: 128] = lane == l ? element_to(a) : wrong_type();
+    line_queue.push_back(line);
+
+    q = a;
+    if (e == 1) begin
+      q = groups[bank][next++];
+      line.port = choice.below(PORTS);
+      for (int lane = 0; lane < LANES; lane++)
+        line.data[128*lane +: 128] = lane == l ? element_to(q) : wrong_type();
+      line_queue.push_back(line);
+    end
+
+    line.port = choice.below(PORTS);
+    for (int lane = 0; lane < LANES; lane++)
+      line.data[128*lane +: 128] = lane == i ? element_to(q) : wrong_type();
+    line_queue.push_back(line);
+    wait_sent();
+    wait_q(30);
+  endtask
+
+  task automatic order_cases(int slice);
+    int first = SLICE_QUEUES * slice;
+    drain_mode[slice] = DRAIN_SHUT;
+    line_queue.push_back(line_to(1, first + 24, first + 25, first + 26, first + 27));
+    line_queue.push_back(line_to(2, first + 28, first + 29, first + 30, first + 31));
+    wait_sent();
+    wait_q(80);
+    for (int l = 0; l < LANES; l++)
+      for (int e = 0; e < 2; e++)
+        for (int i = 0; i < LANES; i++)
+          if (e == 0 || i != l)
+            order_case(slice, l, e, i);
+    drain_mode[slice] = DRAIN_OPEN;
+    wait_quiet(600);
   endtask
 
   task automatic run_replay_room();
@@ -1323,6 +1736,15 @@ module enq_tb;
     replay_pattern(5, 1'b0, 3);
     replay_pattern(6, 1'b1, 6);
     replay_pattern(0, 1'b0, 6);
+    replay_pattern(0, 1'b1, 3);
+    replay_pattern(0, 1'b1, 3);
+    for (int slice = 0; slice < SLICES; slice++)
+      order_cases(slice);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      replay_storm(slice, 1'b1, 2 + slice % 4, 24);
+      replay_storm(slice, 1'b0, 3 + slice % 4, 24);
+    end
+    $display("%0d bank writes checked for age order, longest drain pause %0d cycles", age_checked, longest_gap);
     finish_run(1'b1);
   endtask
 
@@ -1347,6 +1769,18 @@ module enq_tb;
     if (!wr_ready)
       fail("wr_ready did not recover");
     $display("wr_ready low for %0d of the offered cycles (%0d after the first 150 lines)", ready_low_cycles, ready_low_cycles - low_before);
+
+    // every other slice blocked in turn, its input queue filled with lines of every lane pattern
+    for (int slice = 0; slice < SLICES; slice++)
+      if (slice != 6) begin
+        stall_slice = slice;
+        stall_percent = 60;
+        generate_mode = GEN_STALL;
+        wait_accepted(accepted_lines + 80);
+        generate_mode = GEN_NONE;
+        wait_sent();
+        wait_quiet(600);
+      end
     finish_run(1'b1);
   endtask
 
