@@ -18,31 +18,21 @@ figures below name the run or check that produced them.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| queue clock | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | slice placed: WNS +37.3 ps (ideal clocks) | runs/slice_placement.rst |
-| fabric clock | 800 MHz at SS | top placed: see runs/top_placement.rst | runs/top_placement.rst |
+| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | placed: WNS +34.3 ps, TNS 0, ideal clocks (run 6) | runs/slice_placement.rst |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | placed: WNS -22.0 ps on the first slice outline; on the final slice outline see the run record | runs/top_placement.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
-| slice utilization | 54% | 54.7% after placement (run 5, REPLAY_DEPTH 1 outline) | runs/slice_placement.rst |
-| SLVT share | at most 35% of instances | slice 13.3% after placement | runs/slice_placement.rst |
+| bench and mutants | every run passes; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs; slice 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | runs/mutants.rst |
+| slice utilization | 54% | core sized at 54% from synthesis; 56% after placement with repair buffers (run 6) | runs/slice_placement.rst |
+| SLVT share | at most 35% of instances | slice 16.2%, top 0% after placement | runs/ |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
-| planned size | slice 24,000 cells, top 15,000 | slice 29,796 at synthesis (REPLAY_DEPTH 2); top about 47,500 | runs/ |
+| planned size | slice 24,000 cells, top 15,000 | slice 29,796 at synthesis (REPLAY_DEPTH 2); top about 47,500 | doc/plan.rst, Sizes |
+| top global route | no overflow | not met: 112,979 overflowing edges (first placement), 240,921 with units held in boxes | runs/top_placement.rst |
 | skew and insertion across the hierarchy | at most 100 ps and 600 ps | not measured yet (no clock tree) | |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | not measured yet | |
 | layer RC against OpenRCX | within 5% on the routed slice | not measured yet (nothing routed) | |
 | stage setup margins | cover 95% of the 1,000 worst endpoints | not measured yet | |
-
-## Status
-
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
-(doc/design_review.rst), the Murphi models of the message path and the slice pipeline,
-the full-size RTL of both levels, the self-checking testbench with all twelve runs
-passing, the per-mode constraints, the generated technology set-up, and the floorplans
-and placement of both levels.
-
-Open: scan stitching, clock trees, routing, GDS, the sign-off runs of every group, flat
-timing across the hierarchy, IR drop, and the two correlation results. Every known miss
-is listed with its figure in signoff/pending.
 
 ## Tools
 
