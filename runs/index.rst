@@ -89,3 +89,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 
      - 
      - top_placement.rst
+   * - top, final slice outline (91.206 um)
+     - detailed placement
+     - -2.8
+     - -4.2
+     - not judged
+     - not run
+     - not run
+     - 278,270 (L)
+     - 52,850
+     - top_placement.rst

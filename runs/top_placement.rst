@@ -92,8 +92,7 @@ slice input::
 The views are now written without a clock driver and with zero insertion while the
 slice has no tree, so the top is placed on ideal clocks at both levels.
 
-Not run or open: the top's placement on the slice outline of run 6 (91.206 um), its
-global route and strip budget as measured, the scan-enable buffer tree (31,889 SE and
+Not run or open at this point: the top's global route and strip budget as measured, the scan-enable buffer tree (31,889 SE and
 SI pins unbuffered in functional mode, 2.2 us of slew), the shift mode at sign-off, and
 the reset distribution (one register drives every top reset; 890 ps of buffer tree).
 
@@ -134,3 +133,21 @@ notch-west strip was 95% against the plan's 20%, because N2's drain buffer fille
 The boxes were therefore not kept in the flow. The next floorplan must put the junction
 register at the meeting of the arms, keep each north drain's arrival register beside its
 slice, and budget the north drains' route to the notch in the strips.
+
+Placement on the final slice outline
+------------------------------------
+
+With the views written again (no clock driver, zero insertion before the slice's tree)
+and without unit boxes, the top was placed on the slice outline of run 6 (Q = 304.56 um,
+die 609.12 um on a side, 278,270 um2 in the L) with the committed flow
+(``make -f flow/top.mk top-place``, 6 threads). Before the flow's setup repair the worst
+endpoint was a drop counter (-194.7 ps, 1,175 endpoints); after it::
+
+    cells 52850 (sequential 16010, buffers 8209), taps 12511
+    SLVT 0 of 52850 cells, 0.0%
+    worst slack max -2.8
+    tns max -4.2
+
+The worst endpoints are a configuration write-data register and two counters reset from
+the single queue-reset register, each within 3 ps. The placed top is in
+runs/pictures/enq_top_placed.png (cell density). Its global route has not been run.

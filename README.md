@@ -19,7 +19,7 @@ figures below name the run or check that produced them.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | placed: WNS +34.3 ps, TNS 0, ideal clocks (run 6) | runs/slice_placement.rst |
-| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | placed: WNS -22.0 ps on the first slice outline; on the final slice outline see the run record | runs/top_placement.rst |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | placed: WNS -2.8 ps, TNS -4.2 ps, ideal clocks, on the final slice outline | runs/top_placement.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
