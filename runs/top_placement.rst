@@ -148,6 +148,7 @@ endpoint was a drop counter (-194.7 ps, 1,175 endpoints); after it::
     worst slack max -2.8
     tns max -4.2
 
-The worst endpoints are a configuration write-data register and two counters reset from
-the single queue-reset register, each within 3 ps. The placed top is in
+The worst endpoints are the 0.9 ns crossing bound on the configuration write data (from
+the fabric-side holding register) and two counters reset from the single queue-reset
+register, each within 3 ps. The placed top is in
 runs/pictures/enq_top_placed.png (cell density). Its global route has not been run.
