@@ -246,7 +246,7 @@ supply shape of ``enq_top`` lies in it. The die is a six-vertex polygon in the d
 supports), so rows, pins, the power grid and the router all stop at the notch edges
 without blockages of their own.
 
-All sizes below are in um and follow from the slice abstract, which is 88.722 x 224.1
+All sizes below are in um and follow from the slice abstract, which is 91.206 x 224.1
 at this cut. The floorplan script reads the slice size from its LEF and derives every
 position from it, so a new slice outline moves the slots and Q with it.
 
@@ -266,12 +266,12 @@ the notch strip beside N2 in width:
      - south strip 46.0 + slice 224.1 + notch strip 20.0
      - 290.1
    * - width
-     - 3 slices 266.166 + 2 channels 20.0 + notch-west strip 10.0
-     - 296.166
+     - 3 slices 273.618 + 2 channels 20.0 + notch-west strip 10.0
+     - 303.618
 
 The width binds. Q is the larger sum rounded up to a multiple of 1.08 (four rows and
-twenty sites), so Q = 297.0 and the die is 594.0 on a side, 264,627 um2 in area. The
-height left over from the width goes to the notch strip, which is then 26.9 tall.
+twenty sites), so Q = 304.56 and the die is 609.12 on a side, 278,270 um2 in the L. The
+height left over from the width goes to the notch strip, which is then 34.46 tall.
 
 The strips and channels have these widths:
 
@@ -292,7 +292,7 @@ The strips and channels have these widths:
      - 12.0
      - W1's drain (174 wires) at 56%, and W1's drain buffer at the notch corner
    * - notch strip along the notch's south edge
-     - 26.9
+     - 34.46
      - drain buffers and notification registers of W2, E0, E1 and E2
    * - notch-west strip between N2 and the notch
      - 10.8
@@ -327,27 +327,27 @@ that E0 to E2 lie wholly below the notch. Slice ``k`` serves drain port ``k``.
      - Orientation
    * - front end
      - ``u_front``, ``u_cfg``, reset synchronizers, hold junction
-     - x 0 to 100.4, y 0 to 282.1 (no slice)
+     - x 0 to about 103, y 0 to 282.1 (no slice)
      - 
    * - W1
      - slice 0
-     - (100.416, 46.032)
+     - (103.104, 46.032)
      - R0
    * - W2
      - slice 1
-     - (199.152, 46.032)
+     - (204.336, 46.032)
      - R0
    * - E0
      - slice 2
-     - (297.840, 46.032)
+     - (305.520, 46.032)
      - R0
    * - E1
      - slice 3
-     - (396.576, 46.032)
+     - (406.752, 46.032)
      - R0
    * - E2
      - slice 4
-     - (495.312, 46.032)
+     - (507.936, 46.032)
      - R0
    * - N0
      - slice 5
@@ -355,16 +355,16 @@ that E0 to E2 lie wholly below the notch. Slice ``k`` serves drain port ``k``.
      - MX
    * - N1
      - slice 6
-     - (98.736, 282.132)
+     - (101.232, 282.132)
      - MX
    * - N2
      - slice 7
-     - (197.472, 282.132)
+     - (202.416, 282.132)
      - MX
 
 The south row faces its bus pins to the south strip. The north row is mirrored about
 the x axis, so its bus pins face the north strip and its drain pins sit 18 to 35 above
-the seam. No slice is turned by 90 degrees. The notch corner (297.0, 297.0) falls in the
+the seam. No slice is turned by 90 degrees. The notch corner (304.56, 304.56) falls in the
 channel between W2 and E0.
 
 Routes
@@ -373,7 +373,9 @@ Routes
 The south repeater drives the south bus east along the south strip to W1, W2, E0, E1
 and E2. The north bus leaves the front end northward, crosses the seam, runs north over
 N0 on M7, and turns east in the north strip to N1 and N2. Each drain runs from the
-slice's east edge to its drain buffer and on to its pins:
+slice's east edge to its drain buffer and on to its pins. The pin spans were computed at
+the first outline (Q = 297.0); the pin script places them from the slice's LEF, so at the
+final outline each span moves with its slot:
 
 .. list-table::
    :header-rows: 1
@@ -475,11 +477,11 @@ row). Each slice returns 21 wires (hold, ``ovf_valid``, ``ovf_port``) and takes 
      - 174
      - 69%
    * - notch strip, at the notch corner
-     - 26.9
+     - 34.46
      - M4, M6
-     - 698
+     - 894
      - 2 x 174 = 348
-     - 50%
+     - 39%
    * - notch-west strip, along N2's pin group (33.4 long)
      - 33.4
      - M4, M6
