@@ -2,7 +2,7 @@ include flow/common/orfs.mk
 
 TOP_WORK    := build/enq_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/enq_top/base
-TOP_CORES   := 6
+TOP_CORES   := 8
 SLICE_VIEW  := $(TOP_WORK)/slice_view
 
 -include $(PLATFORM_OUT)/platform.mk
