@@ -20,9 +20,11 @@ TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_CORES) -exit
 TOP_ENV = FLOW_VARS=$(CURDIR)/$(TOP_WORK)/objects/asap7/enq_top/base/vars.tcl PLATFORM_BUILD=$(PLATFORM_OUT) TOP_FLOW_DIR=flow/enq_top
 
 # Slice views: the routed slice's hand-off views once they exist, else views written here from
-# its latest database, placed once it is, else its floorplan.
+# its latest database (global route, tree or placement), else its floorplan.
 SLICE_HANDOFF := build/enq_slice/views
-SLICE_VIEW_DB ?= $(firstword $(wildcard build/enq_slice/enq_slice_placed.odb) build/enq_slice/results/asap7/enq_slice/base/2_floorplan.odb)
+SLICE_STAGES  := build/enq_slice/results/asap7/enq_slice/base
+SLICE_VIEW_DB ?= $(firstword $(wildcard $(SLICE_STAGES)/5_1_grt.odb $(SLICE_STAGES)/4_cts.odb build/enq_slice/enq_slice_placed.odb) \
+  $(SLICE_STAGES)/2_floorplan.odb)
 SLICE_VIEW_ENV = SLICE_VARS=build/enq_slice/objects/asap7/enq_slice/base/vars.tcl SLICE_DB=$(SLICE_VIEW_DB) \
   SLICE_SDC=constraints/enq_slice.func.sdc PLATFORM_BUILD=$(PLATFORM_OUT) VIEW_DIR=$(SLICE_VIEW)
 

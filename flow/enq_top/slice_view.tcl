@@ -8,11 +8,6 @@ foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(SLICE_DB)
 source $::env(PLATFORM_BUILD)/layer_rc.tcl
 
-# with timing_view set the slice's constraints put no driver on the clock port, which
-# write_timing_model would otherwise count into every arc
-set ::timing_view 1
-read_sdc $::env(SLICE_SDC)
-
 set placed 0
 foreach instance [[ord::get_db_block] getInsts] {
   if {![[$instance getMaster] isBlock] && [$instance isPlaced]} {
@@ -24,6 +19,13 @@ foreach instance [[ord::get_db_block] getInsts] {
 # directly, and the delay of those unbuffered nets would stand in the view as insertion
 set clock_sinks [llength [[[ord::get_db_block] findNet clk_q] getITerms]]
 set tree_built [expr {$clock_sinks <= 100}]
+
+# with timing_view set the slice's constraints put no driver on the clock port, which
+# write_timing_model would otherwise count into every arc; once the tree is built the
+# clocks are propagated, so that the view carries the tree's insertion
+set ::timing_view 1
+set ::clock_tree_built $tree_built
+read_sdc $::env(SLICE_SDC)
 if {$placed} {
   estimate_parasitics -placement
 } else {
