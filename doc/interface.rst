@@ -337,7 +337,9 @@ Requests that meet
    * - counter write while drops occur
      - the written value is loaded; drops in that same queue-clock cycle are not counted
    * - AHB access while the queue domain is in reset
-     - ERROR, with no effect; see below
+     - ERROR with no effect, except that an access in progress when the reset asserts
+       may end with OKAY if the queue side has already performed it; the registers hold
+       their reset values afterwards in either case; see below
    * - ``rst_f_n`` during an AHB access
      - the access is either performed whole or not at all; its response is lost
 
@@ -350,12 +352,23 @@ emptied, and the registers and counters return to their reset values. ``wr_ready
 ``cr_valid``, every ``dr_valid`` and every ``nt_valid`` are low from the fourth
 ``clk_q`` edge after ``rst_q_n`` falls until the queue domain leaves reset, and
 ``wr_ready`` rises only once every slice is out of reset. The credits of lines accepted before the reset
-and not yet returned are not returned. The fabric side keeps running: an AHB transfer
-that starts while the queue domain is in reset, or before the fabric side has seen it
-leave reset, gets an ERROR response and has no effect, and an access that is in progress
-when the queue reset asserts ends with an ERROR response. The fabric side sees the end
-of a queue reset within 16 cycles of ``clk_f``, and from then on accesses complete with
-OKAY.
+and not yet returned are not returned.
+
+The fabric side keeps running during a queue reset. An AHB transfer that starts while the
+queue domain is in reset, or before the fabric side has seen it leave reset, gets an ERROR
+response and has no effect. The fabric side sees the end of a queue reset within 16 cycles
+of ``clk_f``, and from then on accesses complete with OKAY.
+
+The fabric side learns of a queue reset only through a synchronizer, so an access in
+progress when ``rst_q_n`` falls may already have been performed by the queue side. An
+access that the queue side has not performed when the reset reaches it ends with ERROR and
+has no effect. A write whose ``rst_q_n`` falls before the third rising edge of ``clk_f`` in
+its data phase has not yet left the fabric side, and always ends this way. An access that
+the queue side has already performed ends with OKAY or ERROR, depending on whether its
+acknowledge or the reset reaches the fabric side first, and a register that it wrote
+returns to its reset value with all the others. No access is performed after the reset has
+reached the queue side. Software therefore finds every register at its reset value after a
+queue reset, whatever the response of an access that overlapped it.
 
 **Fabric domain alone** (``rst_f_n`` low, ``rst_q_n`` high). Traffic on the write,
 credit, drain and notification ports continues unchanged, and the registers keep their

@@ -59,20 +59,27 @@ head waits for queue   replay_room  The element at the head of lane ``l`` (1 to 
                                     for the element before it in its queue, which is in lane
                                     0 and loses its bank to older elements for three cycles.
                                     Every slice.
-queue reset in test    reset_q      With ``test_mode`` high, a queue reset of 4 cycles falls at  92
-mode during a write                 eight points just after the request of a write rises. The
-                                    write gets ERROR and is never performed.
+queue reset during a   reset_q      A queue reset falls at 40 points of a write, from the start  92
+write                               of its data phase to about two ``clk_f`` cycles after its
+                                    OKAY, in functional mode and, with a 4-cycle reset, in test
+                                    mode. The points are a tenth of a cycle apart from 3.1 to
+                                    5.9 cycles into the data phase, where the acknowledge and
+                                    the reset race. The write must end with ERROR if the pin
+                                    falls before its third data-phase edge, and may end either
+                                    way later. The register must read as reset after every
+                                    point.
 =====================  ===========  ===========================================================  =======
 
 During both replay cases the slice's drain is stalled with a full buffer, so no drain read
 takes a bank and the order of bank writes follows from the replay rules alone. The bench
 holds the expected latency for chosen queues and compares it when their next notification
-is sampled. The reset case needs test mode. In functional mode the synchronizer's two
+is sampled. Mutant 92 is caught only in test mode. In functional mode the synchronizer's two
 extra stages keep the configuration unit in reset until the fabric side has dropped its
 request, for every reset of legal length at the specified clock periods, so mutant 92
 cannot act there.
 
-The same cases in the top draw after the change::
+The same cases in the top draw after the change, before the reset case was widened (see
+Not checked)::
 
     17: BENCH FAIL queue 243: element written 8 cycles after its line was accepted, expected 7 (test replay_room, cycle 17079, 15541435)
     25: BENCH FAIL queue 50: notifications on banks 0001, slots 19 to 19 need banks 1000 (test replay_room, cycle 14966, 13618605)
@@ -106,9 +113,27 @@ fill from entry 0, so its entry 1 is then empty.
 Not checked
 -----------
 
-A queue reset that reaches the configuration unit after the queue side has acknowledged a
-write ends that write with OKAY, and the reset then clears the register. This was seen on
-the unmutated design in test mode, with the pin falling 1.1 fabric cycles after the last of
-the eight points of the reset case, which therefore stops short of it. The interface gives
-ERROR for every access in progress when the queue reset asserts, and does not say whose
-progress counts.
+The bench cannot see whether the queue side has performed a write, so from the third
+data-phase edge on it accepts either response and relies on the register reading as reset
+afterwards. Only writes to ``PORT_RANGE`` are swept. Reads and counter writes across a queue
+reset are not. The simulation has no metastability, so the acknowledge and the ready status
+always cross to the fabric side in the same cycle when they change together. In hardware
+either can arrive first, which decides only between OKAY and ERROR, and the specification
+allows both.
+
+In the bench check of ``signoff run signoff/enq_top.toml --only lock,design,bench`` after
+the sweep was added, ``reset_q`` ran 6,768 cycles (3,075 before) and the 40 points of each
+mode ended as follows.
+
+==========  =====  =======================  ========================
+mode        ERROR  OKAY after the pin fell  OKAY before the pin fell
+==========  =====  =======================  ========================
+functional  18     20                       2
+test        25     13                       2
+==========  =====  =======================  ========================
+
+A mutant draw on this bench (``signoff run signoff/enq_top.toml --only mutants`` with
+``-j 2``, 1,084 s) again caught 30 of 30 and 19 of 20, with 90 the only survivor. Mutant 92
+now fails at the first point in test mode, because the write is performed after the reset::
+
+    92: BENCH FAIL AHB read of 02c gave 00000b00, expected 0000ff00 (test reset_q, cycle 4057, 3691563)

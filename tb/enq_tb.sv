@@ -1372,8 +1372,71 @@ module enq_tb;
     finish_run(1'b1);
   endtask
 
-  task automatic run_reset_q();
+  // writes of one sweep ending with ERROR, with OKAY after the pin fell, and before it
+  int reset_outcomes[3];
+
+  // Up to the third data-phase edge a write has not left the fabric side, so a queue reset
+  // whose pin falls before it must end the write with ERROR. Later the acknowledge and the
+  // reset race to the fabric side and either response is allowed. The write is tracked, so
+  // the model's reset drops it and the register must read as reset after either response.
+  task automatic write_across_reset(bit [11:0] address, bit [31:0] data, real fall_cycles, int low_cycles);
     ahb_xfer_t item;
+    ahb_xfer_t result;
+    int        started = ahb_started;
+    real       fall_limit;
+    bit        early;
+    bit        completed;
+
+    item = transfer(1'b1, address, data);
+    item.track = 1'b1;
+    fork
+      ahb_one(item, result);
+      begin
+        wait (ahb_started != started);
+        fall_limit = $realtime + 3.0 * period_f - 0.05;
+        #(period_f * fall_cycles);
+        clear_of_clk_q();
+        early = $realtime < fall_limit;
+        completed = ahb_list[0].done;
+        rst_q_n = 1'b0;
+        model.reset();
+        line_taken = 1'b0;
+        wait_q(low_cycles);
+        clear_of_clk_q();
+        rst_q_n = 1'b1;
+      end
+    join
+    if (!result.done)
+      fail($sformatf("AHB write to %h across a queue reset not completed", address));
+    if (early && !result.error)
+      fail($sformatf("AHB write to %h got OKAY with the queue reset pin falling %0.1f clk_f cycles into its data phase",
+                     address, fall_cycles));
+    if (completed && result.error)
+      fail($sformatf("AHB write to %h completed before a queue reset got ERROR", address));
+    reset_outcomes[completed ? 2 : int'(!result.error)]++;
+
+    while (!q_live)
+      @(posedge clk_q);
+    wait_f(20);
+    reg_check(address);
+  endtask
+
+  // a tenth of a cycle apart where acknowledge and reset race, coarser before and after
+  task automatic sweep_write_resets(bit [11:0] address, bit [31:0] data, bit shortest, string mode);
+    real fall_cycles = 0.1;
+    int  point = 0;
+
+    reset_outcomes = '{0, 0, 0};
+    while (fall_cycles < 11.5) begin
+      write_across_reset(address, data + point, fall_cycles, shortest ? 4 : 4 + point % 3);
+      fall_cycles += fall_cycles < 2.95 ? 0.5 : (fall_cycles < 5.85 ? 0.1 : 1.0);
+      point++;
+    end
+    $display("%s: %0d writes across a queue reset, %0d ERROR, %0d OKAY after the pin fell, %0d OKAY before it",
+             mode, point, reset_outcomes[0], reset_outcomes[1], reset_outcomes[2]);
+  endtask
+
+  task automatic run_reset_q();
     ahb_xfer_t result;
     int        started;
 
@@ -1405,17 +1468,16 @@ module enq_tb;
     reg_check(12'h224);
     wait_q(300);
 
-    // reset during an access, then an access in the first clk_f cycle after the pin rises
+    // reset early in a write, then an access in the first clk_f cycle after the pin rises
+    started = ahb_started;
     fork
       begin
         ahb_one(transfer(1'b1, 12'h03C, 32'h0000_0505), result);
         if (!result.error)
-          fail("AHB write in progress at queue reset not refused");
+          fail("AHB write with the queue reset pin falling before its third data-phase edge not refused");
       end
       begin
-        started = ahb_started;
-        while (ahb_started == started)
-          @(posedge clk_f);
+        wait (ahb_started != started);
         wait_f(2);
         clear_of_clk_q();
         rst_q_n = 1'b0;
@@ -1446,34 +1508,7 @@ module enq_tb;
     reg_check(12'h224);
     wait_q(300);
 
-    // a queue reset at each point of a write in progress, the write never performed
-    for (int round = 0; round < 6; round++) begin
-      fork
-        begin
-          ahb_one(transfer(1'b1, 12'h034, 32'h0000_0700 + round), result);
-          if (!result.error)
-            fail($sformatf("AHB write in progress at queue reset not refused (round %0d)", round));
-        end
-        begin
-          started = ahb_started;
-          while (ahb_started == started)
-            @(posedge clk_f);
-          wait_f(round / 2);
-          #(period_f * 0.5 * (round % 2));
-          clear_of_clk_q();
-          rst_q_n = 1'b0;
-          model.reset();
-          line_taken = 1'b0;
-          wait_q(4 + round % 3);
-          clear_of_clk_q();
-          rst_q_n = 1'b1;
-        end
-      join
-      while (!q_live)
-        @(posedge clk_q);
-      wait_f(20);
-      reg_check(12'h034);
-    end
+    sweep_write_resets(12'h034, 32'h0000_0700, 1'b0, "functional mode");
 
     // a write that starts just after the pin falls, with the shortest reset
     for (int round = 0; round < 6; round++) begin
@@ -1522,34 +1557,8 @@ module enq_tb;
     wait_q(200);
 
     // With the synchronizer bypassed the shortest reset can end before the fabric side has
-    // dropped a request raised just before the pin fell. The write must still never be performed.
-    for (int round = 0; round < 8; round++) begin
-      fork
-        begin
-          ahb_one(transfer(1'b1, 12'h02C, 32'h0000_0B00 + round), result);
-          if (!result.error)
-            fail($sformatf("AHB write in progress at a queue reset in test mode not refused (round %0d)", round));
-        end
-        begin
-          started = ahb_started;
-          while (ahb_started == started)
-            @(posedge clk_f);
-          wait_f(2);
-          #(period_f * 0.1 * round);
-          clear_of_clk_q();
-          rst_q_n = 1'b0;
-          model.reset();
-          line_taken = 1'b0;
-          wait_q(4);
-          clear_of_clk_q();
-          rst_q_n = 1'b1;
-        end
-      join
-      while (!q_live)
-        @(posedge clk_q);
-      wait_f(20);
-      reg_check(12'h02C);
-    end
+    // dropped its request, which the queue side must then never act on.
+    sweep_write_resets(12'h02C, 32'h0000_0B00, 1'b1, "test mode");
     test_mode = 1'b0;
     wait_q(100);
     reg_check(12'h034);

@@ -62,11 +62,6 @@ to signoff/enq_top.bumps.toml from the top's grid.
 
 Known weaknesses found so far and not yet settled:
 
-- A queue reset that reaches the configuration unit after the queue side has acknowledged
-  a write lets that write end with OKAY before the reset clears the register, while the
-  specification gives ERROR for every access in progress when the queue reset asserts. It
-  was seen in test mode on the unmutated design, about one fabric cycle beyond the points
-  that the bench's reset case covers (runs/mutants.rst).
 - The top's own synthesized netlist holds about 47,500 cells against 1.5 times the
   planned 30,000 that sign-off allows, mostly in the drain buffers (signoff/pending).
 
