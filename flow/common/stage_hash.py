@@ -58,12 +58,15 @@ def file_digest(path):
         return hashlib.sha256(handle.read()).hexdigest()
 
 
-# a word that names a file outside the installed flow stands for its content
-def setting(name, value, installed):
+# A word that names a file outside the installed flow stands for its content. The flow's own
+# results (clock_period.txt among synthesis's inputs) don't exist yet when a fresh build is
+# first prepared, so they are named only.
+def setting(name, value, installed, products):
     words = []
     for word in value.split():
         path = word.replace("${FLOW_HOME}", installed)
-        if os.path.isfile(path) and not os.path.realpath(path).startswith(os.path.realpath(installed) + os.sep):
+        inside = [os.path.realpath(folder) + os.sep for folder in [installed] + products]
+        if os.path.isfile(path) and not any(os.path.realpath(path).startswith(folder) for folder in inside):
             words.append(f"{os.path.basename(path)}@{file_digest(path)}")
         else:
             words.append(word)
@@ -129,11 +132,12 @@ def describes_results(name):
 
 def stage_hashes(variables, stages_of, installed):
     per_stage = {stage: [] for stage, _ in STAGES}
+    products = [variables[name] for name in ("RESULTS_DIR", "OBJECTS_DIR", "REPORTS_DIR", "LOG_DIR") if variables.get(name)]
     for name in sorted(set(variables) - {"DESIGN_CONFIG"}):
         if describes_results(name):
             continue
         stage = stages_of.get(name) or own_stage(name)
-        per_stage[stage].append(setting(name, variables[name], installed))
+        per_stage[stage].append(setting(name, variables[name], installed, products))
     hooks = {}
     for script, stage in script_stages(variables, stages_of, installed).items():
         folder = os.path.basename(os.path.dirname(script))
@@ -180,12 +184,31 @@ def stored_settings(results, stage):
         return {line for line in handle.read().splitlines() if not describes_results(line.split("=", 1)[0])}
 
 
+# Records made before the flow's own results were named only give them as NAME@DIGEST; such a
+# word and the result's path both read as the bare name.
+def named_only(lines, products):
+    plain = set()
+    for line in lines:
+        name, _, value = line.partition("=")
+        words = []
+        for word in value.split():
+            if word.startswith("/") and any(f"/{folder}/" in word for folder in ("results", "objects", "reports", "logs")):
+                word = os.path.basename(word)
+            elif word.split("@")[0] in products:
+                word = word.split("@")[0]
+            words.append(word)
+        plain.add(f"{name}={' '.join(words)}")
+    return plain
+
+
 # A stage is judged by its recorded settings where they exist, so that records made before a
 # variable was left out still hold, and by its hash otherwise.
 def changed(results, stage, hashes, per_stage):
     before = stored_settings(results, stage)
     if before is not None:
-        return before != set(per_stage[stage])
+        products = {os.path.basename(word) for line in per_stage[stage] for word in line.partition("=")[2].split()
+                    if word.startswith("/") and any(f"/{folder}/" in word for folder in ("results", "objects", "reports", "logs"))}
+        return named_only(before, products) != named_only(per_stage[stage], products)
     return stored(results, stage) != hashes[stage]
 
 
