@@ -31,7 +31,9 @@ proc repair_stage {setup_margin} {
   foreach net $tree {
     $net setDoNotTouch 1
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # Past about 1,000 moves the repair stops gaining: after the tree the worst slack stood still
+  # from move 56 on, and at global route from move 771 to move 2,521, where it was stopped.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -max_buffer_percent 40 -verbose
   foreach net $tree {
     $net setDoNotTouch 0
