@@ -19,7 +19,7 @@ define check_run
 	fi; exit $$status
 endef
 
-.PHONY: checks checks-flat-timing checks-utilization checks-slvt checks-rc checks-margins
+.PHONY: checks checks-flat-timing checks-utilization checks-slvt checks-rc checks-margins guide-map
 
 checks:
 	@status=0; \
@@ -85,3 +85,14 @@ checks-margins:
 	  $(PYTHON) scripts/margin_correlation.py --config $(MARGIN_CONFIG) --results $(MARGIN_RESULTS) \
 	  --flow-vars $(CHECKS_SLICE_VARS) --layer-rc $(MARGIN_LAYER_RC) --signoff-db $(MARGIN_DB) --signoff-spef $(MARGIN_SPEF) \
 	  --signoff-sdc constraints/enq_slice.func.sdc --threads $(CHECKS_THREADS) --out $(CHECKS)/margins)
+
+# Congestion map by layer from the route guides, since CUGR writes no congestion report. It is a
+# picture for diagnosis, not a check, so it is left out of the checks target.
+GUIDE_MAP_DB    ?= $(CHECKS_TOP_BASE)/5_1_grt.odb
+GUIDE_MAP_GUIDE ?= $(dir $(GUIDE_MAP_DB))route.guide
+GUIDE_MAP_OUT   ?= $(CHECKS)/guide_map
+GUIDE_MAP_BOXES ?=
+
+guide-map:
+	DESIGN_DB=$(GUIDE_MAP_DB) DESIGN_GUIDE=$(GUIDE_MAP_GUIDE) MAP_OUT=$(GUIDE_MAP_OUT) MAP_BOXES=$(GUIDE_MAP_BOXES) \
+	  openroad -python -no_init -no_splash -threads $(CHECKS_THREADS) flow/common/guide_map.py
