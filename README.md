@@ -91,6 +91,7 @@ Known weaknesses found so far and not yet settled:
 | `make -f flow/top.mk top-bumps` | the bumps' feed points for sign-off's drop analysis, written to signoff/enq_top.bumps.toml from the top's grid |
 | `make signoff` | both levels from a clean checkout to GDS and views, then sign-off of each (hours) |
 | `make checks`, `make scan-shift-slice`, `make scan-shift-top` | the project's own layout checks and the scan shift simulation |
+| `make guide-map` | the use of each routing layer by gcell from the route guides, as pictures and a report (GUIDE_MAP_DB names the database; the top's global route by default) |
 
 Results go to build/, which is never committed. A stage is rebuilt when the content of
 its inputs changes, not their dates.
