@@ -189,3 +189,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 20,439 die
      - 38,412
      - slice_calibration.rst
+   * - top, second pass, on the slice's tree-stage views
+     - global route
+     - -1,751.5 (placed -172.5, tree -171.2)
+     - -495,520
+     - -1,418.2 SS (tree -31.3 SS, -63.9 FF)
+     - 13,093 units (CUGR)
+     - not run
+     - 278,270 (L)
+     - 69,785
+     - top_seam.rst

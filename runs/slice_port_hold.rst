@@ -4,7 +4,7 @@ Slice: hold at the input-port registers
 The slice's sign-off hold misses (signoff/pending, enq_slice:slack) are already present
 after its tree: -9.2 ps at SS on 436 endpoints and -22.4 ps at FF on 534, although the
 stage repairs hold with a 10 ps margin. These trials worked on a copy of the tree-stage
-database of this pass (``4_cts.odb``), timed as the flow times it (both corners, the SDC
+database of the second pass (``4_cts.odb``), timed as the flow times it (both corners, the SDC
 read again with the tree built, placement parasitics), on 2 threads.
 
 Cause

@@ -1,14 +1,14 @@
 Top: the seam at global route
 =============================
 
-In this pass the top was rebuilt from synthesis on slice views written from the slice's
+In the second pass the top was rebuilt from synthesis on slice views written from the slice's
 tree-stage database (``make -f flow/top.mk top-slice-view top-place top-cts top-grt
 SLICE_VIEW_DB=...``, slow-view insertion 283.4 ps), on 8 threads. Timing is at SS with 5%
 OCV unless a corner is named; the tree's figures are on placement parasitics and the
 global route's on its own.
 
 ==========================================  ====================
-figure                                      this pass
+figure                                      second pass
 ==========================================  ====================
 placed setup WNS, TNS (ps)                  -172.5, -387.5
 tree: cells (buffers)                       69,785 (23,364)

@@ -2,7 +2,7 @@ Top: cell count against the size limit
 =======================================
 
 Sign-off's size check counts the cells of the top's own synthesized netlist, buffers and
-tie cells aside, against 1.5 times the planned 30,000. On the netlist synthesized in this
+tie cells aside, against 1.5 times the planned 30,000. On the netlist synthesized in the second
 pass (on the slice's tree-stage views) it passes by 22 cells::
 
     signoff run signoff/enq_top.toml --only size -j 2 -D slice_views=build/enq_top/slice_view
