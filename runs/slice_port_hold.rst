@@ -56,13 +56,38 @@ BUFx3 SLVT cells, at no hold margin and 20 ps of setup kept back for the legaliz
 the new buffers beside the pins, keeps SS setup and nearly closes SS hold, but leaves
 every FF miss at up to -14.1 ps. No buffer closes FF without an SS setup miss.
 
+Clock-side trials
+-----------------
+
+A second set of trials moved the port registers' clock instead, each from the same
+rebuilt state, followed by the stage's full repair (``repair_stage``), legalization and a
+new estimate. The port registers already sit on 39 leaves of their own. Four SLVT BUFx12
+clock buffers, each among one group of port leaves and fed from the net above that
+group's driver, with the 39 leaf buffers swapped to SLVT, moved them earlier by about
+14 ps at SS but only 5 ps at FF:
+
+==========================================  ========  =========  ====================
+run                                         SS setup  SS hold    FF hold, endpoints
+==========================================  ========  =========  ====================
+no change (rebuilt state)                   -2.0      -11.3      -22.9, 534
+four leaf drivers, SLVT leaves              +1.9      +3.9       -16.2, 534
+the same, timed again in a fresh session    -1.3      +6.2       -14.5, 532
+with the SLVT port repair above as well     +3.0      -0.8       -14.2, 534
+==========================================  ========  =========  ====================
+
+At FF the port registers' arrival is set by the wire to the slice's south edge, the
+farthest sinks from the root, and a cell swap moves SS two to nine times as far as FF.
+Taking out a stage or driving the leaves harder loaded those long nets and made FF as late
+or later (up to +14.6 ps). So the earlier estimate of 1.06 ps of FF hold per ps of clock
+holds only for a shift in wire delay, which no tree change gave. With the change the port
+registers sit -13.1 to -3.4 ps from the mean at SS and -1.0 to +5.5 ps at FF, inside the
+clocks check's 30 ps.
+
 What is left
 ------------
 
-The cheaper lever is the clock: clocking the port registers earlier gains about 1.06 ps
-of FF hold for each ps and costs about 0.95 ps of SS setup, against at least 1.8 ps for any
-buffer. A trial that moved the port registers one level up their tree put 530 registers
-on four nets and made FF hold worse (-79.3 ps), and was stopped; a proper trial (their own
-leaf nets, or a delay on the rest of the tree) was not run. The specification's port
-budget allows no minimum input delay above zero. None of this was routed, extracted or
-judged by sign-off, and TT was not timed.
+Neither buffers nor the tree close FF hold at these registers by more than about 8 ps of
+the 22. What remains is where the port registers are placed (nearer the root, which moves
+their pins' wires into the port nets) or the port budget, whose minimum input delay the
+specification fixes at zero. None of these trials was routed, extracted or judged by
+sign-off, and TT was not timed.
