@@ -73,6 +73,11 @@ def setting(name, value, installed, products):
     return f"{name}={' '.join(words)}"
 
 
+# The layouts merged into the GDS are described without a stage, but only the final stage
+# reads them: a slice's GDS that appeared after the route removed a routed top with them.
+MERGE_ONLY = {"GDS_FILES", "GDSOAS_FILES", "ADDITIONAL_GDSOAS"}
+
+
 # an own variable named after a stage, such as SLICE_SETUP_MARGIN_GRT, belongs to that stage
 def own_stage(name):
     for stage, _ in STAGES:
@@ -136,7 +141,7 @@ def stage_hashes(variables, stages_of, installed):
     for name in sorted(set(variables) - {"DESIGN_CONFIG"}):
         if describes_results(name):
             continue
-        stage = stages_of.get(name) or own_stage(name)
+        stage = "final" if name in MERGE_ONLY else stages_of.get(name) or own_stage(name)
         per_stage[stage].append(setting(name, variables[name], installed, products))
     hooks = {}
     for script, stage in script_stages(variables, stages_of, installed).items():
@@ -205,6 +210,8 @@ def named_only(lines, products):
 # variable was left out still hold, and by its hash otherwise.
 def changed(results, stage, hashes, per_stage):
     before = stored_settings(results, stage)
+    if before is not None and stage != "final":
+        before = {line for line in before if line.split("=", 1)[0] not in MERGE_ONLY}
     if before is not None:
         products = {os.path.basename(word) for line in per_stage[stage] for word in line.partition("=")[2].split()
                     if word.startswith("/") and any(f"/{folder}/" in word for folder in ("results", "objects", "reports", "logs"))}
