@@ -199,3 +199,23 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 69,785
      - top_seam.rst
+   * - slice, second pass (calibrated layer table, margins of 100, 81 and 55 ps)
+     - detailed route, fill
+     - -38.8 (OpenRCX)
+     - -415
+     - -15.8 SS, -18.3 FF
+     - 0
+     - 0
+     - 20,439 die
+     - 39,227
+     - slice_calibration.rst
+   * - top, second pass, one detailed-routing round
+     - detailed route (database lost)
+     - not timed
+     - not timed
+     - not timed
+     - 13,093 units (CUGR)
+     - 18,111 (router, first round)
+     - 278,270 (L)
+     - 69,785
+     - top_route.rst

@@ -35,3 +35,65 @@ At placement the repair reached 63 ps of its 100 ps margin, and after the tree 6
 81, on an estimate that is now nearer the extraction. The global-route stage of this trial
 was still repairing toward its 55 ps margin when this record was written, and the trial was
 not routed, so neither correlation has been measured with the new settings.
+
+Second pass
+-----------
+
+Both settings then went into the second pass, which rebuilt the slice from synthesis with
+``make -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final`` on 7
+threads. The setup repair after the tree and at global route now stops after 1,000 moves:
+at global route the worst slack had stood still from move 771 to move 2,521 before that
+limit. Timing is at SS on each stage's parasitics (OpenRCX after routing).
+
+==============================  ==================  ==================
+figure                          first pass          second pass
+==============================  ==================  ==================
+placed: setup WNS (ps)          +40.0               +63.2
+tree: setup WNS (ps)            +13.3               +6.0
+tree: hold WNS SS, FF (ps)      -18.9, -27.9        -9.2, -22.4
+global route: setup WNS (ps)    not recorded        -3.2 (11 endpoints)
+global route: hold SS, FF (ps)  not recorded        -15.9, -17.5
+routed: setup WNS (ps)          -48.5 (77)          -38.8 (35)
+routed: setup TNS (ps)          -897                -415.3
+routed: hold WNS SS, FF (ps)    -26.6, -37.2        -15.8, -18.3
+routed: cells, SLVT             38,610, 13.5%       39,227, 17.5%
+router violations               0                   0 (seven rounds)
+detailed route                  1 h 19 min          2 h 05 min, beside the top's route
+==============================  ==================  ==================
+
+The new margins bought about 10 ps at the routed slice and halved the failing endpoints,
+but setup still misses. The setup repair at global route stopped at 32.4 ps in its own
+figures against its 55 ps margin, the stage's report after the hold repair gave -3.2 ps,
+and the extraction another 35.6 ps less.
+
+The RC correlation on the second pass's routed slice (``make checks-rc``) fails on M6 alone:
+
+::
+
+    layer    wire um   nets     R flow      R RCX    diff     C flow      C RCX    diff
+    M2      50575.2  36505      29.71      29.75   -0.1%     0.1583     0.1518   +4.3%
+    M3     130925.7  36896      31.29      31.29   +0.0%     0.1605     0.1659   -3.3%
+    M4      53489.4  11273      18.04      18.01   +0.1%     0.1699     0.1675   +1.4%
+    M5      58988.3   3290      18.99      18.99   +0.0%     0.1658     0.1684   -1.6%
+    M6       2485.8    311      11.88      11.87   +0.1%     0.1525     0.1334  +14.3%
+    RC correlation: FAIL (M6 C +14.3%, limit 5%)
+
+The scaled M2 figure now lies 4.3% above the fit, within the limit. M6 carries 2,486 um
+of wire in 311 nets, and its fit rests on that little wire. Over all nets the flow's
+figures give 48,256 fF against OpenRCX's 52,207 fF, 7.6% less, although every layer but
+M6 is within 4.3%, so part of the capacitance that the extraction finds is not in the
+per-layer figures (the fitted via capacitance, up to 0.04 fF a cut on V3 and V4, among
+it). Neither was looked into further.
+
+The stage margin correlation on the same slice (``make checks-margins``) fails, though far
+less than in the first pass::
+
+    stage   margin     p50     p90     p95     p99     max  covered  missing
+    place    100.0    92.1   103.2   106.1   160.2   180.3    79.1%        0
+    cts       81.0    35.9    87.8   102.7   136.7   149.6    84.0%        0
+    grt       55.0     2.4    57.3    67.3    94.8   105.6    89.2%        0
+    stage margins: FAIL (SLICE_SETUP_MARGIN_PLACE 100 ps covers 79.1%, 107 ps needed; ...)
+
+107, 103 and 68 ps would cover 95%. They are not set, since the repairs reached only 63, 6
+and 32 ps of the present margins, so a larger margin would lengthen the stages without
+buying slack. Narrowing the estimate (the 7.6% of capacitance above) is the better lever.

@@ -85,3 +85,21 @@ bench (16 of 16 items), coverage (100% of 596 lines and 161 branches) and mutant
 other sign-off groups (timing, layout and logic with ``--record``; power, drop and gate
 simulation; LVS; DRC) had been started but had not finished when this record was written,
 so the top has no GDS, no hand-off views, no routed picture and no flat timing yet.
+
+Second pass
+-----------
+
+In the second pass the top was placed on views written from the slice's tree-stage
+database and routed globally as recorded in runs/top_seam.rst. Its single detailed-routing
+round (``make -f flow/top.mk top-route``, 8 threads, beside the slice's route on 7) took
+2 h 10 min and 27.4 GB and ended with 18,111 violations (18,914 in the first pass)::
+
+    [INFO DRT-0199]   Number of violations = 18111.
+    Elapsed time: 2:09:55[h:]min:sec. CPU time: user 48757.31 sys 1726.12 (647%). Peak memory: 27401552KB.
+
+The final stage was then started with the routed slice's GDS copied beside the top's slice
+views. The stage bookkeeping counted the GDS lists of the merge as inputs of synthesis,
+which the flow's variable table describes without a stage, so it removed every result of
+the top from synthesis on, the routed database among them, and the final stage was
+stopped. The GDS lists now belong to the final stage (``flow/common/stage_hash.py``). The
+second pass therefore has no routed top, GDS, views or sign-off run either.

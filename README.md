@@ -10,15 +10,16 @@ hardened slice `enq_slice`, each owning 32 queues and four `fakeram_256x128` ban
 
 ![Routed slice](runs/pictures/enq_slice_routed.png)
 
-The design is **not signed off**. The slice has been taken through scan, its clock tree,
-routing, GDS, a scripted repair on its routed database and a full `signoff run` (SIGNOFF
-FAIL: slack and slew are open, the run is recorded in runs/signoff.csv, every other check
-passes). The top has been rebuilt on the routed slice's views through placement, its clock
-trunk and global routing. Its single detailed-routing round was running when this was
-written, with the final stage, GDS and sign-off to follow, and its function checks pass in
-a sign-off run of their own (runs/top_route.rst). What failed is listed in
-signoff/pending and in the run records. Figures that cross the SRAM rest on its typical
-view alone and are estimates. Each figure below names the run or check that produced it.
+The design is **not signed off**. The slice was taken through scan, its clock tree,
+routing, GDS, a scripted repair on its routed database and a full `signoff run` in the
+first pass (SIGNOFF FAIL: slack and slew open, recorded in runs/signoff.csv, every other
+check passing). The second pass rebuilt both levels from synthesis with the calibrated
+layer table and the slice's new stage margins. The slice was routed again, and the top,
+placed on views written from the slice's tree-stage database, was globally and then
+detailed-routed for one round; its global route still overflows in the seam between the
+slice rows (runs/top_seam.rst). What failed is listed in signoff/pending and in the run
+records. Figures that cross the SRAM rest on its typical view alone and are estimates.
+Each figure below names the run or check that produced it.
 
 ## RTL freeze
 
@@ -32,23 +33,23 @@ slice, the strips and the channels.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | routed and repaired, sign-off: setup -35.3 ps at SS (49 endpoints), hold -29.9 ps at FF (534 input-port registers); DRC 0, LVS clean | runs/slice_eco.rst |
-| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | on the routed slice's views: placed -167.9 ps; after the tree -186.0 ps setup, -62.2 ps hold at FF; on global-route parasitics -2,716 ps | runs/top_route.rst |
+| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | first pass, routed and repaired, sign-off: setup -35.3 ps at SS (49 endpoints), hold -29.9 ps at FF (534 input-port registers); DRC 0, LVS clean. Second pass, routed (flow's OpenRCX report): setup -38.8 ps (35 endpoints), hold -15.8 ps SS and -18.3 ps FF | runs/slice_eco.rst, runs/slice_calibration.rst |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | second pass, on the slice's tree-stage views: placed -172.5 ps; after the tree -171.2 ps setup, -63.9 ps hold at FF; on global-route parasitics -1,751.5 ps, where a detoured trunk net brings clk_q to 2,152.7 ps | runs/top_seam.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (the two left equivalent by a written argument); 100% and 100% at both levels | runs/mutants.rst, CI |
 | scan shift through every chain | every bit of every chain | slice final netlist: 7,579 flops, PASS; top after its tree with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
-| skew and insertion across the hierarchy | at most 100 ps and 600 ps | after the top's tree on the routed slice's views: registers and slices from 808 to 869 ps at SS; insertion not met | runs/top_route.rst |
+| skew and insertion across the hierarchy | at most 100 ps and 600 ps | after the top's tree (first pass, routed slice's views): registers and slices from 808 to 869 ps at SS; second pass: top registers at a mean of 794.7 ps, latest 861.3 ps; insertion not met | runs/top_route.rst, runs/top_seam.rst |
 | slice utilization | 54% | core sized at 54%; 60% after global route with repair and hold buffers | runs/slice_route.rst |
-| SLVT share | at most 35% of instances | slice 13.5% (routed), top 0% | runs/ |
+| SLVT share | at most 35% of instances | second pass: slice 17.5% (routed), top 0% (placed), 14.9% over the chip | `make checks-slvt` |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
-| top global route | no overflow | not met: CUGR leaves 13,778 units of overflow on 8,992 nets after the tree; every strip and channel cut within budget | runs/top_route.rst, runs/top_global_route.rst |
+| top global route | no overflow | not met: second pass, CUGR leaves 13,093 units of overflow on 9,398 nets after the tree, the real overflow in the seam (guide map); every strip and channel cut within budget, the seam at 98% | runs/top_seam.rst, runs/top_global_route.rst |
 | planned size | slice 24,000 cells, top 30,000 (sign-off allows 1.5 times) | slice 29,796 at synthesis, 38,610 routed; top 44,978 counted cells at synthesis (buffers and ties aside), 22 under the limit | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice 0.42% (routed and repaired); top fed from the plan's bumps, not measured yet | runs/slice_eco.rst |
-| layer RC against OpenRCX | within 5% on the routed slice | not met on the first routed slice: M2 capacitance 6.4% low; other layers within 3.4%, R within 0.2%; M2 now scaled by 1.068 for the next pass | `make checks-rc`, runs/slice_calibration.rst |
-| stage setup margins | cover 95% of the 1,000 worst endpoints | not met on the first routed slice: 40, 40 and 10 ps covered 19%, 52% and 40%; 100, 81 and 55 ps are now set for the next pass | `make checks-margins`, runs/slice_calibration.rst |
+| layer RC against OpenRCX | within 5% on the routed slice | not met on the second routed slice: M6 capacitance 14.3% high on 2,486 um of wire; M2 (scaled by 1.068) +4.3%, M3 to M5 within 3.3%, R within 0.1% | `make checks-rc`, runs/slice_calibration.rst |
+| stage setup margins | cover 95% of the 1,000 worst endpoints | not met on the second routed slice: 100, 81 and 55 ps covered 79.1%, 84.0% and 89.2% (first pass, 40, 40 and 10 ps: 19%, 52% and 40%); 107, 103 and 68 ps would cover 95% | `make checks-margins`, runs/slice_calibration.rst |
 
 ## Sign-off
 
