@@ -81,3 +81,16 @@ other            2,131   115    228
 the rest logic inputs. The shift path from one register to the next in a chain needs hold
 repair wherever the two sit on leaves of the tree that arrive apart, so most of these
 buffers follow from the clock tree's skew, and the 1,003 in the seam add to its load.
+
+Next trial
+----------
+
+A trial against both causes was prepared but not run: the pre-placement hook holds the
+1,115 other registers of port 0's drain buffer (its arrival word, seven entries and
+pointers) in the notch strip below its output registers, in columns of 2.0 um from
+x 305.6 um and rows from just below the output registers down to y 272.5 um, filled bit by
+bit; and it holds the 136 arrival registers of each of N0 and N1 in ten columns in the north
+strip's lowest rows above the north ends of the channels N0|N1 (x 96.2 um) and N1|N2
+(x 197.4 um). All are released for legalization, as the output registers are. It is to be
+judged at global route, by the seam's overflow on the guide map and CUGR's total, before
+the top is routed again.
