@@ -97,3 +97,21 @@ less than in the first pass::
 107, 103 and 68 ps would cover 95%. They are not set, since the repairs reached only 63, 6
 and 32 ps of the present margins, so a larger margin would lengthen the stages without
 buying slack. Narrowing the estimate (the 7.6% of capacitance above) is the better lever.
+
+The timing group of sign-off on this route (``signoff run signoff/enq_slice.toml -D
+variant=base --only timing``; ``variant`` chooses the routed database before or after the
+repair stage) is open on slack and electrical, and passes corners, parasitics, clocks, sdc,
+constrained and exceptions:
+
+====================================  ===================  ===================
+figure                                first pass, repaired  second pass, routed
+====================================  ===================  ===================
+setup WNS, SS (ps), endpoints         -35.3, 49            -38.8, 28
+hold WNS SS / TT / FF (ps)            -15.9 / -24.7 / -29.9  -14.5 / -17.1 / -17.7
+hold endpoints at FF                  534                  522
+pins over the 320 ps slew limit       74 / 67 / 94         225 / 198 / 236
+worst slew (ps)                       399.3 (FF)           433.6 (FF)
+====================================  ===================  ===================
+
+The second pass has had no repair stage yet, so its slew misses are those of a route
+without it.

@@ -1,10 +1,14 @@
 include = "signoff/enq_slice.limits.toml"
 design = "designs/enq_slice.json"
 
+# the routed slice after its repair stage; -D variant=base judges the route before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/enq_slice/results/asap7/enq_slice/base/1_2_yosys.v"
-odb = "build/enq_slice/results/asap7/enq_slice/eco/6_final.odb"
-gds = "build/enq_slice/results/asap7/enq_slice/eco/6_final.gds"
+odb = "build/enq_slice/results/asap7/enq_slice/$variant/6_final.odb"
+gds = "build/enq_slice/results/asap7/enq_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
