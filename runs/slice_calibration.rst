@@ -103,15 +103,15 @@ variant=base --only timing``; ``variant`` chooses the routed database before or 
 repair stage) is open on slack and electrical, and passes corners, parasitics, clocks, sdc,
 constrained and exceptions:
 
-====================================  ===================  ===================
-figure                                first pass, repaired  second pass, routed
-====================================  ===================  ===================
-setup WNS, SS (ps), endpoints         -35.3, 49            -38.8, 28
-hold WNS SS / TT / FF (ps)            -15.9 / -24.7 / -29.9  -14.5 / -17.1 / -17.7
-hold endpoints at FF                  534                  522
-pins over the 320 ps slew limit       74 / 67 / 94         225 / 198 / 236
-worst slew (ps)                       399.3 (FF)           433.6 (FF)
-====================================  ===================  ===================
+====================================  ========================  ========================
+figure                                first pass, repaired      second pass, routed
+====================================  ========================  ========================
+setup WNS, SS (ps), endpoints         -35.3, 49                 -38.8, 28
+hold WNS SS / TT / FF (ps)            -15.9 / -24.7 / -29.9     -14.5 / -17.1 / -17.7
+hold endpoints at FF                  534                       522
+pins over the 320 ps slew limit       74 / 67 / 94              225 / 198 / 236
+worst slew (ps)                       399.3 (FF)                433.6 (FF)
+====================================  ========================  ========================
 
 The second pass has had no repair stage yet, so its slew misses are those of a route
 without it.

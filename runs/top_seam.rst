@@ -7,21 +7,22 @@ SLICE_VIEW_DB=...``, slow-view insertion 283.4 ps), on 8 threads. Timing is at S
 OCV unless a corner is named; the tree's figures are on placement parasitics and the
 global route's on its own.
 
-==========================================  ====================
-figure                                      second pass
-==========================================  ====================
-placed setup WNS, TNS (ps)                  -172.5, -387.5
-tree: cells (buffers)                       69,785 (23,364)
-tree: setup WNS (ps), endpoints             -171.2, 89
-tree: hold WNS SS and FF (ps), FF endpoints -31.3, -63.9, 1,224
-tree: clk_q at registers, mean (ps)         794.7, latest 861.3
-tree: slice clock pins (ps)                 from 516.3
-global route: CUGR overflow                 13,093 units on 9,398 nets
-global route: setup WNS (ps), endpoints     -1,751.5, 926
-global route: hold WNS SS (ps)              -1,418.2
-global route: clk_q latest arrival (ps)     2,152.7
-seam at W2 (share of its budget)            98%
-==========================================  ====================
+=======================================  ==========================
+figure                                   second pass
+=======================================  ==========================
+placed setup WNS, TNS (ps)               -172.5, -387.5
+tree: cells (buffers)                    69,785 (23,364)
+tree: setup WNS (ps), endpoints          -171.2, 89
+tree: hold WNS SS, FF (ps)               -31.3, -63.9
+tree: hold endpoints at FF               1,224
+tree: clk_q at registers, mean (ps)      794.7, latest 861.3
+tree: slice clock pins (ps)              from 516.3
+global route: CUGR overflow              13,093 units on 9,398 nets
+global route: setup WNS (ps), endpoints  -1,751.5, 926
+global route: hold WNS SS (ps)           -1,418.2
+global route: clk_q latest arrival (ps)  2,152.7
+seam at W2 (share of its budget)         98%
+=======================================  ==========================
 
 Where it overflows
 ------------------
@@ -65,17 +66,17 @@ Hold buffers
 The tree stage's hold repair left 11,699 hold buffers, counted on the tree database by
 the pin they drive and by region:
 
-===============  ======  =====  ============
-region           cells   flops  hold buffers
-===============  ======  =====  ============
-front end        35,643  5,311  3,831
-notch strip      18,479  5,733  4,462
-north strip      10,648  2,329  1,270
-notch-west strip 5,198   1,077  871
-seam             4,281   1,191  1,003
-south strip      5,922   266    34
-other            2,131   115    228
-===============  ======  =====  ============
+================  ======  =====  ============
+region            cells   flops  hold buffers
+================  ======  =====  ============
+front end         35,643  5,311  3,831
+notch strip       18,479  5,733  4,462
+north strip       10,648  2,329  1,270
+notch-west strip  5,198   1,077  871
+seam              4,281   1,191  1,003
+south strip       5,922   266    34
+other             2,131   115    228
+================  ======  =====  ============
 
 6,406 of them drive a scan input (SI), 2,513 a register's D, 1,290 another hold buffer and
 the rest logic inputs. The shift path from one register to the next in a chain needs hold

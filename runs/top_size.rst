@@ -19,20 +19,20 @@ Where the cells go
 Each logic cell was given to the unit whose registers or ports it drives (a script on the
 synthesized netlist, whose total equals the check's 44,978):
 
-==================  =====  ============  ===========  ===========  ==========  =======
-unit                flops  clock gates   AND-OR       other logic  inverters   counted
-==================  =====  ============  ===========  ===========  ==========  =======
-front end           2,133  2             2,320        3,503        1,118       9,076
-drop counters       528    16            584          1,837        36          3,001
-overflow counters   976    16            1,084        4,464        299         6,839
-configuration       928    32            1,093        2,123        115         4,291
-bus repeaters       1,064  2             0            41           1,581       2,688
-drain buffers (8)   9,952  64            3,356        2,609        2,211       18,192
-notification        288    0             0            32           288         608
-reset stages        20     0             1            1            5           27
-shared              0      0             0            25           231         256
-total               15,889 132           8,438        14,635       5,884       44,978
-==================  =====  ============  ===========  ===========  ==========  =======
+=================  ==========  ===========  ======  ===========  =========  =======
+unit               flops       clock gates  AND-OR  other logic  inverters  counted
+=================  ==========  ===========  ======  ===========  =========  =======
+front end          2,133       2            2,320   3,503        1,118      9,076
+drop counters      528         16           584     1,837        36         3,001
+overflow counters  976         16           1,084   4,464        299        6,839
+configuration      928         32           1,093   2,123        115        4,291
+bus repeaters      1,064       2            0       41           1,581      2,688
+drain buffers (8)  9,952       64           3,356   2,609        2,211      18,192
+notification       288         0            0       32           288        608
+reset stages       20          0            1       1            5          27
+shared             0           0            0       25           231        256
+total              15,889 132  8,438        14,635  5,884        44,978
+=================  ==========  ===========  ======  ===========  =========  =======
 
 The drain buffers' flops follow from the specification (eight credits: seven entries, the
 output register and the arrival register). Most of the 5,884 inverters follow from the
