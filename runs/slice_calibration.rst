@@ -115,3 +115,11 @@ worst slew (ps)                       399.3 (FF)                433.6 (FF)
 
 The second pass has had no repair stage yet, so its slew misses are those of a route
 without it.
+
+The other groups on the same route passed: ``--only function`` (design, bench, coverage,
+gate simulation and mutants) and ``--only layout,decks,logic`` (placement, macros, grid,
+routing, power 47.3 mW, IR drop 0.478% against the slice's 0.5%, DRC, LVS, size,
+equivalence, RTL match, structure and crossings; frozen and antenna not applicable). With
+the timing group, every check of a full run except lock, record and the project group
+ran on this route in three runs, and only slack and electrical are open. The drop is
+0.06 points above the first pass's 0.42% and within 0.022 points of its limit.
