@@ -14,7 +14,8 @@ The design is **not signed off**. The slice was taken through scan, its clock tr
 routing, GDS, a scripted repair on its routed database and a full `signoff run` in the
 first pass (SIGNOFF FAIL: slack and slew open, recorded in runs/signoff.csv, every other
 check passing). The second pass rebuilt both levels from synthesis with the calibrated
-layer table and the slice's new stage margins. The slice was routed again, and the top,
+layer table and the slice's new stage margins. The slice was routed again (sign-off by
+groups: only slack and slew open), and the top,
 placed on views written from the slice's tree-stage database, was globally and then
 detailed-routed for one round; its global route still overflows in the seam between the
 slice rows (runs/top_seam.rst). What failed is listed in signoff/pending and in the run
@@ -47,7 +48,7 @@ slice, the strips and the channels.
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | top global route | no overflow | not met: second pass, CUGR leaves 13,093 units of overflow on 9,398 nets after the tree, the real overflow in the seam (guide map); every strip and channel cut within budget, the seam at 98% | runs/top_seam.rst, runs/top_global_route.rst |
 | planned size | slice 24,000 cells, top 30,000 (sign-off allows 1.5 times) | slice 29,796 at synthesis, 38,610 routed; top 44,978 counted cells at synthesis (buffers and ties aside), 22 under the limit | doc/plan.rst, Sizes; runs/top_size.rst |
-| static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice 0.42% (routed and repaired); top fed from the plan's bumps, not measured yet | runs/slice_eco.rst |
+| static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice 0.42% (first pass, repaired), 0.478% (second pass, routed); top fed from the plan's bumps, not measured yet | runs/slice_eco.rst, runs/slice_calibration.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the second routed slice: M6 capacitance 14.3% high on 2,486 um of wire; M2 (scaled by 1.068) +4.3%, M3 to M5 within 3.3%, R within 0.1% | `make checks-rc`, runs/slice_calibration.rst |
 | stage setup margins | cover 95% of the 1,000 worst endpoints | not met on the second routed slice: 100, 81 and 55 ps covered 79.1%, 84.0% and 89.2% (first pass, 40, 40 and 10 ps: 19%, 52% and 40%); 107, 103 and 68 ps would cover 95% | `make checks-margins`, runs/slice_calibration.rst |
 
