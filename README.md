@@ -15,10 +15,10 @@ routing, GDS, a scripted repair on its routed database and a full `signoff run` 
 first pass (SIGNOFF FAIL: slack and slew open, recorded in runs/signoff.csv, every other
 check passing). The second pass rebuilt both levels from synthesis with the calibrated
 layer table and the slice's new stage margins. The slice was routed again (sign-off by
-groups: only slack and slew open), and the top,
-placed on views written from the slice's tree-stage database, was globally and then
-detailed-routed for one round; its global route still overflows in the seam between the
-slice rows (runs/top_seam.rst). What failed is listed in signoff/pending and in the run
+groups: only slack and slew open). The top, placed on views written from the slice's
+tree-stage database, was routed globally and for one detailed round, whose database a
+stage-bookkeeping fault (now fixed) then removed, so the top has no GDS yet. Its global
+route overflows in the seam between the slice rows (runs/top_seam.rst). What failed is listed in signoff/pending and in the run
 records. Figures that cross the SRAM rest on its typical view alone and are estimates.
 Each figure below names the run or check that produced it.
 
