@@ -91,3 +91,7 @@ foreach entry [lsort -real -index 0 $west] {
   lappend ::pin_registers $inst
 }
 utl::info FLW 950 "[llength $::pin_registers] drain and notification output registers held beside their pins, [llength $row_ends] rows and [llength $column_ends] columns deep"
+
+if {$::env(TOP_SEAM_HOLD_PLACE)} {
+  source $::env(TOP_FLOW_DIR)/seam_hold.tcl
+}

@@ -1,0 +1,78 @@
+# Sourced by pin_registers.tcl when TOP_SEAM_HOLD_PLACE is 1, after the output registers are held.
+#
+# Port 0's drain buffer (slice W1) is held in the notch strip below its output registers, so that
+# only the slice's drain wires run along the seam. Left to the placer, the buffer sat in the seam
+# and its multiplexer crossed the seam to the output registers at the notch's south edge.
+set block [ord::get_db_block]
+set port0 {}
+set out_low 1e9
+set out_x0 1e9
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![string match {g_port\[0\].u_drain.*} $name] || ![[$inst getMaster] isSequential]} continue
+  if {[lsearch -exact $::pin_registers $inst] >= 0} {
+    lassign [$inst getLocation] x y
+    set out_low [expr {min($out_low, $y / 1000.0)}]
+    set out_x0 [expr {min($out_x0, $x / 1000.0)}]
+    continue
+  }
+  set bit 9999
+  set entry 0
+  regexp {word\[(\d+)\]} $name -> bit
+  regexp {g_entry\[(\d+)\]} $name -> entry
+  lappend port0 [list $bit $entry $inst]
+}
+if {$out_low > 1e8 || [llength $port0] == 0} {
+  utl::error FLW 954 "seam hold: port 0's output registers or drain registers not found"
+}
+
+source $::env(TOP_FLOW_DIR)/outline.tcl
+# Rows from just below the output registers down to the seam's upper edge plus 2.4 um, columns of
+# 2.0 um from the notch's west edge plus 1 um, filled bit by bit so that each bit's entries sit together.
+set x_start [expr {max($out_x0, $quarter + 1.0)}]
+set y_top [expr {$out_low - $row_height}]
+set y_bottom [expr {$south_y + $slice_height + 2.4}]
+set rows [expr {int(($y_top - $y_bottom) / $row_height)}]
+set count 0
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $port0]] {
+  lassign $entry bit slot inst
+  set column [expr {$count / $rows}]
+  set row [expr {$count % $rows}]
+  set x [expr {$x_start + $column * 2.0}]
+  set y [expr {$y_top - ($row + 1) * $row_height}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  lappend ::pin_registers $inst
+  incr count
+}
+utl::info FLW 952 [format "seam hold: %d registers of port 0 held in the notch strip, x %.1f to %.1f, y %.1f to %.1f (%d rows)" \
+  $count $x_start [expr {$x_start + ($count / $rows + 1) * 2.0}] $y_bottom $y_top $rows]
+
+# The arrival registers of ports 5 and 6 (slices N0 and N1) are held in the north strip at the
+# north ends of the channels N0|N1 and N1|N2, ten columns wide, so that their drain wires run up
+# the channels. Left to the placer, they were buffered through the seam to the notch corner.
+set north_rows [expr {$north_y + $slice_height + 2.2}]
+foreach {port channel_x} [list 5 [expr {$slot_x(N1) - $channel / 2}] 6 [expr {$slot_x(N2) - $channel / 2}]] {
+  set arrival {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp "^g_port\\\[$port\\\]\\.u_drain\\.arrival_word\\\[(\\d+)\\\]" $name -> bit]} {
+      lappend arrival [list $bit $inst]
+    }
+  }
+  if {[llength $arrival] == 0} {
+    utl::error FLW 955 "seam hold: no arrival registers of port $port"
+  }
+  set count 0
+  set columns 10
+  foreach entry [lsort -integer -index 0 $arrival] {
+    lassign $entry bit inst
+    set x [expr {$channel_x - $columns + ($count % $columns) * 2.0}]
+    set y [expr {$north_rows + ($count / $columns) * $row_height}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend ::pin_registers $inst
+    incr count
+  }
+  utl::info FLW 953 [format "seam hold: %d arrival registers of port %d held at x %.1f, y %.1f and up" $count $port $channel_x $north_rows]
+}
