@@ -83,15 +83,48 @@ the rest logic inputs. The shift path from one register to the next in a chain n
 repair wherever the two sit on leaves of the tree that arrive apart, so most of these
 buffers follow from the clock tree's skew, and the 1,003 in the seam add to its load.
 
-Next trial
-----------
+Seam hold trial
+---------------
 
-A trial against both causes was prepared but not run: the pre-placement hook holds the
-1,115 other registers of port 0's drain buffer (its arrival word, seven entries and
-pointers) in the notch strip below its output registers, in columns of 2.0 um from
-x 305.6 um and rows from just below the output registers down to y 272.5 um, filled bit by
-bit; and it holds the 136 arrival registers of each of N0 and N1 in ten columns in the north
-strip's lowest rows above the north ends of the channels N0|N1 (x 96.2 um) and N1|N2
-(x 197.4 um). All are released for legalization, as the output registers are. It is to be
-judged at global route, by the seam's overflow on the guide map and CUGR's total, before
-the top is routed again.
+The third pass rebuilt the top from synthesis on the routed slice's hand-off views and ran
+placement, the tree and global route twice from the same floorplan: once with
+``TOP_SEAM_HOLD_PLACE = 1`` (flow/enq_top/seam_hold.tcl) and once without. The hook holds the
+1,115 other registers of port 0's drain buffer in the notch strip below its output
+registers (101 rows of 0.27 um from y 272.5 um, columns of 2.0 um from x 305.6 um, filled bit
+by bit), and the 136 arrival registers of each of N0 and N1 in ten columns in the north
+strip's lowest rows above the channels N0|N1 (x 96.2 um) and N1|N2 (x 197.4 um). All are
+released for legalization, as the output registers are::
+
+  [INFO FLW-0952] seam hold: 1115 registers of port 0 held in the notch strip, x 305.6 to 329.6, y 272.5 to 300.0 (101 rows)
+  [INFO FLW-0953] seam hold: 136 arrival registers of port 5 held at x 96.2, y 508.4 and up
+  [INFO FLW-0953] seam hold: 136 arrival registers of port 6 held at x 197.4, y 508.4 and up
+
+The run without the hook gave the same figures on 4 and on 8 threads.
+
+=======================================  ===============  ===============
+figure                                   seam hold        without
+=======================================  ===============  ===============
+placed setup WNS, TNS (ps)               -140.7, -350.2   -158.9, -481.6
+tree: cells (buffers)                    65,876 (19,535)  70,090 (23,674)
+tree: setup WNS (ps), endpoints          -204.4, 87       -185.4, 96
+tree: hold WNS SS, FF (ps)               -53.4, -74.1     -30.8, -70.6
+tree: clk_q at registers, mean (ps)      795.1            792.8
+CUGR overflow                            13,444 units     12,755 units
+CUGR nets with overflow                  10,543           9,866
+guide map: seam (units)                  1,615            1,339
+guide map: notch strip (units)           694              107
+guide map: notch-west strip (units)      306              190
+guide map: north strip (units)           192              150
+seam at W2 (share of its budget)         82%              98%
+global route: setup WNS (ps), endpoints  -5,905.4, 1,684  -2,759.1, 881
+global route: hold WNS SS (ps)           -1,557.7         -139.6
+global route: clk_q latest arrival (ps)  2,014.7          928.2
+=======================================  ===============  ===============
+
+Packed into 22 um of the notch strip, port 0's buffer overflowed M4 there (614 of the strip's
+694 units), and the drain wires of W1 that now run along the seam to it raised the seam's
+M4 overflow from 1,180 to 1,319 units. The worst path at global route runs from N1's
+``ovf_port[13]`` through one repeater net of 6,260 ps, a guide that CUGR detoured. The hook
+stays in the flow, switched off (``TOP_SEAM_HOLD_PLACE = 0``), and the top was routed without
+it. With the routed slice's views the seam's overflow without the hook (1,339 units) is above
+the second pass's 937 on the tree-stage views, so the seam remains the top's congestion.

@@ -54,8 +54,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # the drain and notification output registers are held beside their pins during global placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pin_registers.tcl
 # 1: port 0's drain buffer in the notch strip and the north drains' arrival registers at the
-# channels' north ends (seam_hold.tcl); 0: left to the placer. Off, since holding them doubled
-# the seam's overflow and multiplied the notch strip's by eight (runs/top_seam.rst, third pass)
+# channels' north ends (seam_hold.tcl); 0: left to the placer. Off, since holding them raised the
+# seam's overflow at global route by a fifth and the notch strip's sixfold (runs/top_seam.rst)
 export TOP_SEAM_HOLD_PLACE ?= 0
 
 # scan: chains 0 to 7 pass through the slices, 8 and 9 hold the top's own flops by clock
