@@ -219,3 +219,43 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 69,785
      - top_route.rst
+   * - slice, second pass, repair stage
+     - GDS, sign-off (SIGNOFF OPEN)
+     - +1.9 (sign-off)
+     - 0
+     - -15.5 SS, -18.2 FF
+     - 0
+     - 0
+     - 20,439 die
+     - 39,237
+     - slice_eco.rst
+   * - top, third pass, seam hold (trial)
+     - global route
+     - -5,905.4 (placed -140.7, tree -204.4)
+     - -1,100,570
+     - -1,557.7 SS (tree -53.4 SS, -74.1 FF)
+     - 13,444 units (CUGR)
+     - not run
+     - 278,270 (L)
+     - 65,876
+     - top_seam.rst
+   * - top, third pass, on the routed slice's views
+     - global route
+     - -2,759.1 (placed -158.9, tree -185.4)
+     - -227,390
+     - -139.6 SS (tree -30.8 SS, -70.6 FF)
+     - 12,755 units (CUGR)
+     - not run
+     - 278,270 (L)
+     - 70,090
+     - top_seam.rst
+   * - top, third pass, tree trials (A to D)
+     - clock tree
+     - -157.2 to -185.2
+     - not compared
+     - -4.7 to -47.5 FF
+     - not run
+     - not run
+     - 278,270 (L)
+     - not compared
+     - top_clock_insertion.rst

@@ -170,7 +170,11 @@ DRC, LVS, router violations           pass, pass, 0             pass, pass, 0
 ====================================  ========================  ========================
 
 Setup and slew now pass at every corner, and electrical passes with them. The run's verdict
-was SIGNOFF FAIL only because the pending row for electrical had nothing left under it, and
-the row was then removed. Hold at the input-port registers is the slice's one open item.
+was SIGNOFF FAIL only because the pending row for electrical had nothing left under it. With
+the row removed, the same run gave::
+
+  SIGNOFF OPEN enq_slice (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Hold at the input-port registers is the slice's one open item.
 The top of the third pass was built on the hand-off views of the route before this
 repair, since the repair moves no pin and the top's stages were already running.

@@ -1,0 +1,74 @@
+Top: queue-clock insertion across the hierarchy
+===============================================
+
+The requirements allow 600 ps of queue-clock insertion and 100 ps of skew across the
+hierarchy. On the third pass's tree (``4_cts.odb`` of the top built without the seam hold,
+placement parasitics, nominal delays, SS) the latest register sits at 830.6 ps, and the skew
+over top registers and slice registers (each slice's pin arrival plus the insertion in its
+slow timing view, 230.0 to 282.5 ps) is 80.1 ps at SS and 133.8 ps at FF. The figures below
+come from an own breakdown of that database and from reruns of the top's tree step on a copy
+of its placed database (2 threads, one run each). None of the trials went through global
+route, detailed route or extraction.
+
+Where the insertion goes
+------------------------
+
+The clk_q pin and the root sit at x 251 um on the south edge. The slice N0 sets the
+insertion, and ``post_cts.tcl`` pads every other group up to it with 510 BUFx4 chain stages
+of 27.7 ps.
+
+======================================  ================  ================
+part, SS (ps)                           N0 clock pin      top registers, mean
+======================================  ================  ================
+port, root and trunk head               60.6              5.4
+spine along the south edge              119.5             361.4 (trunk)
+column through the front end            192.4
+unrepeated crossing over N0 (231 um)    124.6
+tap                                     50.0              21.9
+delay chain                             0                 248.9
+clock gate and leaf tree                                  166.6
+arrival                                 546.9             804.0
+slice view's insertion                  282.5
+======================================  ================  ================
+
+The trunk to N0 is 290.8 ps of cell delay in 8 BUFx24 and 200.7 ps of wire over 721 um, and
+the long span over N0 arrives with a 292 ps slew. Two findings apply to every fix. The trunk
+nets are made by ``insert_buffer`` as signal nets, so the estimate gave them the signal wire
+model rather than the M5 clock model that ``clock_tree.tcl`` sets, and after global route the
+north slice pins arrive 55 to 106 ps earlier than the chains assumed. The chains are cell
+delay and the trunk is mostly wire, so at FF the north slices come out late, which is where
+the FF skew comes from.
+
+Trials
+------
+
+=====  ==========================================================  =====  =====  =====  =====  ============  ======  ======
+run    change                                                      ins.   skew   ins.   skew   hold buffers  setup   hold
+                                                                   SS     SS     FF     FF                   SS      FF
+=====  ==========================================================  =====  =====  =====  =====  ============  ======  ======
+base   flow as committed                                           830.6  80.1   587.0  133.8  11,863        -185.4  -70.6
+A      trunk nets marked as clock nets, slice trunk driven by the  746.8  90.2   515.9  122.4  11,036        -185.2  -46.6
+       root, repeater pitch 200 um
+C      A with evenly spaced repeaters                              731.5  74.8   509.4  123.4  10,163        -172.3  -47.5
+B      C with an M6 and M7 clock wire model                        672.7  97.7   455.0  106.8  8,163         -170.1  -4.7
+D      B with SLVT trunk and taps and the clk_q pin at x 148 um    692.5  96.5   469.1  106.5  11,126        -157.2  -7.6
+=====  ==========================================================  =====  =====  =====  =====  ============  ======  ======
+
+Insertion and skew are in ps, setup and hold are the worst slack in ps after ``post_cts.tcl``.
+B holds only if the trunk is routed on M6 and M7: judged with the M5 model, the same tree has
+149.8 ps of skew at SS. In D the pin move made the far-east top registers the latest group,
+behind twelve trunk stages, so the register trunk would need to be reworked with it. In every
+run the worst setup path is a scan path between a south-edge scan port and a north slice.
+
+What 600 ps needs
+-----------------
+
+Change C (the first three changes above, 99 ps better at SS, 1,700 fewer hold buffers) is
+the proposal for the top's tree. It leaves the top about 130 ps over the limit. With the
+trunk held on M6 and M7 at global route (60 to 85 ps, needs a layer range or rule for the
+trunk nets), SLVT trunk buffers (about 50 ps) and the clk_q pin moved west (about 50 ps, with
+a reworked register trunk), the trunk alone reached N0's pin at 278.7 ps, which with the
+slice's own 283 to 321 ps lands at 561 to 600 ps. So the limit also needs a faster slice
+tree, of about 250 ps. FF skew stayed above 100 ps in every run (106.5 to 133.8 ps), so the
+chains must be balanced at both corners. None of this is in the third pass's top, whose tree
+was built before the trials.
