@@ -93,6 +93,9 @@ export DETAILED_ROUTE_END_ITERATION = 0
 export ADDITIONAL_GDS  = $(SLICE_VIEW_DIR)/enq_slice.gds
 export GDS_ALLOW_EMPTY = fakeram_256x128
 
+# keeps the notch's system obstructions through the final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+
 # Sign-off judges the top's drop from its bump sources. The flow's own analysis stops on the M8
 # and M9 straps, which the platform gives no resistance (PSM-0021), so it is left out here.
 export PWR_NETS_VOLTAGES =
