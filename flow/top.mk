@@ -101,9 +101,11 @@ top-image:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/enq_top/image.tcl
 
 .PHONY: top-image-routed
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_VIEW)/enq_slice.lef
+
 top-image-routed:
-	$(TOP_ENV) PROJECT_ROOT=$(CURDIR) DESIGN_DB=$(TOP_RESULTS)/6_final.odb DESIGN_IMAGE=$(TOP_WORK)/enq_top_routed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/enq_top/image_routed.tcl
+	$(PYTHON) flow/common/layout_image.py $(TOP_RESULTS)/6_final.def $(TOP_WORK)/enq_top_routed.png $(TOP_LEFS)
 
 # feed points of the bumps for sign-off's drop analysis, from the top's grid
 .PHONY: top-bumps

@@ -103,3 +103,48 @@ which the flow's variable table describes without a stage, so it removed every r
 the top from synthesis on, the routed database among them, and the final stage was
 stopped. The GDS lists now belong to the final stage (``flow/common/stage_hash.py``). The
 second pass therefore has no routed top, GDS, views or sign-off run either.
+
+Third pass
+----------
+
+The third pass placed the top on the hand-off views of the second pass's routed slice
+(before its repair stage), without the seam hold (runs/top_seam.rst), and took it to GDS on
+8 threads. The single detailed-routing round ended with 18,634 violations::
+
+    [INFO DRT-0199]   Number of violations = 18634.
+    Elapsed time: 1:27:08[h:]min:sec. CPU time: user 36467.61 sys 1523.13 (726%). Peak memory: 27713832KB.
+
+The final stage then stopped in the flow's final report, which deletes every routing
+obstruction before it writes the DEF::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The 30 obstructions of the top are the notch of the L-shaped die, one for each layer, which
+odb creates for a polygonal die and never lets go. A hook before the final report
+(``flow/enq_top/final_report.tcl``) now leaves system obstructions in place, and the stage
+ran through extraction, netlist, DEF and the merged GDS (199 MB). The flow's report on the
+OpenRCX extraction, with the slices by their slow and fast views:
+
+=====================================  ===================
+figure                                 routed, third pass
+=====================================  ===================
+setup WNS SS (ps), endpoints           -3,607.0, 1,300
+hold WNS SS / FF (ps)                  -394.6 / -361.5
+hold endpoints at FF                   3,903
+clk_q at registers, mean (ps)          778.6
+clk_q at registers and slices (ps)     340.2 to 1,090.2
+cells (buffers)                        70,090 (23,674)
+=====================================  ===================
+
+The worst setup path leaves ``u_rep_north.out_data[317]`` through an INVx3 whose net takes
+3,777 ps, one of the nets that the round left with violations. The clock pins of N1 and N2
+now arrive at 319 and 345 ps, where the tree stage put every slice pin at 515 ps or later,
+which the tree's record explains
+(runs/top_clock_insertion.rst): the trunk nets were estimated as signal nets, so once routed
+the north slices arrive early against the delay chains that were sized for them. The hand-off
+views of the routed top were written one corner a session (``make -f flow/top.mk top-views``),
+and the routed picture is drawn from the final DEF.
+
+.. image:: pictures/enq_top_routed.png
+   :width: 60%
+

@@ -80,6 +80,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched by location"
 
+# the configuration slave handles NONSEQ and SEQ transfers alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave that treats NONSEQ and SEQ alike decodes only ahb_htrans[1]"
+
 # clock-domain crossings of the configuration unit
 [[crossing]]
 scheme = "synchroniser"
