@@ -259,3 +259,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - not compared
      - top_clock_insertion.rst
+   * - top, third pass, routed
+     - detailed route (one round), GDS, sign-off
+     - -3,607.0 (OpenRCX)
+     - -384,342
+     - -394.6 SS, -361.5 FF
+     - 12,755 units (CUGR)
+     - 18,634 (router, first round)
+     - 278,270 (L)
+     - 70,090
+     - top_route.rst, flat_timing.rst
