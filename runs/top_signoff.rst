@@ -1,0 +1,63 @@
+Top: first full sign-off run
+============================
+
+``signoff run signoff/enq_top.toml -j 10 --record`` was started on the routed top of the third
+pass (runs/top_route.rst), with the slice's hand-off views of the second pass's route before
+its repair stage as the ``enq_slice`` macro. After 45 minutes it had judged every check but
+routing, drc, levels and record. The design rule deck runs on 745 windows of the merged GDS
+and had finished 250 of them after an hour, so the run was still going when this record was
+written, and its verdict is not in it.
+
+==============  =======  ===========================================================
+check           result   items that failed
+==============  =======  ===========================================================
+lock            PASS
+size            PASS     cells inside enq_slice are not counted
+design          PASS
+structure       FAIL     ``ahb_htrans[0]`` unread and not listed under [[allow]]
+bench           PASS     16 of 16 items
+coverage        PASS
+crossings       PASS
+placement       PASS
+equiv           PASS     with scan_en and test_mode at 0
+rtl             PASS
+gatesim         PASS     24 of 24 items
+grid            PASS
+macros          PASS
+power           ERROR    the locked ``power.macro_mw`` names fakeram_256x128, which is
+                         not a macro of the top's layout
+ir              ERROR    the same entry
+parasitics      PASS
+electrical      FAIL     1,112 pins over 320 ps at SS, worst 6.69 ns
+slack           FAIL     setup -3,607 ps SS; hold -394.6 ps SS, -361.5 ps FF; output
+                         hold -49.8 ps FF; removal -26.8 ps in shift mode
+corners         PASS
+mutants         PASS     survivor 90 in control logic, as at the slice
+exceptions      PASS
+clocks          FAIL     port-register skew 289.3 ps at SS against 45.45 ps; clock-pin
+                         slew 89.2 ps at TT against 60 ps on 55 pins
+constrained     PASS
+sdc             PASS
+lvs             FAIL     547 shorts; 3,136 n-wells reported without a tap
+routing         running
+drc             running  250 of 745 windows done after an hour
+levels          running
+==============  =======  ===========================================================
+
+The structure check is answered in the configuration: the configuration slave treats NONSEQ
+and SEQ transfers alike, as the specification states, so only ``ahb_htrans[1]`` is decoded,
+and an [[allow]] entry with that reason now lists ``ahb_htrans[0]``. The run was not repeated
+with it.
+
+Power and drop can't run at the top. The locked limits count each SRAM at 5 mW, as the
+requirements do for the drop, but the command accepts that figure only for a macro of the
+layout being judged, and at the top the 32 SRAMs lie inside the slices. Both items stand in
+signoff/pending as rows of the command. No own analysis of the top's drop stands in for them
+yet.
+
+The slack, electrical and shorts misses follow from the single detailed-routing round, which
+left 18,634 violations, and from the clock tree's delay chains, which were sized on the tree
+stage's estimate of the trunk (runs/top_clock_insertion.rst). The n-wells without a tap
+are reported at x 146.8 um and y 313 to 342 um, inside the slice N1, whose own run finds every
+well tapped. Why the merged layout reads them so has not been traced. The levels check will
+find the slice's latest run on the repaired route, whose GDS differs from the one merged here.

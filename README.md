@@ -10,16 +10,18 @@ hardened slice `enq_slice`, each owning 32 queues and four `fakeram_256x128` ban
 
 ![Routed slice](runs/pictures/enq_slice_routed.png)
 
-The design is **not signed off**. The slice was taken through scan, its clock tree,
-routing, GDS, a scripted repair on its routed database and a full `signoff run` in the
-first pass (SIGNOFF FAIL: slack and slew open, recorded in runs/signoff.csv, every other
-check passing). The second pass rebuilt both levels from synthesis with the calibrated
-layer table and the slice's new stage margins. The slice was routed again (sign-off by
-groups: only slack and slew open). The top, placed on views written from the slice's
-tree-stage database, was routed globally and for one detailed round, whose database a
-stage-bookkeeping fault (now fixed) then removed, so the top has no GDS yet. Its global
-route overflows in the seam between the slice rows (runs/top_seam.rst). What failed is listed in signoff/pending and in the run
-records. Figures that cross the SRAM rest on its typical view alone and are estimates.
+The design is **not signed off**. The slice has been taken through scan, its clock tree,
+routing, GDS and a scripted repair on its routed database twice. Its latest full
+`signoff run` (second pass, repaired) ends SIGNOFF OPEN: every check passes but slack,
+where hold misses by up to 18.2 ps at the input-port registers (runs/slice_eco.rst). The
+top, built in a third pass on the views of the slice's route, has a GDS after a single
+detailed-routing round that leaves 18,634 violations, and its first full sign-off run had
+judged all but routing, DRC and levels when this was written: slack, slew, clocks, LVS
+(shorts) and structure fail, and power and drop can't run on the locked SRAM power
+(runs/top_signoff.rst). Its global route overflows in the seam between the slice rows
+(runs/top_seam.rst), and clk_q insertion across the hierarchy is 1,090 ps against 600
+(runs/flat_timing.rst). What failed is listed in signoff/pending and in the run records.
+Figures that cross the SRAM rest on its typical view alone and are estimates.
 Each figure below names the run or check that produced it.
 
 ## RTL freeze
@@ -34,21 +36,21 @@ slice, the strips and the channels.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | first pass, routed and repaired, sign-off: setup -35.3 ps at SS (49 endpoints), hold -29.9 ps at FF (534 input-port registers); DRC 0, LVS clean. Second pass, routed (flow's OpenRCX report): setup -38.8 ps (35 endpoints), hold -15.8 ps SS and -18.3 ps FF | runs/slice_eco.rst, runs/slice_calibration.rst |
-| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | second pass, on the slice's tree-stage views: placed -172.5 ps; after the tree -171.2 ps setup, -63.9 ps hold at FF; on global-route parasitics -1,751.5 ps, where a detoured trunk net brings clk_q to 2,152.7 ps | runs/top_seam.rst |
+| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | second pass, routed and repaired, sign-off (SIGNOFF OPEN): setup +1.9 ps at SS; hold -15.5 ps at SS and -18.2 ps at FF on input-port registers (530 at FF); DRC 0, LVS clean, no slew miss | runs/slice_eco.rst |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | third pass, on the routed slice's views: placed -158.9 ps, tree -185.4 ps, global route -2,759.1 ps; routed after one detailed round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF | runs/top_seam.rst, runs/top_route.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (the two left equivalent by a written argument); 100% and 100% at both levels | runs/mutants.rst, CI |
-| scan shift through every chain | every bit of every chain | slice final netlist: 7,579 flops, PASS; top after its tree with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
+| scan shift through every chain | every bit of every chain | slice final netlist (second pass): 7,579 flops, PASS; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
-| skew and insertion across the hierarchy | at most 100 ps and 600 ps | after the top's tree (first pass, routed slice's views): registers and slices from 808 to 869 ps at SS; second pass: top registers at a mean of 794.7 ps, latest 861.3 ps; insertion not met | runs/top_route.rst, runs/top_seam.rst |
+| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS, 377.9 to 809.3 ps and 431.4 ps at FF. On the tree stage a reworked trunk gave 731.5 ps at SS (trial, not applied) | runs/flat_timing.rst, runs/top_clock_insertion.rst |
 | slice utilization | 54% | core sized at 54%; 60% after global route with repair and hold buffers | runs/slice_route.rst |
-| SLVT share | at most 35% of instances | second pass: slice 17.5% (routed), top 0% (placed), 14.9% over the chip | `make checks-slvt` |
+| SLVT share | at most 35% of instances | slice 17.5% (second pass, routed), top 0% (third pass, routed), 14.3% over the chip | `make checks-slvt` |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
-| top global route | no overflow | not met: second pass, CUGR leaves 13,093 units of overflow on 9,398 nets after the tree, the real overflow in the seam (guide map); every strip and channel cut within budget, the seam at 98% | runs/top_seam.rst, runs/top_global_route.rst |
+| top global route | no overflow | not met: third pass, CUGR leaves 12,755 units of overflow on 9,866 nets after the tree, 1,339 of them in the seam (guide map); every strip and channel cut within budget, the seam at 98% | runs/top_seam.rst, runs/top_global_route.rst |
 | planned size | slice 24,000 cells, top 30,000 (sign-off allows 1.5 times) | slice 29,796 at synthesis, 38,610 routed; top 44,978 counted cells at synthesis (buffers and ties aside), 22 under the limit | doc/plan.rst, Sizes; runs/top_size.rst |
-| static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice 0.42% (first pass, repaired), 0.478% (second pass, routed); top fed from the plan's bumps, not measured yet | runs/slice_eco.rst, runs/slice_calibration.rst |
+| static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice 0.481% (second pass, repaired); top not measured: sign-off stops on the SRAM's power figure, since the SRAMs are not macros of the top's layout (signoff/pending) | runs/slice_eco.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the second routed slice: M6 capacitance 14.3% high on 2,486 um of wire; M2 (scaled by 1.068) +4.3%, M3 to M5 within 3.3%, R within 0.1% | `make checks-rc`, runs/slice_calibration.rst |
 | stage setup margins | cover 95% of the 1,000 worst endpoints | not met on the second routed slice: 100, 81 and 55 ps covered 79.1%, 84.0% and 89.2% (first pass, 40, 40 and 10 ps: 19%, 52% and 40%); 107, 103 and 68 ps would cover 95% | `make checks-margins`, runs/slice_calibration.rst |
 
@@ -58,7 +60,10 @@ slice, the strips and the channels.
 off. The project's own scripts cover what it does not judge: the scan shift simulation
 (`make scan-shift-slice scan-shift-top`), the four-state reset run in Icarus (`make
 xcheck`), and flat timing, utilization and channels, SLVT share and the two correlations
-(`make checks`). Open items stand in signoff/pending, one line each. The top's drop is
+(`make checks`). Open items stand in signoff/pending, one line each. Two rows there are
+the command's own: at the top, power and drop stop on the locked SRAM power figure, since
+the SRAMs are macros of the slice's layout and not of the top's. No own drop analysis of the
+top stands in for them yet. The top's drop is
 fed from the bumps of the plan, whose feed points `make -f flow/top.mk top-bumps` writes
 to signoff/enq_top.bumps.toml from the top's grid.
 
@@ -68,6 +73,12 @@ Known weaknesses found so far and not yet settled:
   45,000), a margin that a later synthesis can lose. A change that stores the drain
   entries, the repeaters and the F1 line inverted and writes two multiplexers as AND-OR
   gave 38,234 on a copy of the RTL and is not applied (runs/top_size.rst).
+- The top of the third pass, its flat timing and its sign-off carry the slice's route
+  before its repair stage. The repaired slice keeps every pin, but its views have not been
+  written yet (`make -f flow/slice.mk slice-views`), and writing them rebuilds the top.
+- The top's tree sizes its delay chains on a trunk estimated as signal wires, and once
+  routed the north slices arrive early against them (hold -406.7 ps at the north drains in
+  flat timing). A reworked trunk is measured at the tree stage only (runs/top_clock_insertion.rst).
 
 ## Tools
 
