@@ -70,5 +70,6 @@ trunk nets), SLVT trunk buffers (about 50 ps) and the clk_q pin moved west (abou
 a reworked register trunk), the trunk alone reached N0's pin at 278.7 ps, which with the
 slice's own 283 to 321 ps lands at 561 to 600 ps. So the limit also needs a faster slice
 tree, of about 250 ps. FF skew stayed above 100 ps in every run (106.5 to 133.8 ps), so the
-chains must be balanced at both corners. None of this is in the third pass's top, whose tree
-was built before the trials.
+chains must be balanced at both corners. Change C went into ``flow/enq_top/clock_tree.tcl``
+after the third pass, from the trial's script. The routed top of the third pass predates
+it, and the change has not been through global route yet.

@@ -5,7 +5,7 @@ set flavour [regsub {^[A-Za-z0-9]+} [lindex $::env(CTS_BUF_LIST) 0] ""]
 set ::trunk_cell BUFx24$flavour
 set ::tap_cell BUFx12f$flavour
 set ::delay_cell BUFx4$flavour
-set ::repeater_pitch 120.0
+set ::repeater_pitch 200.0
 set ::region_size 120.0
 set ::large_gate 200
 
@@ -85,9 +85,9 @@ proc placeable {vertical position} {
   return $merged
 }
 
-# Repeater positions from one point to another along a placeable line, at most one pitch
-# apart. A gap without rows, such as a slice, is crossed from its near edge, and a short
-# span beyond it, such as the seam, gets one repeater in its middle.
+# Repeater positions from one point to another along a placeable line, evenly spaced at
+# most one pitch apart. A gap without rows, such as a slice, is crossed from its near edge,
+# and a short span beyond it, such as the seam, gets one repeater in its middle.
 proc stops {spans from to} {
   if {$to < $from} {
     set mirrored [lmap span $spans {list [expr {-[lindex $span 1]}] [expr {-[lindex $span 0]}]}]
@@ -95,8 +95,12 @@ proc stops {spans from to} {
   }
   set result {}
   set here $from
-  while {$to - $here > $::repeater_pitch} {
-    set target [expr {$here + $::repeater_pitch}]
+  set pitch $::repeater_pitch
+  if {$to - $from > $pitch} {
+    set pitch [expr {($to - $from) / ceil(($to - $from) / $pitch) + 1.0}]
+  }
+  while {$to - $here > $pitch} {
+    set target [expr {$here + $pitch}]
     set next ""
     set before ""
     foreach span [lsort -real -index 0 $spans] {
@@ -112,7 +116,7 @@ proc stops {spans from to} {
       }
       if {$before ne "" && $before - $here > 5.0} {
         set next $before
-      } elseif {$high - $low < $::repeater_pitch} {
+      } elseif {$high - $low < $pitch} {
         set next [expr {($low + $high) / 2}]
       } else {
         set next [expr {$low + 0.5}]
@@ -239,14 +243,21 @@ proc build_trunk {root_net root_x root_y taps} {
   }
 }
 
-# The slices have a trunk of their own, since the farthest slice sets the insertion of the
-# whole clock and register taps would load its path.
-foreach kind {slice register} {
-  set kind_taps [lmap tap $::taps {expr {[lindex $tap 3] eq $kind ? $tap : [continue]}}]
-  set head [repeat $root_net [lmap tap $kind_taps {lindex $tap 0}] $root_x $root_y clk_q_trunk]
-  build_trunk $head $root_x $root_y $kind_taps
-}
+# The slices have a trunk of their own, driven by the root itself, since the farthest slice
+# sets the insertion of the whole clock and register taps would load its path.
+set register_taps [lmap tap $::taps {expr {[lindex $tap 3] eq "register" ? $tap : [continue]}}]
+set head [repeat $root_net [lmap tap $register_taps {lindex $tap 0}] $root_x $root_y clk_q_trunk]
+build_trunk $head $root_x $root_y $register_taps
+build_trunk $root_net $root_x $root_y [lmap tap $::taps {expr {[lindex $tap 3] eq "slice" ? $tap : [continue]}}]
 puts "clock tree: trunk of [llength $::trunk] buffers"
+
+# Buffer insertion makes the trunk nets signal nets, so the estimate gave them the signal
+# wire model, and after global routing the north slices came 55 to 106 ps earlier than the
+# delay chains had assumed. Marked as clock nets, they are estimated like the leaf trees.
+foreach cell $::trunk {
+  [sta::sta_to_db_net [output_net $cell]] setSigType CLOCK
+}
+[[[ord::get_db_block] findBTerm clk_q] getNet] setSigType CLOCK
 
 # The tree builder skips a net whose driver it takes for a buffer of its own, and clones a
 # movable driver of a long net, which would split a region between two unbalanced trees.

@@ -78,7 +78,8 @@ Known weaknesses found so far and not yet settled:
   written yet (`make -f flow/slice.mk slice-views`), and writing them rebuilds the top.
 - The top's tree sizes its delay chains on a trunk estimated as signal wires, and once
   routed the north slices arrive early against them (hold -406.7 ps at the north drains in
-  flat timing). A reworked trunk is measured at the tree stage only (runs/top_clock_insertion.rst).
+  flat timing). The trunk now in the flow marks its nets as clock nets and is 99 ps faster at
+  the tree stage, but has not been routed yet (runs/top_clock_insertion.rst).
 
 ## Tools
 
