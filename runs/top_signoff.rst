@@ -58,6 +58,9 @@ yet.
 The slack, electrical and shorts misses follow from the single detailed-routing round, which
 left 18,634 violations, and from the clock tree's delay chains, which were sized on the tree
 stage's estimate of the trunk (runs/top_clock_insertion.rst). The n-wells without a tap
-are reported at x 146.8 um and y 313 to 342 um, inside the slice N1, whose own run finds every
-well tapped. Why the merged layout reads them so has not been traced. The levels check will
+are reported at x 146.8 um and y 313 to 342 um, inside the slice N1 (placed mirrored, MX),
+whose own run finds every well tapped. The slice's GDS holds 409 merged n-well regions, and
+eight times that (3,272) is close to the 3,136 reported, so the check may count the wells
+inside the slices, which it does not check inside, without their taps. That has not been
+confirmed. The levels check will
 find the slice's latest run on the repaired route, whose GDS differs from the one merged here.
