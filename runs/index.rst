@@ -268,4 +268,4 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 18,634 (router, first round)
      - 278,270 (L)
      - 70,090
-     - top_route.rst, flat_timing.rst
+     - top_route.rst, top_signoff.rst, flat_timing.rst

@@ -44,12 +44,12 @@ slice, the strips and the channels.
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (the two left equivalent by a written argument); 100% and 100% at both levels | runs/mutants.rst, CI |
 | scan shift through every chain | every bit of every chain | slice final netlist (second pass): 7,579 flops, PASS; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
-| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS, 377.9 to 809.3 ps and 431.4 ps at FF. On the tree stage a reworked trunk gave 731.5 ps at SS (trial, not applied) | runs/flat_timing.rst, runs/top_clock_insertion.rst |
+| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS, 377.9 to 809.3 ps and 431.4 ps at FF. At the tree stage the reworked trunk now in the flow gave 731.5 ps at SS (not yet routed) | runs/flat_timing.rst, runs/top_clock_insertion.rst |
 | slice utilization | 54% | core sized at 54%; 60% after global route with repair and hold buffers | runs/slice_route.rst |
 | SLVT share | at most 35% of instances | slice 17.5% (second pass, routed), top 0% (third pass, routed), 14.3% over the chip | `make checks-slvt` |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | top global route | no overflow | not met: third pass, CUGR leaves 12,755 units of overflow on 9,866 nets after the tree, 1,339 of them in the seam (guide map); every strip and channel cut within budget, the seam at 98% | runs/top_seam.rst, runs/top_global_route.rst |
-| planned size | slice 24,000 cells, top 30,000 (sign-off allows 1.5 times) | slice 29,796 at synthesis, 38,610 routed; top 44,978 counted cells at synthesis (buffers and ties aside), 22 under the limit | doc/plan.rst, Sizes; runs/top_size.rst |
+| planned size | slice 24,000 cells, top 30,000 (sign-off allows 1.5 times) | slice 29,792 at synthesis, 39,237 routed and repaired (second pass); top 44,978 counted cells at synthesis (buffers and ties aside), 22 under the limit | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice 0.481% (second pass, repaired); top not measured: sign-off stops on the SRAM's power figure, since the SRAMs are not macros of the top's layout (signoff/pending) | runs/slice_eco.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the second routed slice: M6 capacitance 14.3% high on 2,486 um of wire; M2 (scaled by 1.068) +4.3%, M3 to M5 within 3.3%, R within 0.1% | `make checks-rc`, runs/slice_calibration.rst |
 | stage setup margins | cover 95% of the 1,000 worst endpoints | not met on the second routed slice: 100, 81 and 55 ps covered 79.1%, 84.0% and 89.2% (first pass, 40, 40 and 10 ps: 19%, 52% and 40%); 107, 103 and 68 ps would cover 95% | `make checks-margins`, runs/slice_calibration.rst |
