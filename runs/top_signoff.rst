@@ -4,7 +4,7 @@ Top: first full sign-off run
 ``signoff run signoff/enq_top.toml -j 10 --record`` was started on the routed top of the third
 pass (runs/top_route.rst), with the slice's hand-off views of the second pass's route before
 its repair stage as the ``enq_slice`` macro. After 45 minutes it had judged every check but
-routing, drc, levels and record. The design rule deck runs on 745 windows of the merged GDS
+routing, drc, levels and record, and routing failed after 98 minutes. The design rule deck runs on 745 windows of the merged GDS
 and had finished 250 of them after an hour, so the run was still going when this record was
 written, and its verdict is not in it.
 
@@ -39,7 +39,8 @@ clocks          FAIL     port-register skew 289.3 ps at SS against 45.45 ps; clo
 constrained     PASS
 sdc             PASS
 lvs             FAIL     547 shorts; 3,136 n-wells reported without a tap
-routing         running
+routing         FAIL     37 of 41 rule items, such as 2,553 end-of-line markers on M2 and
+                         749 and 412 cut-spacing markers on V3 and V4
 drc             running  250 of 745 windows done after an hour
 levels          running
 ==============  =======  ===========================================================
