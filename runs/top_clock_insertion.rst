@@ -72,4 +72,16 @@ slice's own 283 to 321 ps lands at 561 to 600 ps. So the limit also needs a fast
 tree, of about 250 ps. FF skew stayed above 100 ps in every run (106.5 to 133.8 ps), so the
 chains must be balanced at both corners. Change C went into ``flow/enq_top/clock_tree.tcl``
 after the third pass, from the trial's script. The routed top of the third pass predates
-it, and the change has not been through global route yet.
+it. Rerun from the same placement through the tree and global route (4 threads), the flow
+with it reproduced C at the tree stage and gave, at global route:
+
+=======================================  ===============  ===============
+global route, SS unless named            trunk before     trunk now
+=======================================  ===============  ===============
+setup WNS (ps), endpoints                -2,759.1, 881    -2,743.8, 836
+hold WNS SS / FF (ps)                    -139.6 / -185.4  -55.7 / -44.4
+clk_q at registers, mean (ps)            792.9            700.0
+clk_q at registers and slices (ps)       429.3 to 928.2   396.4 to 768.3
+CUGR overflow, nets                      12,755, 9,866    13,656, 9,283
+=======================================  ===============  ===============
+

@@ -44,7 +44,7 @@ slice, the strips and the channels.
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (the two left equivalent by a written argument); 100% and 100% at both levels | runs/mutants.rst, CI |
 | scan shift through every chain | every bit of every chain | slice final netlist (second pass): 7,579 flops, PASS; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
-| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS, 377.9 to 809.3 ps and 431.4 ps at FF. At the tree stage the reworked trunk now in the flow gave 731.5 ps at SS (not yet routed) | runs/flat_timing.rst, runs/top_clock_insertion.rst |
+| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS, 377.9 to 809.3 ps and 431.4 ps at FF. The reworked trunk now in the flow gave 731.5 ps at SS at the tree stage and a latest register at 768.3 ps at global route (928.2 before), not yet routed in detail | runs/flat_timing.rst, runs/top_clock_insertion.rst |
 | slice utilization | 54% | core sized at 54%; 60% after global route with repair and hold buffers | runs/slice_route.rst |
 | SLVT share | at most 35% of instances | slice 17.5% (second pass, routed), top 0% (third pass, routed), 14.3% over the chip | `make checks-slvt` |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
@@ -79,7 +79,8 @@ Known weaknesses found so far and not yet settled:
 - The top's tree sizes its delay chains on a trunk estimated as signal wires, and once
   routed the north slices arrive early against them (hold -406.7 ps at the north drains in
   flat timing). The trunk now in the flow marks its nets as clock nets and is 99 ps faster at
-  the tree stage, but has not been routed yet (runs/top_clock_insertion.rst).
+  the tree stage and brings hold at global route from -185.4 to -44.4 ps at FF, but has not
+  been routed in detail yet (runs/top_clock_insertion.rst).
 
 ## Tools
 
