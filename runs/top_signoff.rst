@@ -1,12 +1,12 @@
 Top: first full sign-off run
 ============================
 
-``signoff run signoff/enq_top.toml -j 10 --record`` was started on the routed top of the third
-pass (runs/top_route.rst), with the slice's hand-off views of the second pass's route before
-its repair stage as the ``enq_slice`` macro. After 45 minutes it had judged every check but
-routing, drc, levels and record, and routing failed after 98 minutes. The design rule deck runs on 745 windows of the merged GDS
-and had finished 250 of them after an hour, so the run was still going when this record was
-written, and its verdict is not in it.
+``signoff run signoff/enq_top.toml -j 10 --record`` ran on the routed top of the third pass
+(runs/top_route.rst), with the slice's hand-off views of the second pass's route before its
+repair stage as the ``enq_slice`` macro. It took 2 h 24 min, most of it in the design rule
+deck on 745 of the die's 3,721 windows::
+
+  SIGNOFF FAIL enq_top (not signed off): 19 passed; failed: structure, routing, power, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 ==============  =======  ===========================================================
 check           result   items that failed
@@ -41,8 +41,10 @@ sdc             PASS
 lvs             FAIL     547 shorts; 3,136 n-wells reported without a tap
 routing         FAIL     37 of 41 rule items, such as 2,553 end-of-line markers on M2 and
                          749 and 412 cut-spacing markers on V3 and V4
-drc             running  250 of 745 windows done after an hour
-levels          running
+drc             FAIL     1,722 markers in 20 rules, mostly M4 bends and spacing (439, 342
+                         and 422)
+levels          FAIL     the slice's run on the merged GDS is a group run (PARTIAL)
+goals           PASS
 ==============  =======  ===========================================================
 
 The structure check is answered in the configuration: the configuration slave treats NONSEQ
@@ -63,5 +65,5 @@ are reported at x 146.8 um and y 313 to 342 um, inside the slice N1 (placed mirr
 whose own run finds every well tapped. The slice's GDS holds 409 merged n-well regions, and
 eight times that (3,272) is close to the 3,136 reported, so the check may count the wells
 inside the slices, which it does not check inside, without their taps. That has not been
-confirmed. The levels check will
-find the slice's latest run on the repaired route, whose GDS differs from the one merged here.
+confirmed. The levels check found the slice's group run on the GDS merged here, which is
+PARTIAL; the slice's full runs are on its repaired route, which the top does not carry yet.

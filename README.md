@@ -15,9 +15,9 @@ routing, GDS and a scripted repair on its routed database twice. Its latest full
 `signoff run` (second pass, repaired) ends SIGNOFF OPEN: every check passes but slack,
 where hold misses by up to 18.2 ps at the input-port registers (runs/slice_eco.rst). The
 top, built in a third pass on the views of the slice's route, has a GDS after a single
-detailed-routing round that leaves 18,634 violations, and its first full sign-off run had
-judged all but routing, DRC and levels when this was written: slack, slew, clocks, LVS
-(shorts) and structure fail, and power and drop can't run on the locked SRAM power
+detailed-routing round that leaves 18,634 violations. Its first full sign-off run ends
+SIGNOFF FAIL (19 passed): slack, slew, clocks, routing, DRC (1,722 markers), LVS (shorts),
+levels and structure fail, and power and drop can't run on the locked SRAM power
 (runs/top_signoff.rst). Its global route overflows in the seam between the slice rows
 (runs/top_seam.rst), and clk_q insertion across the hierarchy is 1,090 ps against 600
 (runs/flat_timing.rst). What failed is listed in signoff/pending and in the run records.
