@@ -3,8 +3,8 @@ Ossetta-ENQ design review
 
 The plan was reviewed three times by reviewers who had no part in it and were given only
 the requirements and the plan. Each finding below is a case that was worked through to a
-failure on paper. The last column names the test or run that
-shows the case on the design as built, and is kept current as those land.
+failure on paper. The last column names the test or run that shows the case on the
+design as built.
 
 First review
 ------------
@@ -43,12 +43,12 @@ First review
        ``dr_ready`` two cycles late and sent three more elements into a one-entry
        stage.
      - serious
-     - Credit-based drain: an 8-entry buffer per port at the top alone sees
+     - A credit-based drain, in which an 8-entry buffer per port at the top alone sees
        ``dr_ready``, and the slice reads only against credits that cover the loop.
-     - bench runs ``drain_stalls`` and ``overflow`` pass, after the credit loop was
-       shortened to eight edges; ``spread`` holds one line per cycle
+     - bench runs ``drain_stalls`` and ``overflow`` pass after the credit loop was
+       shortened to eight edges, and ``spread`` holds one line per cycle
    * - R4
-     - A fabric reset alone in mid-access broke the AHB handshake: the held address,
+     - A fabric reset alone in mid-access broke the AHB handshake. The held address,
        data and request toggle were cleared while the queue side was still
        synchronizing, so a write could land with cleared data or repeat.
      - serious
@@ -62,15 +62,15 @@ First review
        stalled through clock-gate enables, and the slice ports are registered with
        about 150 ps inside the slice.
      - placed timing at SS of both levels with the slice's 730 ps port budgets (run
-       records); flat timing after routing not run yet
+       records), while flat timing after routing has not been run yet
    * - R6
-     - The strips were too thin for the drains: the north strip beside N2 needed 131%
+     - The strips were too thin for the drains. The north strip beside N2 needed 131%
        of its derated tracks.
      - serious
      - Slice reshaped, strips widened, bus north over N0 on M7, W1's drain through a
        seam channel, and a track budget for every strip and channel.
-     - track budget in the plan (every strip and channel at most 69%); the top's
-       global route has not completed yet, so this row stays open
+     - track budget in the plan (every strip and channel at most 69%). The top's
+       global route has not completed yet, so this row stays open.
    * - R7
      - Write latency read from notifications included their own register stages.
      - minor
@@ -81,14 +81,14 @@ First review
        old data ORed with new in the project's own simulations.
      - minor
      - The project's simulations use an overwrite model of the macro, which is also its
-       sign-off model; read data is captured in the cycle after the read.
+       sign-off model. Read data is captured in the cycle after the read.
      - bench run ``random_workload``, which writes about 40 elements to each queue
        on average, so most queues wrap their 32 slots
    * - R9
      - The top's own cell count was understated.
      - minor
      - Counted at the first synthesis and the planned size corrected.
-     - first synthesis: about 47,500 own cells; the plan's sizes are corrected
+     - first synthesis, at about 47,500 own cells, and the corrected sizes in the plan
    * - R10
      - One scan chain pair cannot serve two clock domains when chains stay within one.
      - minor
@@ -117,8 +117,8 @@ Second review
      - serious
      - ``enq_rst_sync`` follows its two asynchronous stages with two plain flops, and
        all logic is reset from the last one, so both reset edges are clocked and timed.
-     - bench runs ``reset_q`` and ``reset_f`` pass; timing of the reset nets at
-       sign-off not run yet
+     - bench runs ``reset_q`` and ``reset_f`` pass, while timing of the reset nets at
+       sign-off has not been run yet
    * - S2
      - Stalling the front end by clock gating repeats lines and credits. With the bus
        register gated and its valids left high, the repeater and S0 copy the line in
@@ -137,8 +137,9 @@ Second review
      - The outline includes a seam channel between the rows and a strip along the
        notch edges for the drain buffers, and the top is placed and globally routed
        before the outline is frozen.
-     - top floorplan (seam 12 um, notch strip 34.46 um); the seam overflowed in three
-       passes (runs/top_overflow.rst) and is answered by the third review's T1 to T3
+     - top floorplan (seam 12 um, notch strip 34.46 um). The seam overflowed in three
+       passes (Top: global-route overflow by region) and is answered by the third
+       review's T1 to T3.
 
 Third review
 ------------
@@ -158,16 +159,16 @@ the kit's Liberty tables and the layer table.
      - Fix, or reason for none
      - Covered by
    * - T1
-     - W1's drain buffer (about 650 um2) has no rows near its pins: the seam's 20% cap
+     - W1's drain buffer (about 650 um2) has no rows near its pins. The seam's 20% cap
        admits 322 um2 in its whole length, and the notch strip's 45% cap was already
        taken by five drain buffers.
      - high
      - The notch strip's cap rises to 55%. The placer spread the buffer over 310 um, and a
-       placement region made the global placer diverge; each drain buffer now needs a
+       placement region made the global placer diverge. Each drain buffer now needs a
        planned block of rows, held while the rest is placed.
-     - fourth top pass (runs/top_fourth_pass.rst); open
+     - fourth top pass (Top: fourth pass, strip caps and the new trunk), open
    * - T2
-     - The notch strip's figures came from the first outline: at Q = 304.56 it has
+     - The notch strip's figures came from the first outline. At Q = 304.56 it has
        31.3 um of rows (about 9,500 um2), not 7,200 um2.
      - medium
      - The strip table gives 9,500 um2, and the cap is set by script from the outline.
@@ -176,23 +177,23 @@ the kit's Liberty tables and the layer table.
      - N2's drain buffer alone fills the notch-west strip at its 50% cap (5.8 x 224.1 um
        of rows).
      - medium
-     - The cap spread N2's buffer up to the north strip (143 x 331 um); its registers are
+     - The cap spread N2's buffer up to the north strip (143 x 331 um). Its registers are
        now held in the notch-west strip beside N2's pins.
-     - fourth top pass (runs/top_fourth_pass.rst); open
+     - fourth top pass (Top: fourth pass, strip caps and the new trunk), open
    * - T4
-     - The tree estimates the trunk as single-width M5, while it is drawn twice as wide:
-       about 393 ps to the slice pins at SS estimated, 317 ps routed, so delay stages set
-       on the estimate leave 30 to 40 ps of skew after routing.
+     - The tree estimates the trunk as single-width M5, while it is drawn twice as wide.
+       The slice pins are reached in about 393 ps at SS estimated and 317 ps routed, so
+       delay stages set on the estimate leave 30 to 40 ps of skew after routing.
      - medium
      - Open. The skew is measured at global route and in flat timing before the delay
        stages are set on routed parasitics.
-     - fourth top pass, global route; flat timing
+     - fourth top pass at global route, and flat timing
    * - T5
      - The unbuffered rises in the channels add about 39 ps of wire delay each that does
        not scale with the corner, so taps balanced at SS spread by 33 to 58 ps at FF.
      - medium
      - The rise to the north strip now takes a gap with rows (the notch-west strip),
-       so it is buffered; balance is set at SS and FF skew is reported after the tree.
+       so it is buffered. Balance is set at SS, and FF skew is reported after the tree.
      - fourth top pass, tree stage at both corners
    * - T6
      - The hold budget's table had no row for on-chip variation (about -28 ps at FF on
@@ -200,9 +201,9 @@ the kit's Liberty tables and the layer table.
      - medium
      - The row is in the table, and the top's wire and delay cells must give at least
        25 ps; the slice's views make the top's hold repair enforce it.
-     - plan, Timing budgets; flat timing at FF
+     - plan, Timing budgets, and flat timing at FF
    * - T7
-     - The setup budget gave the top register 70 ps, an LVT figure; an RVT scan flop
+     - The setup budget gave the top register 70 ps, an LVT figure. An RVT scan flop
        takes about 110 ps at SS, which left 17 to 30 ps for detour.
      - medium
      - The table now gives 110 ps, leaving 37 ps over the 430 ps wire plan.
@@ -228,10 +229,10 @@ the kit's Liberty tables and the layer table.
        the chip in the third pass.
      - ``make checks-slvt``
    * - T11
-     - Naming M1 for global routing depends on the router's fault; a corrected router
-       would route on M1.
+     - Naming M1 for global routing depends on the router's fault, and a corrected
+       router would route on M1.
      - medium
-     - The top's global-route stage now stops unless M2 carries wires and M1 none; it
+     - The top's global-route stage now stops unless M2 carries wires and M1 none. It
        stops on the third pass's route, which used no M2.
      - post-global-route check of the top
    * - T12
@@ -245,7 +246,7 @@ the kit's Liberty tables and the layer table.
      - Several strip figures date from the first outline (north strip 102.9 um, not
        87.8), and N0's clock pin faces the front end, not the seam.
      - low
-     - Figures corrected where the fourth pass uses them; the trunk's west branch runs
+     - Figures corrected where the fourth pass uses them. The trunk's west branch runs
        along the front end's top rows to N0.
      - plan, Floorplan
 

@@ -79,7 +79,7 @@ Write channel and credits
    * - ``wr_ready``
      - out
      - 1
-     - the block can accept a line; driven from a register
+     - the block can accept a line, driven from a register
    * - ``wr_port``
      - in
      - 4
@@ -115,7 +115,7 @@ Validation
 Each element is checked against the configuration of the line's port ``p``:
 
 * the queue ID lies within ``PORT_RANGE[p]``, that is ``BASE <= qid <= LIMIT``
-  (a range with ``BASE > LIMIT`` is empty, so every element of that port fails);
+  (a range with ``BASE > LIMIT`` is empty, so every element of that port fails),
 * the type field equals the configured type of the queue, ``QUEUE_TYPE`` for ``qid``.
 
 An element that fails either check is dropped, and ``DROP_COUNT[p]`` increases by one.
@@ -141,7 +141,7 @@ After a queue-domain reset every queue is empty and its next element takes slot 
 which lies in bank 0.
 
 Every queue delivers its elements in acceptance order, lane order within a line, and
-without loss or duplication. This holds across producer ports: two ports that write
+without loss or duplication. This holds across producer ports, so two ports that write
 to one queue have their elements ordered by the acceptance order of their lines.
 
 Drain ports
@@ -206,7 +206,7 @@ Notifications
 
 Each stored element is written into one of the four banks of its slice (bank = slot
 mod 4) and reported exactly once, in the cycle that follows the write by the fixed
-notification offset of two edges: an element written into its bank at edge W is
+notification offset of two edges. An element written into its bank at edge W is
 sampled on ``nt_valid`` at edge W+2. The elements of one queue are written, and so
 notified, in slot order. Dropped elements are not notified. Notifications carry no
 handshake.
@@ -267,15 +267,16 @@ Configuration registers (AHB-Lite)
 The slave follows AMBA 3 AHB-Lite. A transfer starts with an address phase in which
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. NONSEQ and SEQ transfers
 are handled alike. IDLE and BUSY transfers, and cycles without ``ahb_hsel``, get a
-zero-wait OKAY. Only word transfers are supported: a transfer with ``ahb_hsize`` other
+zero-wait OKAY. Only word transfers are supported. A transfer with ``ahb_hsize`` other
 than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that is not in the map below,
 gets an ERROR response and changes nothing.
 
 The registers are held in the queue domain. Every access crosses into it and back, so
-``ahb_hreadyout`` stays low for several cycles of ``clk_f`` before an OKAY response:
-7 data-phase cycles for a read and 9 for a write when the slave is idle, and one or
-two more when a transfer follows another at once. An ERROR response takes the two cycles that AHB-Lite prescribes
-(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
+``ahb_hreadyout`` stays low for several cycles of ``clk_f`` before an OKAY response. The
+wait is 7 data-phase cycles for a read and 9 for a write when the slave is idle, and one
+or two more when a transfer follows another at once. An ERROR response takes the two
+cycles that AHB-Lite prescribes (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
+high).
 
 .. list-table:: Register map (byte addresses)
    :header-rows: 1
@@ -289,7 +290,7 @@ two more when a transfer follows another at once. An ERROR response takes the tw
      - ``PORT_RANGE[p]``
      - read/write
      - 0x0000FF00
-     - [7:0] ``BASE``, [15:8] ``LIMIT``; [31:16] read as zero
+     - [7:0] ``BASE``, [15:8] ``LIMIT``, with [31:16] read as zero
    * - 0x100 + 4w, w = 0 to 15
      - ``QUEUE_TYPE[w]``
      - read/write
@@ -319,29 +320,31 @@ Requests that meet
    * - Case
      - Outcome
    * - two or more lanes of one line to one queue
-     - consecutive slots in lane order, all in the same cycle; no stall
+     - consecutive slots in lane order, all in the same cycle, with no stall
    * - back-to-back lines to one queue
-     - slots in acceptance order; no stall
+     - slots in acceptance order, with no stall
    * - a write and a drain read on one bank in one cycle
-     - the drain read goes before a new element, which waits; an element already
+     - The drain read goes before a new element, which waits. An element already
        waiting goes before the drain read unless the read lost its bank in the
-       previous cycle; order within every queue is kept
+       previous cycle. Order within every queue is kept.
    * - two elements on one bank in one cycle
-     - the older element goes first; the other waits in its lane's replay entry
+     - the older element goes first, and the other waits in its lane's replay entry
    * - a line whose queue becomes full within the line
      - the earlier lanes take the remaining slots, the later ones are dropped
    * - configuration write during traffic
-     - lines accepted after the write has completed on the AHB side are checked
-       against the new value; lines accepted while the access is in progress may be
-       checked against either value, element by element within a line; which one is free
+     - Lines accepted after the write has completed on the AHB side are checked
+       against the new value. Lines accepted while the access is in progress may be
+       checked against either value, element by element within a line, and the choice
+       is free.
    * - counter write while drops occur
-     - the written value is loaded; drops in that same queue-clock cycle are not counted
+     - the written value is loaded, and drops in that same queue-clock cycle are not
+       counted
    * - AHB access while the queue domain is in reset
      - ERROR with no effect, except that an access in progress when the reset asserts
-       may end with OKAY if the queue side has already performed it; the registers hold
-       their reset values afterwards in either case; see below
+       may end with OKAY if the queue side has already performed it. The registers hold
+       their reset values afterwards in either case (see below).
    * - ``rst_f_n`` during an AHB access
-     - the access is either performed whole or not at all; its response is lost
+     - the access is either performed whole or not at all, and its response is lost
 
 Resets of one domain
 --------------------
@@ -351,8 +354,8 @@ in the block is discarded without credit, notification or count, every queue is
 emptied, and the registers and counters return to their reset values. ``wr_ready``,
 ``cr_valid``, every ``dr_valid`` and every ``nt_valid`` are low from the fourth
 ``clk_q`` edge after ``rst_q_n`` falls until the queue domain leaves reset, and
-``wr_ready`` rises only once every slice is out of reset. The credits of lines accepted before the reset
-and not yet returned are not returned.
+``wr_ready`` rises only once every slice is out of reset. The credits of lines accepted
+before the reset and not yet returned are not returned.
 
 The fabric side keeps running during a queue reset. An AHB transfer that starts while the
 queue domain is in reset, or before the fabric side has seen it leave reset, gets an ERROR
@@ -392,11 +395,11 @@ Test ports
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; low in functional mode
+     - scan shift enable, low in functional mode
    * - ``test_mode``
      - in
      - 1
-     - test mode; bypasses the reset synchronizers; low in functional mode
+     - test mode, in which the reset synchronizers are bypassed, low in functional mode
    * - ``scan_in``
      - in
      - 10
@@ -447,7 +450,7 @@ The hardened slice ``enq_slice`` is instantiated eight times (``u_slice0`` to
    * - ``hold``
      - out
      - 1
-     - the input queue is near full; the top stops the bus
+     - the input queue is near full, and the top stops the bus
    * - ``ovf_valid``
      - out
      - 4

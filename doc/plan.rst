@@ -6,8 +6,7 @@ queue manager, built in ASAP7 for 1.1 GHz. It takes 64-byte lines from the mesh 
 validates each 16-byte element against its producer port's configuration, and stores
 the valid elements in 256 hardware queues held in 32 single-port SRAM banks. Eight drain
 ports deliver the queues to the scheduler. The ports and registers are specified in the
-Ossetta-ENQ interface document; this plan gives the structure, the derivation of the
-main sizes, the floorplan, the clocking and the power grid.
+Ossetta-ENQ interface document.
 
 Levels
 ------
@@ -40,7 +39,8 @@ Edges are counted from the edge at which a line is accepted.
      - Work
    * - 0
      - F0
-     - input register beside the west pins, two-entry skid; ``wr_ready`` from a register
+     - input register beside the west pins and a two-entry skid, with ``wr_ready`` from a
+       register
    * - 1
      - F1
      - split into lanes; look up the port's range and each lane's queue type
@@ -56,17 +56,18 @@ Edges are counted from the edge at which a line is accepted.
      - slice input registers beside the bus pins
    * - 5
      - S1, ``enq_alloc``
-     - input queue head (the S0 line itself when the queue is empty); slots from the
+     - input queue head (the S0 line itself when the queue is empty), and slots from the
        tail pointers, which are read and updated in the same cycle
    * - 6
      - S2, ``enq_bank_arb``
-     - one winner per bank among replay, drain read and new elements; SRAM input registers
+     - one winner per bank among replay, drain read and new elements, and the SRAM input
+       registers
    * - 7
      - SRAM
-     - element written; slice notification registers loaded
+     - element written and slice notification registers loaded
    * - 8
      - top
-     - notification retiming register; the notification is sampled at edge 9
+     - notification retiming register, with the notification sampled at edge 9
 
 Without contention an element is written at edge 7, one edge inside the limit of 8, and
 every slice has the same depth, far arm included. The notification offset seen at the
@@ -89,10 +90,10 @@ Banks and replay
   takes one access a cycle. The oldest replay entry goes first, then the drain read,
   then the new elements in lane order. A replay head that is not next in its queue
   requests no bank. Age is the order in which lines entered S2, the lower lane first
-  within a line. A new element that loses its bank, or that must
-  wait for an older element of its queue, goes into its lane's replay FIFO of
-  ``REPLAY_DEPTH`` entries. Only the head of each FIFO competes, and heads are ordered by
-  a short line sequence number.
+  within a line. A new element that loses its bank, or that must wait for an older
+  element of its queue, goes into its lane's replay FIFO of ``REPLAY_DEPTH`` entries.
+  Only the head of each FIFO competes, and heads are ordered by a short line sequence
+  number.
 
 Order
   A slot is written only when every earlier slot of its queue has been written or is
@@ -134,7 +135,7 @@ so the threshold is 4. The free count drops by at most one line an edge, so when
 rises there are at least 4 free entries. An added repeater stage adds one line to the
 threshold.
 
-``INQ_DEPTH`` is 7: hold then rises only once three lines wait, so short allocation
+``INQ_DEPTH`` is 7. Hold then rises only once three lines wait, so short allocation
 stalls do not stop the bus, while the queue costs 7 x 532 bits of clock-gated flops a
 slice.
 
@@ -181,13 +182,13 @@ along the south strip, along the seam and the notch strip, and in the north stri
 rise in the north row's channel nearest them. Delay stages bring every register tap to
 the latest slice register. Trunk nets are routed at twice the default width and spacing.
 
-The budget is about 250 ps of insertion inside the slice (a tree of SLVT buffers) and
-at most 350 ps from the ``clk_q`` pin to the slice pins, for at most 600 ps in all and
-at most 100 ps of skew across the hierarchy at SS and at FF. SRAM clock pins hang on the
-register tree, not on a separate macro tree. ``clk_f`` has its own tree. Clock gates (``enq_icg``, the kit ICG with its test
-enable tied to ``scan_en``) gate the input queue, the replay entries, the front end's
-payload registers and the drain buffer entries. Only clock gates, buffers and inverters
-are allowed on clock nets.
+The budget is about 250 ps of insertion inside the slice (a tree of SLVT buffers) and at
+most 350 ps from the ``clk_q`` pin to the slice pins, for at most 600 ps in all and at most
+100 ps of skew across the hierarchy at SS and at FF. SRAM clock pins hang on the register
+tree, not on a separate macro tree. ``clk_f`` has its own tree. Clock gates (``enq_icg``,
+the kit ICG with its test enable tied to ``scan_en``) gate the input queue, the replay
+entries, the front end's payload registers and the drain buffer entries. Only clock gates,
+buffers and inverters are allowed on clock nets.
 
 Each reset is synchronized in its own domain by ``enq_rst_sync``: two flops with
 asynchronous reset, then two plain flops, from which all logic is reset, so that both
@@ -195,8 +196,8 @@ edges of every reset are clocked and timed. In the queue domain the second plain
 flop is one register for the slices, so that every slice leaves reset in the same cycle,
 and one beside each unit of the top (front end, configuration, each repeater, each drain
 buffer with its notification registers). With one register for the whole top, its reset
-tree took 760 ps of the 909 ps period at placement.
-In test mode the synchronizer passes the reset pin through.
+tree took 760 ps of the 909 ps period at placement. In test mode the synchronizer passes
+the reset pin through.
 
 Registers use synchronous reset, because the kit's scan flops have none. Scan chains
 stay within one clock domain: one for each slice, one for the top's ``clk_q`` registers
@@ -252,15 +253,15 @@ registers, and the slice meets hold for any input that changes at or after that.
    * - guaranteed after the mean clock arrival at the slice's registers
      - 30
 
-The second pass missed hold at these registers by up to 18.2 ps at FF with no input
-delay and the clock pin on the south edge, so 30 ps leaves about 12 ps for the 4 to 6 ps
-by which flat timing reads hold inside a block worse than the block alone. The slice's
-hold with its clock pin on the north edge is measured on its next route. Both modes use the same figure. The skew
-across the hierarchy counts in full: a top register clocked before the slice mean must
-make up the difference with its own delay cells. The slice's timing view raises every
-input's hold requirement to the mean clock arrival plus 30 ps
-(``flow/common/input_hold_budget.tcl``), so the top's hold repair and sign-off enforce
-the budget, and flat timing shows the boundary at both corners.
+The second pass missed hold at these registers by up to 18.2 ps at FF with no input delay
+and the clock pin on the south edge, so 30 ps leaves about 12 ps for the 4 to 6 ps by which
+flat timing reads hold inside a block worse than the block alone. The slice's hold with its
+clock pin on the north edge is measured on its next route. Both modes use the same figure.
+The skew across the hierarchy counts in full, and a top register clocked before the slice
+mean must make up the difference with its own delay cells. The slice's timing view raises
+every input's hold requirement to the mean clock arrival plus 30 ps
+(``flow/common/input_hold_budget.tcl``), so the top's hold repair and sign-off enforce the
+budget, and flat timing shows the boundary at both corners.
 
 Floorplan
 ---------
@@ -283,8 +284,7 @@ The SRAMs stand in two columns of two on the west and east sides, flush with the
 edge, the west column mirrored so that every SRAM's pins face the logic between the
 columns. Bus, hold, overflow, reset and scan pins are on the south edge on M5, the clock
 pin at the middle of the north edge on M5, and drain and notification pins on the east
-edge above the east SRAM column on M4. The
-slice routes on M1 to M6.
+edge above the east SRAM column on M4. The slice routes on M1 to M6.
 
 Top level
 ~~~~~~~~~
@@ -336,8 +336,8 @@ The strips and channels have these widths:
      - south bus and the slices' return signals (track budget below)
    * - vertical channels between slices
      - 10.0
-     - one drain and its notifications (174 wires) at 69% of derated capacity; the
-       requirement caps channels at 12
+     - one drain and its notifications (174 wires) at 69% of derated capacity, within
+       the specification's limit of 12
    * - seam between the south and north rows (west of the notch)
      - 12.0
      - W1's drain (174 wires) at 56%, and W1's drain buffer toward the notch corner
@@ -355,14 +355,14 @@ The strips and channels have these widths:
      - north bus, the drains of N0 and N1, their drain buffers and the north repeater
        (102.9 at the frozen outline)
 
-Rows stop half a channel (5.0) from the east and west sides of every slice, so the
-vertical channels hold no cells and carry wires only. Rows stop 2.0 from the slices'
-north and south edges and 1.08 from the die's horizontal edges. The seam keeps 8.0 of
-rows for W1's drain buffer, and the notch strip has 23.8 of rows. Without rows in the
-seam, W1's drain buffer had none near its pins and spread from the front end to the
-notch strip (run records). The top's cells sit in the front end, the south strip, the
-seam, the notch strip, the notch-west strip (5.8 of rows), the east strip (5.0 of rows)
-and the north strip.
+Rows stop half a channel (5.0) from the east and west sides of every slice, so the vertical
+channels hold no cells and carry wires only. Rows stop 2.0 from the slices' north and south
+edges and 1.08 from the die's horizontal edges. The seam keeps 8.0 of rows for W1's drain
+buffer, and the notch strip has 23.8 of rows. Without rows in the seam, W1's drain buffer
+had none near its pins and spread from the front end to the notch strip (Top: global route,
+Floorplan changes). The top's cells sit in the front end, the south strip, the seam, the
+notch strip, the notch-west strip (5.8 of rows), the east strip (5.0 of rows) and the north
+strip.
 
 The drain and notification output registers are held beside their pins while the rest
 of the top is placed, and are legalized with it afterwards. Without them the placer put
@@ -752,11 +752,11 @@ slice by ``make -f flow/checks.mk checks-margins``. The second routed slice gave
      - 68
 
 The configuration now sets 110, 105 and 70 ps, each at or above the needed figure. No run
-record has measured the new margins yet. The suffix of each name ties the variable to its stage, so a
-changed margin reruns that stage and every later one and leaves the earlier results in
-place. A later block sets its own margins with the same suffixes and measures them in the
-same way. The correlation script reads the ``SLICE_`` names only, so it must be given the
-block's names first.
+record has measured the new margins yet. The suffix of each name ties the variable to its
+stage, so a changed margin reruns that stage and every later one and leaves the earlier
+results in place. A later block sets its own margins with the same suffixes and measures
+them in the same way. The correlation script reads the ``SLICE_`` names only, so it must be
+given the block's names first.
 
 Use in a block
 ~~~~~~~~~~~~~~
@@ -842,17 +842,19 @@ R1). Under the plan's first priority a drain read lost its bank to replay writes
 several cycles in a row, which led to the hold-over rule above; the model passes with
 it.
 
-What the models leave out: 4 lanes, 32 slots and depths 3 and 4 rest on the argument
-above, not on a run; the 3-queue run at depth 2 checks progress by the oldest-writes
-assertion rather than full liveness; the SRAM's one-edge delay, notifications, the top
-drain buffer and its credit loop, validation and resets are outside both models. Each
-counterexample is a run of the testbench (``hold_stall`` and ``replay_room``).
+Some cases are left out of the models. The cases of 4 lanes, 32 slots and depths 3 and 4
+rest on the argument above, not on a run. The 3-queue run at depth 2 checks progress by the
+oldest-writes assertion rather than full liveness. The SRAM's one-edge delay,
+notifications, the top drain buffer and its credit loop, validation and resets are outside
+both models. Each counterexample is a run of the testbench (``hold_stall`` and
+``replay_room``).
 
 Sizes
 -----
 
 The planned sizes were checked at the first synthesis of the full RTL and corrected
-from the counts (run records in runs/).
+from the counts (Slice: first synthesis, outline and placement, and Top: floorplan,
+synthesis and first placement).
 
 .. list-table::
    :header-rows: 1
@@ -878,6 +880,7 @@ from the counts (run records in runs/).
 ``REPLAY_DEPTH`` is the slice's area parameter. Depth 1 gives 27,679 cells but holds
 only 0.991 lines per cycle on spread traffic against the required 1.0, so the design
 uses depth 2. The slice is therefore planned at 30,000 cells and the top's own logic at
-45,000, and sign-off allows 48,000 and 90,000. The top's growth over the first plan comes from the credit-based drain that the
-first review required (finding R3): each drain port needs eight buffered elements to
-cover its credit loop at one element per cycle.
+45,000, and sign-off allows 48,000 and 90,000. The top's growth over the first plan comes
+from the credit-based drain that the first review required (finding R3), because each
+drain port needs eight buffered elements to cover its credit loop at one element per
+cycle.

@@ -2,10 +2,10 @@ Flat timing across the hierarchy
 ================================
 
 ``make -f flow/checks.mk checks-flat-timing-slow checks-flat-timing-fast`` times the routed
-top of the third pass flat in sta: the top's ``6_final.v`` and OpenRCX SPEF, and eight
-copies of the slice's hand-off netlist, each annotated with the slice's own SPEF for the
-corner, under ``constraints/enq_top.func.sdc``. The slice is the second pass's route before
-its repair stage, whose views the top was built on. Both corners fail:
+top of the third pass flat in sta. It reads the top's ``6_final.v`` and OpenRCX SPEF, and
+eight copies of the slice's hand-off netlist, each annotated with the slice's own SPEF for
+the corner, under ``constraints/enq_top.func.sdc``. The slice is the second pass's route
+before its repair stage, whose views the top was built on. Both corners fail.
 
 ========================================  ====================  ====================
 figure                                    SS                    FF
@@ -33,12 +33,12 @@ From the slow report::
        -398.4  u_slice6/dr_data[120]$_DFF_P_/QN -> g_port[6].u_drain.arrival_word[120]$_DFF_P_/D
 
 The setup misses are the nets that the single routing round left broken, such as the
-3,777 ps net of ``u_rep_north``'s bit 317 (runs/top_route.rst). The hold misses are the
+3,777 ps net of ``u_rep_north``'s bit 317 (Top: first pass to GDS). The hold misses are the
 north drains. N1's drain register launches at 549 ps with the early derate, and port 6's
 arrival register captures at 1,120 ps with the late derate. N1 and N2 reach their registers
 at 578 to 647 ps, the earliest of the hierarchy, since the delay chains were sized on the
-tree stage's estimate of the trunk (runs/top_clock_insertion.rst). Why the arrival
-registers of ports 5 and 6 are among the latest top registers on this route was not traced. The slices'
-own spread is 41 ps at SS and 33 ps at FF. Hold inside a slice, where the slice alone
-misses by 15.5 to 18.2 ps at its input ports, was not separated from the boundary paths in
-this run.
+tree stage's estimate of the trunk (Top: queue-clock insertion across the hierarchy). Why
+the arrival registers of ports 5 and 6 are among the latest top registers on this route was
+not traced. The slices' own spread is 41 ps at SS and 33 ps at FF. Hold inside a slice,
+where the slice alone misses by 15.5 to 18.2 ps at its input ports, was not separated from
+the boundary paths in this run.

@@ -6,8 +6,8 @@ in its control logic. The twelve bench runs must catch 26 of 30 (85%) and 14 of 
 The draw follows the text of each expression. It moved when the queue reset got one
 second-stage register per unit and ``enq_rst_sync`` got its ``TIMED_STAGES`` parameter,
 so both levels were drawn again on the frozen RTL. The first draws, on the bench as first
-written, missed the first bar at both levels (slice 25 of 30, top 22 of 30). The phases
-added then brought both levels over the bars.
+written, missed the first bar at both levels (slice 25 of 30, top 22 of 30), and the phases
+added after them brought both levels over the bars.
 
 Results
 -------
@@ -92,7 +92,7 @@ Survivors left
 --------------
 
 Slice 5 and top 90 are equivalent to the design by the argument below. The tool's proofs
-did not decide them: the slice's proof stops with ``No output failed in 4 frames`` and
+did not decide them. The slice's proof stops with ``No output failed in 4 frames`` and
 ``Reached local conflict limit (500)``, and the top's runs out of time.
 
 Allocation takes a line only when, on every lane that the line uses, the entries in use

@@ -41,9 +41,9 @@ Second pass
 
 Both settings then went into the second pass, which rebuilt the slice from synthesis with
 ``make -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final`` on 7
-threads. The setup repair after the tree and at global route now stops after 1,000 moves:
-at global route the worst slack had stood still from move 771 to move 2,521 before that
-limit. Timing is at SS on each stage's parasitics (OpenRCX after routing).
+threads. The setup repair after the tree and at global route now stops after 1,000 moves,
+because at global route the worst slack had stood still from move 771 to move 2,521 before
+that limit. Timing is at SS on each stage's parasitics (OpenRCX after routing).
 
 ==============================  ==================  ==================
 figure                          first pass          second pass
@@ -66,7 +66,8 @@ but setup still misses. The setup repair at global route stopped at 32.4 ps in i
 figures against its 55 ps margin, the stage's report after the hold repair gave -3.2 ps,
 and the extraction another 35.6 ps less.
 
-The RC correlation on the second pass's routed slice (``make checks-rc``) fails on M6 alone:
+The RC correlation on the second pass's routed slice (``make checks-rc``) fails on M6
+alone.
 
 ::
 
@@ -99,9 +100,9 @@ and 32 ps of the present margins, so a larger margin would lengthen the stages w
 buying slack. Narrowing the estimate (the 7.6% of capacitance above) is the better lever.
 
 The timing group of sign-off on this route (``signoff run signoff/enq_slice.toml -D
-variant=base --only timing``; ``variant`` chooses the routed database before or after the
-repair stage) is open on slack and electrical, and passes corners, parasitics, clocks, sdc,
-constrained and exceptions:
+variant=base --only timing``, where ``variant`` chooses the routed database before or after
+the repair stage) is open on slack and electrical, and passes corners, parasitics, clocks,
+sdc, constrained and exceptions.
 
 ====================================  ========================  ========================
 figure                                first pass, repaired      second pass, routed
@@ -119,15 +120,15 @@ without it.
 The other groups on the same route passed: ``--only function`` (design, bench, coverage,
 gate simulation and mutants) and ``--only layout,decks,logic`` (placement, macros, grid,
 routing, power 47.3 mW, IR drop 0.478% against the slice's 0.5%, DRC, LVS, size,
-equivalence, RTL match, structure and crossings; frozen and antenna not applicable). With
-the timing group, every check of a full run except lock, record and the project group
-ran on this route in three runs, and only slack and electrical are open. The drop is
-0.06 points above the first pass's 0.42% and within 0.022 points of its limit.
+equivalence, RTL match, structure and crossings, with frozen and antenna not applicable).
+With the timing group, every check of a full run except lock, record and the project group
+ran on this route in three runs, and only slack and electrical are open. The drop is 0.06
+points above the first pass's 0.42% and within 0.022 points of its limit.
 
 Third pass
 ----------
 
-The third pass's routed slice (runs/slice_third_pass.rst) was measured with the layer
+The third pass's routed slice (Slice: third pass) was measured with the layer
 table's M6 capacitance scaled by 0.875 and margins of 110, 105 and 70 ps.
 
 ``make -f flow/checks.mk checks-rc``::
@@ -144,7 +145,7 @@ M6 now reads 10.9% low, where the second pass read the unscaled figure 14.3% hig
 for M6 moved from 0.1334 to 0.1497 fF/um between two routes of the same slice, on 2,486
 and 2,696 um of wire (under 1% of the slice's wire, fitted alongside the vias), so the
 slice does not settle M6 to within 5%. The mean of the two fits (0.142 fF/um, a scale of
-0.93 on the pattern) is the next setting; it was not applied in this pass, since it would
+0.93 on the pattern) is the next setting. It was not applied in this pass, since it would
 have restarted every stage of both levels. Every other layer is within 3.3%, and R within
 0.2%. Over all nets the flow's figures give 7.5% less capacitance than OpenRCX.
 

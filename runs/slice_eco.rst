@@ -44,12 +44,13 @@ The pin is the SI of an SDFHx1, which has an M2 shape from x = 44.909 to 45.032 
 (``net6759``, driven by ``hold6768``) was not changed by the repair, and its wire from the
 base route reaches the pin with an M2 segment that ends at x = 45.030 um. That is exactly a
 gcell line (79 x 570 nm). The router's worker boxes are aligned to gcells and shift from
-round to round, and in the third round one of them starts on that line. The worker finds the wire end inside its
-box and counts SI as a pin of the net, but every access point of SI lies west of the line,
-outside the box, and the router stops. Pin access itself was complete (no pin without an
-access point), and no cell next to the flop was new or moved: its neighbours are the NAND2x1
-``_32722_`` and a DECAPx4 filler. The wire was most likely left by one of the base route's
-last rounds, after which no box started on that line, so the base route did not hit it.
+round to round, and in the third round one of them starts on that line. The worker finds
+the wire end inside its box and counts SI as a pin of the net, but every access point of SI
+lies west of the line, outside the box, and the router stops. Pin access itself was
+complete (no pin without an access point), and no cell next to the flop was new or moved.
+Its neighbours are the NAND2x1 ``_32722_`` and a DECAPx4 filler. The wire was most likely
+left by one of the base route's last rounds, after which no box started on that line, so
+the base route did not hit it.
 
 Fix
 ---
@@ -175,6 +176,6 @@ the row removed, the same run gave::
 
   SIGNOFF OPEN enq_slice (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Hold at the input-port registers is the slice's one open item.
-The top of the third pass was built on the hand-off views of the route before this
-repair, since the repair moves no pin and the top's stages were already running.
+Hold at the input-port registers is the slice's one open item. The top of the third pass
+was built on the hand-off views of the route before this repair, since the repair moves no
+pin and the top's stages were already running.

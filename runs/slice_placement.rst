@@ -24,11 +24,11 @@ REPLAY_DEPTH   cells    flops   area (um2)   SLVT   register-to-register slack
 The planned 24,000 cells is not reached at any depth. Depth 1 comes nearest (15% over),
 but with it the bench's ``spread`` run measured 0.991 lines per cycle against the
 required 1.0 (random traffic 0.982), so the RTL keeps depth 2. On the final RTL depth 2
-synthesizes to 29,796 cells (7,579 flops, 4,541 um2 of standard cells), and the outline
-was derived again from that count: 4,541 + 553 for scan + 90 for taps + 5,618 for the
-SRAMs is 10,801 um2, a core of 20,002 um2 at 54%, 90.126 um wide over the same 822
-rows, and an outline of 91.206 x 224.10 um (run 6). ``-noabc`` gave 3.5% more cells for the same slack, so the default
-script stays.
+synthesizes to 29,796 cells (7,579 flops, 4,541 um2 of standard cells), and run 6
+derived the outline again from that count. The sum 4,541 + 553 for scan + 90 for taps +
+5,618 for the SRAMs is 10,801 um2, which gives a core of 20,002 um2 at 54%, 90.126 um wide
+over the same 822 rows, and an outline of 91.206 x 224.10 um. ``-noabc`` gave 3.5% more
+cells for the same slack, so the default script stays.
 
 Outline
 -------
@@ -82,7 +82,7 @@ loop has 207.5 ps to spare. Floorplan and placement take about 11 minutes on 8 t
 and 1 GB.
 
 A trial clock tree on run 5, with the constraints read again after the tree, found no
-setup miss, but hold repair left -17.2 ps (TNS -4.6 ns) after 808 buffers: the
+setup miss, but hold repair left -17.2 ps (TNS -4.6 ns) after 808 buffers, because the
 registers beside the south pins are clocked 55 ps after the mean arrival from which the
 port delays count. That also breaks sign-off's rule that registers on port paths lie
 within 30 ps of the mean. Insertion was 260 to 328 ps with 68 ps of skew.

@@ -2,10 +2,10 @@ Slice: hold at the input-port registers
 =======================================
 
 The slice's sign-off hold misses (signoff/pending, enq_slice:slack) are already present
-after its tree: -9.2 ps at SS on 436 endpoints and -22.4 ps at FF on 534, although the
+after its tree, at -9.2 ps at SS on 436 endpoints and -22.4 ps at FF on 534, although the
 stage repairs hold with a 10 ps margin. These trials worked on a copy of the tree-stage
-database of the second pass (``4_cts.odb``), timed as the flow times it (both corners, the SDC
-read again with the tree built, placement parasitics), on 2 threads.
+database of the second pass (``4_cts.odb``), timed as the flow times it (both corners, the
+SDC read again with the tree built, placement parasitics), on 2 threads.
 
 Cause
 -----
@@ -13,7 +13,7 @@ Cause
 Every one of the 534 FF misses runs from an input port to the single register that it
 drives (512 ``in_data`` to ``s0_data``, 16 ``in_port``, 4 ``in_valid``, ``rst_q_n`` and
 ``scan_in``), and their SS setup slack is +13.1 to +38.6 ps. The data path is a buffer or
-two; the miss lies in the clock. The port delay counts from the reference register's
+two, and the miss lies in the clock. The port delay counts from the reference register's
 early arrival, the port register is clocked late, and the 5% derates act on both unshared
 branches::
 
@@ -30,16 +30,16 @@ arriving 1.4 to 12.5 ps after the mean (median 8.0 ps at FF). FF hold follows th
 nearly one for one (about -1.06 ps for each ps of lateness, less 8.6 ps).
 
 The resizer skips these endpoints without a message. With its debug output on, each shows
-hold -22.4 ps against 38.6 ps of setup slack, and no buffer is inserted: its hold buffer
-(BUFx4_ASAP7_75t_R, chosen by the resizer itself; ``HOLD_BUF_CELL`` is not used) would
-take about 40 ps of SS setup, which the path lacks. An RVT buffer costs 2.1 to 2.5 ps of
-SS setup for each ps of FF hold; an SLVT buffer 1.8 to 1.9.
+hold -22.4 ps against 38.6 ps of setup slack, and no buffer is inserted. Its hold buffer
+(BUFx4_ASAP7_75t_R, which the resizer chooses itself without ``HOLD_BUF_CELL``) would take
+about 40 ps of SS setup, which the path lacks. An RVT buffer costs 2.1 to 2.5 ps of SS
+setup for each ps of FF hold, and an SLVT buffer 1.8 to 1.9.
 
 Trials
 ------
 
-On the state before the stage's hold repair (its 7,019 hold buffers removed, which gave
-back the stage's own figures: setup +46.0 ps, 5,649 hold endpoints):
+The trials start from the state before the stage's hold repair. Removing its 7,019 hold
+buffers gave back the stage's own figures (setup +46.0 ps, 5,649 hold endpoints).
 
 ========================================  =======  ============  ============  ===================  =====
 hold repair                               added    SS setup      SS hold       FF hold, endpoints   SLVT

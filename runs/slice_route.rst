@@ -39,12 +39,12 @@ times, so that a chain whose ports stand side by side ends next to its output.
 
 
 The RTL's constant on ``scan_out`` (a TIELO after synthesis) is removed, and the last
-flop's QN drives the port through a BUFx3; ``scan_in`` gets a BUFx3 of its own. The order
-is written to ``3_scan_chains.txt`` beside the database, one line per flop (chain index,
-instance name), and copied to ``build/enq_slice/enq_slice_scan_chains.txt`` and the views.
-On the top's placed database the same script, with chains 8 and 9, stitched 15,751 flops
-on ``clk_q`` and 49 on ``clk_f`` and left 74 crossing flops off (25 s). The chain inverts at
-each flop, since SDFH has QN only.
+flop's QN drives the port through a BUFx3, and ``scan_in`` gets a BUFx3 of its own. The
+order is written to ``3_scan_chains.txt`` beside the database, one line per flop (chain
+index, instance name), and copied to ``build/enq_slice/enq_slice_scan_chains.txt`` and the
+views. On the top's placed database the same script, with chains 8 and 9, stitched 15,751
+flops on ``clk_q`` and 49 on ``clk_f`` and left 74 crossing flops off (25 s). The chain
+inverts at each flop, since SDFH has QN only.
 
 Clock tree
 ----------
@@ -143,8 +143,6 @@ failing at FF and 534 at SS. Moving the port registers' leaf buffers one level u
 or sizing them and their parents to BUFx24, made FF hold worse in a scratch session (-34 and
 -31 ps median), because the larger loads slowed the branches they joined.
 
-
-
 Routing and sign-off
 --------------------
 
@@ -163,7 +161,8 @@ workload):
      - result
    * - slack
      - setup, func, SS
-     - -48.5 ps, ``u_bank_arb.gen_lane[2].u_replay.head_queue[1]`` to ``u_bank_arb.ram_wdata[134]``; 77 of 15,725 endpoints
+     - -48.5 ps, ``u_bank_arb.gen_lane[2].u_replay.head_queue[1]`` to
+       ``u_bank_arb.ram_wdata[134]``, on 77 of 15,725 endpoints
    * - slack
      - hold, func, SS, TT and FF
      - -15.4, -23.9 and -29.6 ps at the input-port registers (348, 534 and 534 endpoints)
@@ -175,7 +174,8 @@ workload):
      - no row for the slice in runs/signoff.csv yet
 
 An ECO on the routed database for the setup and slew misses was started after this run,
-and its result is not in this record. The input hold misses are explained above. The own checks on this database: utilization 55.6% of
-the core after placement (60.7% routed, by sign-off's count), SLVT 13.5%, the layer table's
-M2 capacitance 6.4% below OpenRCX (limit 5%), and the stage margins short of the 95% cover
+and its result is not in this record. The input hold misses are explained above. The
+project's own checks on this database gave a utilization of 55.6% of the core after
+placement (60.7% routed, by sign-off's count), SLVT at 13.5%, the layer table's M2
+capacitance 6.4% below OpenRCX (limit 5%), and the stage margins short of the 95% cover
 (100, 81 and 55 ps needed against 40, 40 and 10).

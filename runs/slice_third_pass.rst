@@ -41,17 +41,17 @@ Detailed routing ended with no violation after seven rounds (14,625, 2,631, 1,98
 1, 0) in 1 h 29 min, against 2 h 05 min in the second pass. Stage times: global placement
 6 min 33 s, tree 19 min, global route with its repair 24 min, final report 4 min.
 
-The routed netlist passes the cell-list check (``make -f flow/checks.mk checks-cells``
-with ``CELLS_NETLISTS`` naming it): no cell off the production list, and only clock cells
-on the clock nets (1,509 buffers and inverters and 15 clock gates). The second pass's
+The routed netlist passes the cell-list check (``make -f flow/checks.mk checks-cells`` with
+``CELLS_NETLISTS`` naming it). It contains no cell off the production list, and only clock
+cells on the clock nets (1,509 buffers and inverters and 15 clock gates). The second pass's
 routed netlist had 71 lowest-drive buffers from the placement repair.
 
 Sign-off of the route before repair
 -----------------------------------
 
-``signoff run signoff/enq_slice.toml -D variant=base -j 4`` on this route (not recorded):
-slack is open on setup alone, -10.1 ps at SS on 41 endpoints (``in_data[399]`` to
-``s0_data[399]``), with every hold item met at SS, TT and FF; electrical fails on slew
+``signoff run signoff/enq_slice.toml -D variant=base -j 4`` on this route (not recorded)
+found slack open on setup alone, -10.1 ps at SS on 41 endpoints (``in_data[399]`` to
+``s0_data[399]``), with every hold item met at SS, TT and FF. Electrical fails on slew
 (119, 109 and 194 pins over 320 ps at SS, TT and FF, worst 391.8 ps at SS), as the second
 pass's route did before its repair. Lock, design, size, structure, equivalence, placement,
 macros, grid, routing, LVS, parasitics, corners, crossings, bench, coverage, clocks, sdc
@@ -61,9 +61,10 @@ was written.
 Repair stage
 ------------
 
-``make -f flow/slice.mk slice-eco`` on 4 threads (its detailed route 1 h 24 min): 10 buffers for slew
-on the routed estimate and 66 resized cells (63 of them a threshold-voltage swap), then
-the changed nets routed again to no violation (149, 128, 0). The flow's report on OpenRCX:
+The repair stage (``make -f flow/slice.mk slice-eco`` on 4 threads, its detailed route
+1 h 24 min) inserted 10 buffers for slew on the routed estimate and resized 66 cells (63 of
+them a threshold-voltage swap), and the changed nets were routed again to no violation
+(149, 128, 0). The flow's report on OpenRCX:
 
 =========================  ==============  ==============
 figure                      routed          repaired
@@ -87,8 +88,8 @@ reported, before it was stopped::
 
 Every setup, hold, pulse-width and slew item of both modes and all three corners passed.
 The slack check failed only because the pending row for the slice's slack no longer had a
-miss under it. The row was removed and the full run started again at the end of this pass. Its first
-checks read::
+miss under it. The row was removed and the full run started again at the end of this
+pass. Its first checks read::
 
     PASS  parasitics   3 of 3 items passed, 224 s
     PASS  electrical   13 of 13 items passed, 226 s
@@ -100,4 +101,5 @@ together with lock, placement, grid, size, structure and design. Its remaining c
 (among them DRC, LVS, drop, mutants and gate simulation) and its verdict are not read
 here.
 
-The RC and margin correlations on this route are in runs/slice_calibration.rst.
+The RC and margin correlations on this route are recorded in Slice: layer table and stage
+margins for the next pass (Third pass).

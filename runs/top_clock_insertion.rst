@@ -1,14 +1,14 @@
 Top: queue-clock insertion across the hierarchy
 ===============================================
 
-The requirements allow 600 ps of queue-clock insertion and 100 ps of skew across the
+The specification allows 600 ps of queue-clock insertion and 100 ps of skew across the
 hierarchy. On the third pass's tree (``4_cts.odb`` of the top built without the seam hold,
-placement parasitics, nominal delays, SS) the latest register sits at 830.6 ps, and the skew
-over top registers and slice registers (each slice's pin arrival plus the insertion in its
-slow timing view, 230.0 to 282.5 ps) is 80.1 ps at SS and 133.8 ps at FF. The figures below
-come from an own breakdown of that database and from reruns of the top's tree step on a copy
-of its placed database (2 threads, one run each). None of the trials went through global
-route, detailed route or extraction.
+placement parasitics, nominal delays, SS) the latest register sits at 830.6 ps, and the
+skew over top registers and slice registers (each slice's pin arrival plus the insertion in
+its slow timing view, 230.0 to 282.5 ps) is 80.1 ps at SS and 133.8 ps at FF. The figures
+below come from the project's own breakdown of that database and from reruns of the top's
+tree step on a copy of its placed database (2 threads, one run each). None of the trials
+went through global route, detailed route or extraction.
 
 Where the insertion goes
 ------------------------
@@ -54,11 +54,12 @@ B      C with an M6 and M7 clock wire model                        672.7  97.7  
 D      B with SLVT trunk and taps and the clk_q pin at x 148 um    692.5  96.5   469.1  106.5  11,126        -157.2  -7.6
 =====  ==========================================================  =====  =====  =====  =====  ============  ======  ======
 
-Insertion and skew are in ps, setup and hold are the worst slack in ps after ``post_cts.tcl``.
-B holds only if the trunk is routed on M6 and M7: judged with the M5 model, the same tree has
-149.8 ps of skew at SS. In D the pin move made the far-east top registers the latest group,
-behind twelve trunk stages, so the register trunk would need to be reworked with it. In every
-run the worst setup path is a scan path between a south-edge scan port and a north slice.
+Insertion and skew are in ps, setup and hold are the worst slack in ps after
+``post_cts.tcl``. B holds only if the trunk is routed on M6 and M7. Judged with the M5
+model, the same tree has 149.8 ps of skew at SS. In D the pin move made the far-east top
+registers the latest group, behind twelve trunk stages, so the register trunk would need to
+be reworked with it. In every run the worst setup path is a scan path between a south-edge
+scan port and a north slice.
 
 What 600 ps needs
 -----------------

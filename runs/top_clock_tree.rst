@@ -40,7 +40,7 @@ setup WNS, SS (ps)            -480            -373              -265          -7
 hold WNS, SS and FF (ps)      -329, -255      -202, -176        -75, -67      +2.5, +6.0
 ============================  ==============  ================  ============  ==============
 
-Skew meets the 100 ps target at SS; insertion does not meet 600 ps. The north row faces
+Skew meets the 100 ps target at SS, but insertion does not meet 600 ps. The north row faces
 its clock pins to the die's north edge, so each north pin is reached across one or two
 slices, and each 224 um crossing without a row for a repeater costs about 150 ps (85 ps of
 wire and a 286 ps slew into the next buffer). N0 is reached at 563 ps. A global route of

@@ -23,7 +23,7 @@ placer diverged at once::
 
 The registers are now placed by script below N0 and held during global placement, as the
 drain output registers are. The second attempt stalled in the detailed placer, single
-threaded, for over 17 minutes where it took 1.5 before: the detailed placer treats every
+threaded, for over 17 minutes where it took 1.5 before. The detailed placer treats every
 blockage that is not soft as a hard one, so the strips' caps left it no sites for the cells
 in them. The caps now guide the global placer only and are removed after it (FLW-0961).
 
@@ -58,7 +58,7 @@ about 636 ps. The tree stage then failed::
     [INFO RSZ-0032] Inserted 13888 hold buffers.
     [ERROR RSZ-0060] Max buffer count reached.
 
-Cause: with the seam capped and the notch-west strip capped, the global placer spread W1's
+With the seam capped and the notch-west strip capped, the global placer had spread W1's
 and N2's drain buffers far from their pins. Each drain entry's gated clock then reached
 136 registers over hundreds of micrometres::
 
@@ -78,23 +78,23 @@ uncapped, the detailed placer failed on 555 repair buffers of the resizing step:
     [INFO DPL-0035]  place48366
 
 All of them lay over N2 (x 200 to 300 um, y 380 to 440 um), further from any row than the
-placer's reach of 27 um. The resizing step buffers long nets along their estimated
-routes, which cross the slices. A hook then moved every cell over a slice past the nearer
-of its north and south edges before legalization: 6,342 cells moved, legalization passed,
-and setup at SS fell to -1,182.8 ps on 1,133 endpoints at the start of the placement
-repair, which was stopped. Only cells more than 20 um inside a slice are now moved.
+placer's reach of 27 um. The resizing step buffers long nets along their estimated routes,
+which cross the slices. A hook then moved every cell over a slice past the nearer of its
+north and south edges before legalization. It moved 6,342 cells, legalization passed, and
+setup at SS fell to -1,182.8 ps on 1,133 endpoints at the start of the placement repair,
+which was stopped. Only cells more than 20 um inside a slice are now moved.
 
 Fourth attempt
 --------------
 
-Port 0's registers held at the notch strip's west end (1,115 in columns of 3.2 um, x 305.6
-to 344.0 um) and port 7's in two columns of the notch-west strip (y 284.3 to 462.0 um),
-with the notch-west cap back at 50% and only cells more than 20 um inside a slice moved
-(1,966). Legalization passed in 2 min 21 s. Setup at SS stood at -361.2 ps on 186
+Port 0's registers were held at the notch strip's west end (1,115 in columns of 3.2 um,
+x 305.6 to 344.0 um) and port 7's in two columns of the notch-west strip (y 284.3 to
+462.0 um), with the notch-west cap back at 50% and only cells more than 20 um inside a
+slice moved (1,966). Legalization passed in 2 min 21 s. Setup at SS stood at -361.2 ps on 186
 endpoints (``g_port[1].u_drain.out_data[21]``) when the placement repair began, and the
-repair reported no progress in 20 minutes; the run was stopped there. The held ports were
-compact, but port 1's drain buffer, whose place at the notch corner port 0 now took,
-spread over the whole top::
+repair reported no progress in 20 minutes. The run was stopped there. The held ports were
+compact, but port 1's drain buffer, whose place at the notch corner port 0 now took, spread
+over the whole top::
 
     g_port[1].u_drain.g_entry[3].u_icg.u_cell   sinks 136  span 540.2 x 489.5  (2.3,118.0)-(542.5,607.5)
 
@@ -108,7 +108,7 @@ Holding one drain buffer moves the next one out of its place, so every drain buf
 a planned block of rows of its own: ports 0 to 4 side by side along the notch strip from
 the notch corner eastward, port 7 in the notch-west strip, ports 5 and 6 in the north
 strip at their arrival registers, each held while the rest is placed, with the strips'
-caps counting them. That is the next pass's placement; it has not run.
+caps counting them. That is the next pass's placement, and it has not run.
 
 Earlier changes kept from these attempts: the caps guide the global placer only, cells deep
 inside a slice are moved before legalization, the tree stage lists its ten latest tap

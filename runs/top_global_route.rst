@@ -29,8 +29,8 @@ CUGR
 
 OpenROAD's second global router (``global_route -use_cugr``) routes in three dimensions.
 On the same placement it put 238 of the 262 nets at N0's middle on M7, finished in
-1 min 20 s, and left 14,590 units of wire overflow on 6,777 nets (its own measure; it
-writes no congestion report). The top's flow now routes with CUGR
+1 min 20 s, and left 14,590 units of wire overflow on 6,777 nets (by its own measure, as
+it writes no congestion report). The top's flow now routes with CUGR
 (``GLOBAL_ROUTE_ARGS``).
 
 With the scan chains stitched and scan_en buffered, the next placement left 17,702 units
@@ -49,7 +49,7 @@ strip and channel budget measured on the guides was met at every cut::
 
 (use is demand over 75% of derated capacity, so 86% is 64% of the derated tracks.)
 
-The seam's overflow came from cells, not from wires crossing it: its 8 um of rows held
+The seam's overflow came from cells, not from wires crossing it. Its 8 um of rows held
 W1's drain buffer and parts of the drain buffers of W2 and of the north row, whose pin
 and local wiring filled M2 to M4 beside the channel mouths. The north drain buffers sat
 between their slices' drain pins and the notch and were spread over the seam, the
@@ -90,7 +90,7 @@ of overflow on 8,878 nets, and the stage then stopped in the parasitic estimate:
 That driver stood against the notch's west edge, so the rows were stopped 1.08 um short
 of it. On the next placement the stage stopped in the same way in ``repair_design``, on a
 net in the seam (``g_port[0].u_drain.arrival_word[99]`` at x 261.9, y 273.9 um), after
-13,045 units of overflow on 9,803 nets, so the edge was not the cause: CUGR leaves some
+13,045 units of overflow on 9,803 nets, so the edge was not the cause. CUGR leaves some
 overflowing nets unfinished. The top now skips the repair after global routing
 (``SKIP_INCREMENTAL_REPAIR``) and goes to detailed routing from the post-tree repair.
 Raising the flow's thread count from 5 to 8 for that stage changed the recorded settings
@@ -106,8 +106,8 @@ flow's guides, was met at every cut, the seam at W2 at 99% of its 75% share::
     track budget: every strip and channel within 75% of derated capacity
 
 Timing on the global-route parasitics was far worse than after the tree (setup -2,062.7 ps
-at SS on 1,873 endpoints, against -307.5 ps on placement parasitics; hold -161.5 ps at SS
-and -137.2 ps at FF). The worst paths run through nets that CUGR left overflowing or
+at SS on 1,873 endpoints against -307.5 ps on placement parasitics, and hold -161.5 ps at
+SS and -137.2 ps at FF). The worst paths run through nets that CUGR left overflowing or
 detoured, which is why the route goes on to detailed routing rather than to a repair on
 these parasitics. Detailed routing of this database (6 rounds at most) had not finished
 when this record was written.

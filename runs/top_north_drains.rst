@@ -2,7 +2,7 @@ Top: north-row drain registers held at placement (trial)
 ========================================================
 
 The north row is placed MX, so the drain and notification pins of N0, N1 and N2 lie on
-each slice's east edge from 17.4 to 34.1 um above the seam (y 299.5 to 316.2 um; LEF
+each slice's east edge from 17.4 to 34.1 um above the seam (y 299.5 to 316.2 um, or LEF
 y 190.0 to 206.7 um on the 224.1 um edge), while the drain and notification ports of N0
 and N1 are on the notch's west edge in the north strip, from y 507.2 um. Each port's
 drain buffer holds one arrival register, seven entries and one output register per bit
@@ -86,7 +86,7 @@ post-placement hook (``global_placed.tcl``).
   rows stacked up from the strip's lower edge (15 rows).
 
 Held this way (run A), the arrival registers drew the entries and the queue state
-away from the output registers: port 5's entries went to the notch strip above E0
+away from the output registers. Port 5's entries went to the notch strip above E0
 (centroid x 328, y 283 um), with its queue state at x 338, y 289 um and its output
 registers at x 300, y 556 um, and port 6's queue state was split between the front end
 and the north strip. The select of the output multiplexer then crossed up to 300 um, so
@@ -162,9 +162,9 @@ the seam at W2 went over its share (361 tracks of 311), and the channel W1|W2 ro
 Both holds sent wires into the seam. All 512 data inputs of the held bus repeater are
 driven from cells in the seam, so the bus now enters the seam before it crosses the
 north row (CUGR's bottleneck is at x 111.7, y 271.3 um, in the seam above W1), and M7
-over N0 carries 63 tracks where it carried 250. The 274 arrival words start
-in the seam and leave it for the notch's west edge. Nets further on were detoured as
-well: a net from a buffer in the notch's west strip (x 299.5, y 404.1 um) to an entry
+over N0 carries 63 tracks where it carried 250. The 274 arrival words start in the seam
+and leave it for the notch's west edge. Nets further on were detoured as well. A net from
+a buffer in the notch's west strip (x 299.5, y 404.1 um) to an entry
 inverter and output multiplexer at x 272, y 529 um got 1,366 um of guide through the
 front end and the south strip. Whether the held entry columns (full density, 14 columns
 beside the output registers) add local congestion there was not checked. Of the 1,848
@@ -226,7 +226,7 @@ face the opposite end.
 
 No orientation puts both the clock pin and the drain pins toward the seam. R0 would
 bring the clock pins to the seam, where the trunk reaches them without crossing a slice
-(estimated at 150 to 250 ps less insertion in the record of the top's clock trees),
+(estimated at 150 to 250 ps less insertion in Top: clock trees),
 and the drain pins of N0 and N1 nearer their ports, but it would also bring the bus
 pins, ``scan_in``, ``scan_out``, ``hold`` and the overflow pins of all three slices to
 the seam. The bus would then have to run along the seam (12 um, already at 98% of its

@@ -31,10 +31,10 @@ third pass, trunk trials      13,656      13,656.2
 
 The bottleneck is M4 at x 192.7, y 271.3, where the channel W1|W2 meets the seam.
 
-Two findings change the budget. No signal net used M2 (0 of 2.67 million wire edges):
-this OpenROAD compares the lowest signal layer one level too high in CUGR (fixed upstream
-in OpenROAD pull request 10421), so the strips had M4 and M6 alone for horizontal wires,
-as the plan had budgeted, and M2's 17.0 derated tracks per um stood idle. Measured
+Two findings change the budget. No signal net used M2 (0 of 2.67 million wire edges),
+because this OpenROAD compares the lowest signal layer one level too high in CUGR (fixed
+upstream in OpenROAD pull request 10421), so the strips had M4 and M6 alone for horizontal
+wires, as the plan had budgeted, and M2's 17.0 derated tracks per um stood idle. Measured
 against the tracks before the derate, the same wires overflow by only 3,382 units.
 
 Where it lies
@@ -64,17 +64,17 @@ The 2,665 units over the slices' pin rows and columns are an effect of the grid.
 slice's obstruction, every wire to that pin crosses one edge of no capacity. The drain
 edges of W1, W2, E1 and N1 clear their gridline and show none. Inside the slices the
 router has no capacity on M2 to M6, and no guide on M1 or M2. FastRoute's earlier M3 run
-over N0 is gone: the north bus crosses N0 on M7.
+over N0 is gone, and the north bus crosses N0 on M7.
 
 Causes
 ------
 
 Seam (8,180 units). Its worst cut, at x 211, carries 427 wires against 336 derated M4
 and M6 tracks (127%), where the plan counted 174. 97% of its units are on nets with a pin
-in the seam: W1's drain buffer with its wires (3,304 units; 1,115 of port 0's 1,253
-registers lie along the seam), and the drains of N0 (1,738) and N1 (1,262), 158 and 134
-of whose outputs have their first load, a repair buffer, in the seam, the only rows near
-those pins::
+in the seam. W1's drain buffer with its wires accounts for 3,304 units (1,115 of port 0's
+1,253 registers lie along the seam), and the drains of N0 and N1 for 1,738 and 1,262. Of
+their outputs, 158 and 134 have their first load, a repair buffer, in the seam, the only
+rows near those pins::
 
     g_port[5].u_drain.in_data[105]: N0 pin (91.0, 305.1) -> place23762 (298.8, 291.2)
       -> wire26039 (298.8, 371.7) -> place23761 (263.1, 508.8) -> arrival_word[105] (257.2, 531.8)
@@ -82,17 +82,17 @@ those pins::
 The seam holds 4,886 cells, 1,018 um2 in 2,616 um2 of rows (39%), at 5.8 pins per um2.
 Removing from this route the wires of the north drains and of W1's buffer and drain
 leaves 45 units in the seam. Even spread evenly over every cut, M4 and M6 would still
-overflow there by 3,240 units; with M2 they would not.
+overflow there by 3,240 units, but with M2 they would not.
 
 North and south strips (1,353 and 1,052 units). Their worst cuts stand at 34% and 73%
-with cells at 5% and 2%: the bus trunks hug the slices' pin rows (y 40 to 46 in the south
+with cells at 5% and 2%. The bus trunks hug the slices' pin rows (y 40 to 46 in the south
 strip, y 506 to 520 in the north strip).
 
 Channels N0|N1 and N1|N2 carry 402 and 366 wires against 248 and 231 M5 and M7 tracks and
 live on M3. 214 north-bus wires pass N0|N1 at y 400, since 398 of the north repeater's 529
 registers sat in the front end at the channel's mouth.
 
-Notch-west strip: 67% of its rows filled, with 630 registers of port 7 and 392 of port 6.
+Notch-west strip. Its rows are 67% filled, with 630 registers of port 7 and 392 of port 6.
 
 What followed
 -------------
@@ -101,6 +101,6 @@ The strips are capped by partial placement blockages (seam 20%, notch strip 45%,
 notch-west strip 50%), the north drains' arrival registers are held at the north ends of
 their channels, the north repeater's registers are held over N0, and global routing names
 M1 as the lowest signal layer so that the router takes M2 (plan, Track budget). The pin
-grid effect is not yet answered: moving the rows by 0.048 um steps so that each pin shares
+grid effect is not yet answered. Moving the rows by 0.048 um steps so that each pin shares
 its gcell with the slice edge would clear it. The guide map (``make guide-map``) now
 applies the derate and reports this edge count beside its own.

@@ -9,12 +9,12 @@ parasitics, 5% OCV and 3% setup uncertainty, on ideal clocks.
 Outline
 -------
 
-The installed OpenROAD takes a polygonal die, so the L is the database's die and core:
-rows, pins, the power grid and the router's guides stop at the notch edges without
+The installed OpenROAD takes a polygonal die, so the L is the database's die and core.
+Rows, pins, the power grid and the router's guides stop at the notch edges without
 blockages of their own. ``report_design_area`` still divides by the core's bounding
 box (352,836 um2 against 264,627 um2 for the L), so utilization figures from it are low
 by a quarter. With the slice at 88.722 um the width bound (three slices, two 10 um
-channels and the notch-west strip) set Q = 297.0 um; the derivation is in the plan.
+channels and the notch-west strip) set Q = 297.0 um (plan, Floorplan).
 
 Synthesis
 ---------
@@ -35,7 +35,7 @@ plan and above the 45,000 that the size check allows (listed in signoff/pending)
 Placement
 ---------
 
-The placer's routability mode did not converge on this floorplan: it spread every bus
+The placer's routability mode did not converge on this floorplan. It spread every bus
 net over the slices, where the top has M7 alone, and reported
 ``GPL-0042 Number of overflowed tiles: 737409 (67.92%)`` while inflating cells for over
 ten minutes. The top places with ``GPL_ROUTABILITY_DRIVEN = 0`` and is judged by the
@@ -92,9 +92,10 @@ slice input::
 The views are now written without a clock driver and with zero insertion while the
 slice has no tree, so the top is placed on ideal clocks at both levels.
 
-Not run or open at this point: the top's global route and strip budget as measured, the scan-enable buffer tree (31,889 SE and
-SI pins unbuffered in functional mode, 2.2 us of slew), the shift mode at sign-off, and
-the reset distribution (one register drives every top reset; 890 ps of buffer tree).
+Not run or open at this point: the top's global route and strip budget as measured, the
+scan-enable buffer tree (31,889 SE and SI pins unbuffered in functional mode, 2.2 us of
+slew), the shift mode at sign-off, and the reset distribution (one register drives every
+top reset through 890 ps of buffer tree).
 
 Units held in their floorplan places
 ------------------------------------
@@ -124,9 +125,9 @@ two-round global route                            -470.5              240,921 ed
 
 Two causes were read from the paths and the congestion report. The hold junction sat in
 the front end's box, about 500 um from E2 (``u_slice4/hold`` through 8 buffers and an OR4
-to ``stall``, arriving at 1,194 ps); the plan puts it where the arms meet. And the north
-row is mirrored, so N0's and N1's drain pins face the seam while their buffers sat by the
-notch's west edge, 250 um up and 280 um east: their nets crossed N1 and N2 diagonally,
+to ``stall``, arriving at 1,194 ps), while the plan puts it where the arms meet. The north
+row is also mirrored, so N0's and N1's drain pins face the seam while their buffers sat by
+the notch's west edge, 250 um up and 280 um east. Their nets crossed N1 and N2 diagonally,
 where the top has no horizontal track, and nearly all overflowing gcells lie over the
 north row (N2 9,425, N0 7,758, N1 1,381, the south row 129). The measured use of the
 notch-west strip was 95% against the plan's 20%, because N2's drain buffer filled it.
@@ -141,7 +142,7 @@ With the views written again (no clock driver, zero insertion before the slice's
 and without unit boxes, the top was placed on the slice outline of run 6 (Q = 304.56 um,
 die 609.12 um on a side, 278,270 um2 in the L) with the committed flow
 (``make -f flow/top.mk top-place``, 6 threads). Before the flow's setup repair the worst
-endpoint was a drop counter (-194.7 ps, 1,175 endpoints); after it::
+endpoint was a drop counter (-194.7 ps, 1,175 endpoints), and after it the report read::
 
     cells 52850 (sequential 16010, buffers 8209), taps 12511
     SLVT 0 of 52850 cells, 0.0%
@@ -152,4 +153,4 @@ The worst endpoints are the 0.9 ns crossing bound on the configuration write dat
 the fabric-side holding register) and two counters reset from the single queue-reset
 register, each within 3 ps. Its global route has not been run. The picture of the placed
 top (runs/pictures/enq_top_placed.png) now shows the later placement on the routed slice's
-views (runs/top_route.rst).
+views (Top: first pass to GDS).

@@ -11,14 +11,14 @@ Slice views
 The earlier top runs, recorded in the placement, clock-tree and global-route records, read
 slice views written from the slice's first clock tree, not from the routed slice. The
 routed slice's LEF places pins differently (the first that differ, on the east edge, lie
-0.53 um higher), its slow view has 283.3 ps of clock insertion against
-201.6 ps, and the earlier views had no GDS to merge. A top routed to the old pins would have opened every one of those nets once the
-routed slice's GDS was merged, so its route was stopped and the top rebuilt after
-``make -f flow/top.mk top-slice-view``, which copies the routed slice's LEF, Liberty and
-GDS. The stage bookkeeping rebuilt synthesis and everything after it, since the views'
-content is part of every stage's inputs. ``make signoff`` runs ``top-slice-view`` first.
-The slice's later repair (runs/slice_eco.rst) keeps its pins, and this top carries the
-views from before it.
+0.53 um higher), its slow view has 283.3 ps of clock insertion against 201.6 ps, and the
+earlier views had no GDS to merge. A top routed to the old pins would have opened every one
+of those nets once the routed slice's GDS was merged, so its route was stopped and the top
+rebuilt after ``make -f flow/top.mk top-slice-view``, which copies the routed slice's LEF,
+Liberty and GDS. The stage bookkeeping rebuilt synthesis and everything after it, since the
+views' content is part of every stage's inputs. ``make signoff`` runs ``top-slice-view``
+first. The slice's later repair (Slice: repair on the routed database) keeps its pins, and
+this top carries the views from before it.
 
 Stages
 ------
@@ -42,12 +42,13 @@ seam at W2 (share of its budget)       99%                 98%
 .. image:: pictures/enq_top_placed.png
    :width: 60%
 
-The picture shows cell density of the placed top on these views. Placement took 10 min 19 s, the tree 16 min and global routing 14 min 22 s. On the global
-route's parasitics 528 endpoints fail setup, led by the arrival registers of port 5
-(-2,716 ps), the overflow event register of the front end (-2,639 ps) and ``nt_qid``
-(-2,206 ps): nets that CUGR detoured around its overflow. Holding the north drains'
-arrival registers beside their slices, tried against this run, made the route worse
-(runs/top_north_drains.rst).
+The picture shows cell density of the placed top on these views. Placement took 10 min
+19 s, the tree 16 min and global routing 14 min 22 s. On the global route's parasitics
+528 endpoints fail setup, led by the arrival registers of port 5 (-2,716 ps), the overflow
+event register of the front end (-2,639 ps) and ``nt_qid`` (-2,206 ps), on nets that CUGR
+detoured around its overflow. Holding the north drains' arrival registers beside their
+slices, tried against this run, made the route worse, as recorded in Top: north-row drain
+registers held at placement (trial).
 
 Detailed routing
 ----------------
@@ -63,10 +64,10 @@ violations after 15 min, so six rounds would have run far past a working day::
 
 That route was stopped, and the flow now stops after the first round while global routing
 overflows, so that the top reaches GDS and sign-off with its violations listed. The
-router counts its rounds from 0 and runs the last one named: with
+router counts its rounds from 0 and runs the last one named. With
 ``DETAILED_ROUTE_END_ITERATION = 1`` it ran the first round again (the same 18,914
-violations, about 1 h 35 min) and went on into the second, so it was stopped once more and the
-setting is now 0. Detailed routing with this overflow and a setup miss of 2.7 ns on the
+violations, about 1 h 35 min) and went on into the second, so it was stopped once more and
+the setting is now 0. Detailed routing with this overflow and a setup miss of 2.7 ns on the
 global route goes against the flow's own rule, and is done only so that the first pass
 has a GDS.
 
@@ -89,10 +90,11 @@ so the top has no GDS, no hand-off views, no routed picture and no flat timing y
 Second pass
 -----------
 
-In the second pass the top was placed on views written from the slice's tree-stage
-database and routed globally as recorded in runs/top_seam.rst. Its single detailed-routing
-round (``make -f flow/top.mk top-route``, 8 threads, beside the slice's route on 7) took
-2 h 10 min and 27.4 GB and ended with 18,111 violations (18,914 in the first pass)::
+In the second pass the top was placed on views written from the slice's tree-stage database
+and routed globally as recorded in Top: the seam at global route. Its single
+detailed-routing round (``make -f flow/top.mk top-route``, 8 threads, beside the slice's
+route on 7) took 2 h 10 min and 27.4 GB and ended with 18,111 violations (18,914 in the
+first pass)::
 
     [INFO DRT-0199]   Number of violations = 18111.
     Elapsed time: 2:09:55[h:]min:sec. CPU time: user 48757.31 sys 1726.12 (647%). Peak memory: 27401552KB.
@@ -108,8 +110,8 @@ Third pass
 ----------
 
 The third pass placed the top on the hand-off views of the second pass's routed slice
-(before its repair stage), without the seam hold (runs/top_seam.rst), and took it to GDS on
-8 threads. The single detailed-routing round ended with 18,634 violations::
+(before its repair stage), without the seam hold (Top: the seam at global route), and took
+it to GDS on 8 threads. The single detailed-routing round ended with 18,634 violations::
 
     [INFO DRT-0199]   Number of violations = 18634.
     Elapsed time: 1:27:08[h:]min:sec. CPU time: user 36467.61 sys 1523.13 (726%). Peak memory: 27713832KB.
@@ -139,11 +141,11 @@ cells (buffers)                        70,090 (23,674)
 The worst setup path leaves ``u_rep_north.out_data[317]`` through an INVx3 whose net takes
 3,777 ps, one of the nets that the round left with violations. The clock pins of N1 and N2
 now arrive at 319 and 345 ps, where the tree stage put every slice pin at 515 ps or later,
-which the tree's record explains
-(runs/top_clock_insertion.rst): the trunk nets were estimated as signal nets, so once routed
-the north slices arrive early against the delay chains that were sized for them. The hand-off
-views of the routed top were written one corner a session (``make -f flow/top.mk top-views``),
-and the routed picture is drawn from the final DEF.
+as explained in Top: queue-clock insertion across the hierarchy. The trunk nets were
+estimated as signal nets, so once routed the north slices arrive early against the delay
+chains that were sized for them. The hand-off views of the routed top were written one
+corner a session (``make -f flow/top.mk top-views``), and the routed picture is drawn from
+the final DEF.
 
 .. image:: pictures/enq_top_routed.png
    :width: 60%

@@ -1,11 +1,11 @@
 Top: the seam at global route
 =============================
 
-In the second pass the top was rebuilt from synthesis on slice views written from the slice's
-tree-stage database (``make -f flow/top.mk top-slice-view top-place top-cts top-grt
+In the second pass the top was rebuilt from synthesis on slice views written from the
+slice's tree-stage database (``make -f flow/top.mk top-slice-view top-place top-cts top-grt
 SLICE_VIEW_DB=...``, slow-view insertion 283.4 ps), on 8 threads. Timing is at SS with 5%
-OCV unless a corner is named; the tree's figures are on placement parasitics and the
-global route's on its own.
+OCV unless a corner is named. The tree's figures are on placement parasitics and the global
+route's on its own.
 
 =======================================  ==========================
 figure                                   second pass
@@ -28,9 +28,9 @@ Where it overflows
 ------------------
 
 The guide map (``make guide-map``) counts the nets of each gcell and layer against the
-tracks that macros, pins and straps leave. Real overflow lies in the seam: 787 units on M4
-and 126 on M6 of the seam's 937, and the worst gcells at x 193.8 to 200.6 um, y 279.3 to
-280.4 um (158% to 178% on M4 and M6), where the channel W1|W2 meets the seam below N1's
+tracks that macros, pins and straps leave. Real overflow lies in the seam, with 787 units
+on M4 and 126 on M6 of the seam's 937, and the worst gcells at x 193.8 to 200.6 um, y 279.3
+to 280.4 um (158% to 178% on M4 and M6), where the channel W1|W2 meets the seam below N1's
 corner. The map's overflow over the slices (5,150 units over the south row, 1,023 over N0)
 sits in the gcells of the slices' pins, which it counts as blocked, and is not the
 router's.
@@ -53,10 +53,10 @@ port   arrival registers       entries                 output registers
 
 The drains of N0 and N1 (ports 5 and 6) leave their slices' east edges 17 to 34 um above
 the seam, and their buffers sit in the north strip, as planned. Their wires were buffered
-through the seam and the notch corner instead of up the channels N0|N1 and N1|N2: N0's
+through the seam and the notch corner instead of up the channels N0|N1 and N1|N2. N0's
 ``dr_data[12]`` runs to a repeater at x 313, y 302, and its guide is 1,045 um long through
 the south strip. A clock trunk net from a tap in the seam (x 277, y 276) to the delay
-cells of a tap in the north strip (x 277, y 537; 276 um apart) got a 1,061 um guide the
+cells of a tap in the north strip (x 277, y 537, 276 um apart) got a 1,061 um guide the
 same way, which is where the 2,152.7 ps of clock arrival on the global route's parasitics
 comes from, and with it most of the setup and hold misses at that stage.
 
@@ -87,11 +87,11 @@ Seam hold trial
 ---------------
 
 The third pass rebuilt the top from synthesis on the routed slice's hand-off views and ran
-placement, the tree and global route twice from the same floorplan: once with
-``TOP_SEAM_HOLD_PLACE = 1`` (flow/enq_top/seam_hold.tcl) and once without. The hook holds the
-1,115 other registers of port 0's drain buffer in the notch strip below its output
-registers (101 rows of 0.27 um from y 272.5 um, columns of 2.0 um from x 305.6 um, filled bit
-by bit), and the 136 arrival registers of each of N0 and N1 in ten columns in the north
+placement, the tree and global route twice from the same floorplan, once with
+``TOP_SEAM_HOLD_PLACE = 1`` (flow/enq_top/seam_hold.tcl) and once without. The hook holds
+the 1,115 other registers of port 0's drain buffer in the notch strip below its output
+registers (101 rows of 0.27 um from y 272.5 um, columns of 2.0 um from x 305.6 um, filled
+bit by bit), and the 136 arrival registers of each of N0 and N1 in ten columns in the north
 strip's lowest rows above the channels N0|N1 (x 96.2 um) and N1|N2 (x 197.4 um). All are
 released for legalization, as the output registers are::
 

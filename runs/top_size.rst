@@ -2,8 +2,8 @@ Top: cell count against the size limit
 =======================================
 
 Sign-off's size check counts the cells of the top's own synthesized netlist, buffers and
-tie cells aside, against 1.5 times the planned 30,000. On the netlist synthesized in the second
-pass (on the slice's tree-stage views) it passes by 22 cells::
+tie cells aside, against 1.5 times the planned 30,000. On the netlist synthesized in the
+second pass (on the slice's tree-stage views) it passes by 22 cells::
 
     signoff run signoff/enq_top.toml --only size -j 2 -D slice_views=build/enq_top/slice_view
     pass cells: 44978 cells (at most 45000), buffers and ties aside; 30000 planned
@@ -31,12 +31,12 @@ drain buffers (8)  9,952       64           3,356   2,609        2,211      18,1
 notification       288         0            0       32           288        608
 reset stages       20          0            1       1            5          27
 shared             0           0            0       25           231        256
-total              15,889 132  8,438        14,635  5,884        44,978
+total              15,889      132          8,438   14,635       5,884      44,978
 =================  ==========  ===========  ======  ===========  =========  =======
 
-The drain buffers' flops follow from the specification (eight credits: seven entries, the
-output register and the arrival register). Most of the 5,884 inverters follow from the
-kit's scan flop, which has only an inverted output: an inverter is left wherever a
+The drain buffers' flops follow from the specification (eight credits in seven entries and
+the output register, and the arrival register). Most of the 5,884 inverters follow from the
+kit's scan flop, which has only an inverted output, so an inverter is left wherever a
 register drives another register, a port or a slice pin directly. The configuration read
 multiplexer (2,945 cells) and the front end's queue-type lookup (3,214) are binary
 multiplexer trees as the RTL writes them. ABC_AREA = 1 (47,333) and hierarchical
