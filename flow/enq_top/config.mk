@@ -53,15 +53,11 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# The drain and notification output registers and the north drains' arrival registers are held
-# during global placement, and the strips are capped (pin_registers.tcl and the files it reads).
+# The drain and notification output registers, the north drains' arrival registers and every
+# drain buffer's registers are held during global placement, and the strips are capped
+# (pin_registers.tcl and the files it reads: north_drains.tcl, drain_blocks.tcl, strip_density.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/off_slices.tcl
-# 1: port 0's drain registers held at the notch strip's west end, below their output registers
-# (seam_hold.tcl); 0: left to the placer. With the seam capped, the placer spread them over the
-# front end and the seam (x 0 to 310 um), and their gated clocks set the latest register at
-# 1,194 ps (runs/top_fourth_pass.rst).
-export TOP_SEAM_HOLD_PLACE ?= 1
 
 # scan: chains 0 to 7 pass through the slices, 8 and 9 hold the top's own flops by clock
 export SCAN_CHAINS           = scan_in[8] scan_out[8] clk_q scan_in[9] scan_out[9] clk_f
@@ -86,15 +82,10 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -use_cugr -congestion_iterations 30 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
-# The repair after global routing stops on nets that CUGR leaves unfinished (RSZ-0074, route
-# found to 6 of 7 pins), so the top goes to detailed routing without it.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# Detailed routing stops after its first round while global routing still overflows. On 8
-# threads that round took 1 h 40 min and left 18,914 violations, and the second had done a
-# tenth of its work in 15 min, so a route of 6 rounds would not reach GDS within a working day.
-# The router counts rounds from 0 and runs the last one named.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The repair after global routing runs on a route without overflow. On the third pass's route,
+# which overflowed, it stopped on nets that CUGR had left unfinished (RSZ-0074, route found to
+# 6 of 7 pins), and the top went to detailed routing without it (runs/top_route.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # the slice's layout is merged into the top's GDS; the kit's SRAM has none
 export ADDITIONAL_GDS  = $(SLICE_VIEW_DIR)/enq_slice.gds

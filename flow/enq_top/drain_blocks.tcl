@@ -1,5 +1,24 @@
-# A drain buffer's registers in bit and entry order, and the box of its output registers,
-# which pin_registers.tcl has already held beside the pins
+# Every drain buffer is held in a block of rows of its own while the rest is placed. Left to the
+# placer, the strips' density caps spread a drain's 1,115 registers over up to 540 x 490 um, and
+# each entry's gated clock then reached its 136 registers across the top: the tree stage set the
+# latest register at 1,194 ps. Holding one buffer alone pushed the next out of its place
+# (runs/top_fourth_pass.rst), so all eight have planned blocks:
+#   ports 0 to 4 (W1, W2, E0, E1, E2): side by side in the notch strip, each below its output
+#     registers, from the notch corner eastward;
+#   port 7 (N2): two columns of the notch-west strip beside N2's drain pins;
+#   ports 5 and 6 (N0, N1): the north strip, east of their arrival registers (north_drains.tcl),
+#     in the band of their output pins on the notch's west edge.
+# Registers go in bit order, so that each bit's eight entries sit together, in columns of 3.2 um:
+# columns of 2.0 um packed them at 63% and overflowed the notch strip.
+source $::env(TOP_FLOW_DIR)/outline.tcl
+# shared with the procedures below, since the flow sources its hooks inside a procedure
+set ::row_height 0.27
+set ::column_pitch 3.2
+set row_height $::row_height
+
+# A drain buffer's registers in bit and entry order, and the box of its output registers, which
+# pin_registers.tcl has already held beside the pins. Registers that are already held (output
+# registers, the north drains' arrival registers) are left out.
 proc drain_registers {port} {
   set entries {}
   set outputs {1e9 1e9 -1e9 -1e9}
@@ -7,6 +26,7 @@ proc drain_registers {port} {
     set name [string map {\\ ""} [$inst getName]]
     if {![string match "g_port\\\[$port\\\].u_drain.*" $name] || ![[$inst getMaster] isSequential]} continue
     if {[lsearch -exact $::pin_registers $inst] >= 0} {
+      if {[regexp {arrival_word} $name]} continue
       lassign [lmap value [$inst getLocation] {expr {$value / 1000.0}}] x y
       lassign $outputs x0 y0 x1 y1
       set outputs [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
@@ -19,46 +39,50 @@ proc drain_registers {port} {
     lappend entries [list $bit $entry $inst]
   }
   if {[lindex $outputs 0] > 1e8 || ![llength $entries]} {
-    utl::error FLW 954 "drain hold: port $port's output registers or drain registers not found"
+    utl::error FLW 954 "drain blocks: port $port's output registers or drain registers not found"
   }
   return [list $outputs [lsort -integer -index 0 [lsort -integer -index 1 $entries]]]
 }
 
-# Port 0's drain buffer (slice W1) is held in the notch strip below its output registers, so that
-# only the slice's drain wires run along the seam. Left to the placer, the buffer sat in the seam
-# and its multiplexer crossed the seam to the output registers at the notch's south edge.
-set block [ord::get_db_block]
-lassign [drain_registers 0] outputs port0
-lassign $outputs out_x0 out_low
-
-source $::env(TOP_FLOW_DIR)/outline.tcl
-# Rows from just below the output registers down to the seam's upper edge plus 2.4 um, columns of
-# 3.2 um from the notch's west edge plus 1 um, filled bit by bit so that each bit's entries sit
-# together. Columns of 2.0 um packed the registers at 63% and overflowed the notch strip.
-set pitch 3.2
-set x_start [expr {max($out_x0, $quarter + 1.0)}]
-set y_top [expr {$out_low - $row_height}]
-set y_bottom [expr {$south_y + $slice_height + 2.4}]
-set rows [expr {int(($y_top - $y_bottom) / $row_height)}]
-set count 0
-foreach entry $port0 {
-  lassign $entry bit slot inst
-  set column [expr {$count / $rows}]
-  set row [expr {$count % $rows}]
-  set x [expr {$x_start + $column * $pitch}]
-  set y [expr {$y_top - ($row + 1) * $row_height}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-  lappend ::pin_registers $inst
-  incr count
+# Holds registers in columns from x0 eastward, each filled from y_top down to y_bottom, and
+# returns the block's east edge.
+proc hold_block {port registers x0 y_bottom y_top} {
+  set rows [expr {int(($y_top - $y_bottom) / $::row_height)}]
+  set count 0
+  foreach entry $registers {
+    lassign $entry bit slot inst
+    set x [expr {$x0 + ($count / $rows) * $::column_pitch}]
+    set y [expr {$y_top - ($count % $rows + 1) * $::row_height}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend ::pin_registers $inst
+    incr count
+  }
+  set x1 [expr {$x0 + (($count - 1) / $rows + 1) * $::column_pitch}]
+  utl::info FLW 952 [format "drain blocks: port %d, %d registers, x %.1f to %.1f, y %.1f to %.1f (%d rows)" \
+    $port $count $x0 $x1 $y_bottom $y_top $rows]
+  return $x1
 }
-utl::info FLW 952 [format "seam hold: %d registers of port 0 held in the notch strip, x %.1f to %.1f, y %.1f to %.1f (%d rows)" \
-  $count $x_start [expr {$x_start + ($count / $rows + 1) * $pitch}] $y_bottom $y_top $rows]
 
-# Port 7's drain registers (slice N2) are held in the notch-west strip beside N2's drain pins,
-# in two columns from the seam upward around its output registers. With the strip capped,
-# the placer spread them up to the north strip, 330 um from their pins, and the gated clock
-# of each entry reached its 136 registers over 143 x 331 um.
+# ports 0 to 4 in the notch strip, from just below their output registers down to 2.4 um above
+# the south row; a block starts under its first output register, after the block to its west,
+# and ends 1.5 um short of the die's east edge
+set east_end [expr {$quarter + 1.0}]
+set y_bottom [expr {$south_y + $slice_height + 2.4}]
+foreach port {0 1 2 3 4} {
+  lassign [drain_registers $port] outputs registers
+  lassign $outputs out_x0 out_low
+  set y_top [expr {$out_low - $row_height}]
+  set rows [expr {int(($y_top - $y_bottom) / $row_height)}]
+  set width [expr {(([llength $registers] - 1) / $rows + 1) * $::column_pitch}]
+  set x0 [expr {min(max($out_x0, $east_end + 1.0), $side - 1.5 - $width)}]
+  if {$x0 < $east_end} {
+    utl::error FLW 965 "drain blocks: port $port's block of $width um does not fit east of x $east_end"
+  }
+  set east_end [hold_block $port $registers $x0 $y_bottom $y_top]
+}
+
+# port 7 in two columns of the notch-west strip, from the seam upward around its output registers
 lassign [drain_registers 7] outputs port7
 lassign $outputs - out_low - out_high
 set columns [list [expr {$slot_x(N2) + $slice_width + 5.2}] [expr {$slot_x(N2) + $slice_width + 7.6}]]
@@ -77,5 +101,16 @@ foreach entry $port7 {
     set y [expr {$y + $row_height}]
   }
 }
-utl::info FLW 964 [format "drain hold: %d registers of port 7 held in the notch-west strip, y %.1f to %.1f" \
+utl::info FLW 964 [format "drain blocks: port 7, %d registers in the notch-west strip, y %.1f to %.1f" \
   $count [expr {$north_y + 2.2}] $y]
+
+# ports 5 and 6 in the north strip, each in the band of its output registers, east of its arrival
+# registers (port 6) or above them (port 5, whose outputs lie above port 6's)
+set north_rows [expr {$north_y + $slice_height + 2.2}]
+foreach {port x0} [list 6 [expr {$slot_x(N2) - $channel / 2 + 12.0}] 5 [expr {$slot_x(N1) - $channel / 2 + 12.0}]] {
+  lassign [drain_registers $port] outputs registers
+  lassign $outputs - out_low - out_high
+  set y_bottom [expr {max($north_rows, $out_low)}]
+  set y_top [expr {$out_high + $row_height}]
+  hold_block $port $registers $x0 $y_bottom $y_top
+}

@@ -92,9 +92,6 @@ foreach entry [lsort -real -index 0 $west] {
 }
 utl::info FLW 950 "[llength $::pin_registers] drain and notification output registers held beside their pins, [llength $row_ends] rows and [llength $column_ends] columns deep"
 
-if {$::env(TOP_SEAM_HOLD_PLACE)} {
-  source $::env(TOP_FLOW_DIR)/seam_hold.tcl
-}
-
 source $::env(TOP_FLOW_DIR)/north_drains.tcl
+source $::env(TOP_FLOW_DIR)/drain_blocks.tcl
 source $::env(TOP_FLOW_DIR)/strip_density.tcl

@@ -1,5 +1,15 @@
 source $::env(TOP_FLOW_DIR)/outline.tcl
 
+# Each slice moves off its slot by a few M4 and M5 pitches (0.048 um), so that its bus edge and
+# its drain edge share a global-routing cell with the pins' centres. Where a pin's centre fell in
+# the cell behind a cell boundary inside the slice's obstruction, every wire to it crossed an
+# edge of no capacity: 2,665 units of the third pass's overflow (runs/top_overflow.rst). The
+# shifts are in um, {x y}; N0 moves east, since it starts at the die's west edge.
+set pin_grid_shift {
+  W1 {0.0 0.144} W2 {0.0 0.144} E0 {-0.048 0.144} E1 {0.0 0.144} E2 {-0.096 0.144}
+  N0 {0.288 -0.096} N1 {0.0 -0.096} N2 {-0.096 -0.096}
+}
+
 # slice k drives drain port k, so the number in its instance name picks its slot
 set placed 0
 foreach instance [[ord::get_db_block] getInsts] {
@@ -11,10 +21,11 @@ foreach instance [[ord::get_db_block] getInsts] {
   set slot [dict get $slot_of_slice $index]
 
   # south row upright with bus pins facing the south strip, north row mirrored to face the north strip
+  lassign [dict get $pin_grid_shift $slot] dx dy
   if {[string index $slot 0] eq "N"} {
-    place_macro -macro_name $name -location [list $slot_x($slot) $north_y] -orientation MX
+    place_macro -macro_name $name -location [list [expr {$slot_x($slot) + $dx}] [expr {$north_y + $dy}]] -orientation MX
   } else {
-    place_macro -macro_name $name -location [list $slot_x($slot) $south_y] -orientation R0
+    place_macro -macro_name $name -location [list [expr {$slot_x($slot) + $dx}] [expr {$south_y + $dy}]] -orientation R0
   }
   $instance setPlacementStatus FIRM
   set box [$instance getBBox]

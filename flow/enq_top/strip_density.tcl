@@ -1,8 +1,8 @@
 # Cell density by strip. The placer fills the strips beside the slices' pins far beyond what their
 # tracks carry besides the wires that pass along them, so each is capped from its track budget.
 # The seam's cut carries W1's drain and leaves room for cells at about 20%. The notch strip's
-# 9,500 um2 of rows take the buffers of five drains and W1's, and the notch-west strip N2's,
-# whose registers are held there (seam_hold.tcl).
+# 9,500 um2 of rows take the buffers of the five south drains, and the notch-west strip N2's,
+# whose registers are held there (drain_blocks.tcl).
 source $::env(TOP_FLOW_DIR)/outline.tcl
 set seam_bottom [expr {$south_y + $slice_height}]
 set caps [list \
