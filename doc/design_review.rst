@@ -62,7 +62,8 @@ First review
        stalled through clock-gate enables, and the slice ports are registered with
        about 150 ps inside the slice.
      - placed timing at SS of both levels with the slice's 730 ps port budgets (run
-       records), while flat timing after routing has not been run yet
+       records), and flat timing of the third pass's routed top (Flat timing across the
+       hierarchy), which fails on the overflowed route; open until flat timing passes
    * - R6
      - The strips were too thin for the drains. The north strip beside N2 needed 131%
        of its derated tracks.
@@ -70,7 +71,8 @@ First review
      - Slice reshaped, strips widened, bus north over N0 on M7, W1's drain through a
        seam channel, and a track budget for every strip and channel.
      - track budget in the plan (every strip and channel at most 69%). The top's
-       global route has not completed yet, so this row stays open.
+       global routes so far overflowed (Top: global-route overflow by region), so this
+       row stays open.
    * - R7
      - Write latency read from notifications included their own register stages.
      - minor
@@ -94,7 +96,8 @@ First review
      - minor
      - ``scan_in`` and ``scan_out`` are vectors, one chain per slice and one per top
        clock domain.
-     - scan shift simulation (not built yet)
+     - scan shift simulation through every chain (``make scan-shift-slice``,
+       ``make scan-shift-top``), run on the second pass's slice and the third pass's top
 
 Second review
 -------------

@@ -358,7 +358,7 @@ The strips and channels have these widths:
 Rows stop half a channel (5.0) from the east and west sides of every slice, so the vertical
 channels hold no cells and carry wires only. Rows stop 2.0 from the slices' north and south
 edges and 1.08 from the die's horizontal edges. The seam keeps 8.0 of rows for W1's drain
-buffer, and the notch strip has 23.8 of rows. Without rows in the seam, W1's drain buffer
+buffer, and the notch strip has 31.3 of rows (about 9,500 um2). Without rows in the seam, W1's drain buffer
 had none near its pins and spread from the front end to the notch strip (Top: global route,
 Floorplan changes). The top's cells sit in the front end, the south strip, the seam, the
 notch strip, the notch-west strip (5.8 of rows), the east strip (5.0 of rows) and the north
@@ -751,12 +751,13 @@ slice by ``make -f flow/checks.mk checks-margins``. The second routed slice gave
      - 89.2%
      - 68
 
-The configuration now sets 110, 105 and 70 ps, each at or above the needed figure. No run
-record has measured the new margins yet. The suffix of each name ties the variable to its
+The configuration now sets 110, 105 and 70 ps, each at or above the needed figure. On the
+third pass's routed slice they cover 99.1%, 100% and 100% of the 1,000 worst endpoints
+(Slice: layer table and stage margins for the next pass, Third pass). The suffix of each name ties the variable to its
 stage, so a changed margin reruns that stage and every later one and leaves the earlier
 results in place. A later block sets its own margins with the same suffixes and measures
-them in the same way. The correlation script reads the ``SLICE_`` names only, so it must be
-given the block's names first.
+them in the same way. The correlation script reads the ``SLICE_`` names by default and
+another block's names with ``--prefix``.
 
 Use in a block
 ~~~~~~~~~~~~~~
