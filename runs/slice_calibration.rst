@@ -161,3 +161,36 @@ The margins now cover the slack lost to the routed slice. The repairs still stop
 of them: setup at SS was +40.6 ps after placement (margin 110), +24.3 ps after the tree
 (105) and -8.5 ps after global routing (70), so the routed slice misses setup by 11.3 ps
 and needs its repair stage.
+
+M6 fit interval
+---------------
+
+The RC check was run again on the repaired route (``RC_DB`` set to the repair stage's
+``6_final.odb``), and its per-net table resampled by ``scripts/rc_bootstrap.py`` (1,000
+draws of the nets with replacement, seed 7, the check's own least squares)::
+
+    M6       2706.6    316      11.88      11.87   +0.1%     0.1334     0.1490  -10.5%
+    RC correlation: FAIL (M6 C -10.5%, limit 5%)
+
+    column      fit       p5      p50      p95  half 90%
+    M2       0.1585   0.1508   0.1587   0.1660      4.8%
+    M3       0.1659   0.1639   0.1659   0.1679      1.2%
+    M4       0.1652   0.1606   0.1650   0.1695      2.7%
+    M5       0.1695   0.1659   0.1695   0.1731      2.1%
+    M6       0.1490   0.1391   0.1488   0.1597      6.9%
+
+On the route before repair the M6 interval is 0.1401 to 0.1603 (fit 0.1497). The 90%
+interval of M6 is wider than the 5% limit, so this slice cannot decide M6 to within 5%
+whatever the table says, and the check stays failed. The spread comes from per-net
+scatter on few nets (316 nets, about 20% residual either way), not from collinearity
+(variance inflation 1.30 against the other columns). Removing one net
+(``u_bank1.rdata[75]``) moves the fit by 1.6%. The second pass's 0.1334 lies 1.9 standard
+errors from the third pass's fit, which sampling scatter alone can explain. That route's
+database no longer exists, so it was not resampled.
+
+Against the fits of the third pass's two routes, the unscaled figure (0.1525) reads +2.3%
+and +1.9%, the present 0.875 scale -10.5% and -10.9%, and the planned 0.93 -4.8% and
+-5.3%. The 0.875 scale rested on a single fit. The next build of the layer table drops the
+M6 scale; it has not been applied, since it restarts both levels. The script stops with
+exit 2 on an empty or truncated SPEF or net table, a missing SPEF and a SPEF from another
+route (six cases run).
