@@ -97,9 +97,33 @@ pass. Its first checks read::
     PASS  corners      11 of 11 items passed, 235 s
     PASS  crossings    2 of 2 items passed, 261 s
 
-together with lock, placement, grid, size, structure and design. Its remaining checks
-(among them DRC, LVS, drop, mutants and gate simulation) and its verdict are not read
-here.
+together with lock, placement, grid, size, structure and design. That run did not finish.
+
+Recorded sign-off of the repaired route
+---------------------------------------
+
+``signoff run signoff/enq_slice.toml -j 7 --record`` on the repaired route fails on the
+static drop alone::
+
+    FAIL  ir           1 of 2 items passed, 1611 s
+            fail drop/VSS: 0.55771 % (at most 0.5), 3.9 mV at clkbuf_leaf_207_clk_q_regs (25.65, 5.94)
+    SIGNOFF FAIL enq_slice (not signed off): 27 passed; failed: ir; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+Every other check passes, DRC, LVS, mutants, gate simulation and power (47.8 mW) among
+them. Setup slack is +0.6 ps and hold slack +4.5 ps. Only 13 nodes exceed the limit, all on
+the VSS rail at y 5.94 um between x 23.7 and 26.1 um. Three leaf buffers of the input
+registers' clock (``clkbuf_leaf_206``, ``207`` and ``209``, BUFx12 SLVT) sit in one row
+there within 4 um, between two VSS straps on M5 5.4 um apart, beside hold buffers of the
+input ports. The second pass's slice, whose tree used RVT buffers, read 0.48%. Of the
+slice's 879 clock buffers, 269 share a rail segment (a row rail between two M5 straps)
+with another.
+
+The flow's own drop analysis (``analyze_power_grid`` on the same database, with the tool's
+default activity) puts the worst VSS node elsewhere (0.36% at (47.8, 44.8)), since it does
+not see the bench's activity at the input registers. The repair stage therefore moves
+every clock buffer that shares a rail segment with another to a segment of its own, four
+or more rows away, and routes its nets again (``flow/enq_slice/eco.tcl``).
 
 The RC and margin correlations on this route are recorded in Slice: layer table and stage
 margins for the next pass (Third pass).

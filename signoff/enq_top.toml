@@ -2,13 +2,15 @@ include = ["signoff/enq_top.limits.toml", "signoff/enq_top.bumps.toml"]
 design = "designs/enq_top.json"
 patience = 4
 
+# -D top_work=build/NAME judges a top built in another work folder (make -f flow/top.mk TOP_WORK=...)
 [vars]
 slice_views = "build/enq_slice/views"
+top_work = "build/enq_top"
 
 [files]
-synth = "build/enq_top/results/asap7/enq_top/base/1_2_yosys.v"
-odb = "build/enq_top/results/asap7/enq_top/base/6_final.odb"
-gds = "build/enq_top/results/asap7/enq_top/base/6_final.gds"
+synth = "$top_work/results/asap7/enq_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/enq_top/base/6_final.odb"
+gds = "$top_work/results/asap7/enq_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -52,6 +52,45 @@ source [file join [file dirname [info script]] repair.tcl]
 set ::env(HOLD_SLACK_MARGIN) -1000
 repair_stage 0
 
+# Clock buffers draw the largest currents, and three leaf buffers of the input registers on one
+# rail between two M5 straps left 0.56% of VSS drop at sign-off against 0.5%. A buffer that
+# shares a rail segment with one before it is moved four rows up or down, or further, to a
+# segment of its own, and its nets are routed again.
+set core [$block getCoreArea]
+set row_pitch [ord::microns_to_dbu 0.27]
+set strap_pitch [ord::microns_to_dbu 5.4]
+set strap_offset [ord::microns_to_dbu 0.3]
+proc rail_segments {inst y} {
+  global core row_pitch strap_pitch strap_offset
+  set row [expr {($y - [$core yMin]) / $row_pitch}]
+  set x [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
+  set segment [expr {($x - [$core xMin] - $strap_offset) / $strap_pitch}]
+  return [list $row,$segment [expr {$row + 1}],$segment]
+}
+set used {}
+set spread 0
+set clock_buffers [lmap inst [$block getInsts] {expr {[string match clkbuf_* [$inst getName]] ? $inst : [continue]}}]
+foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_buffers] {
+  lassign [$inst getLocation] x y
+  set target $y
+  foreach rows {0 4 -4 8 -8 12 -12 16 -16} {
+    set candidate [expr {$y + $rows * $row_pitch}]
+    if {$candidate < [$core yMin] || $candidate + [[$inst getMaster] getHeight] > [$core yMax]} continue
+    if {![llength [lmap key [rail_segments $inst $candidate] {expr {[dict exists $used $key] ? $key : [continue]}}]]} {
+      set target $candidate
+      break
+    }
+  }
+  foreach key [rail_segments $inst $target] {
+    dict set used $key 1
+  }
+  if {$target != $y} {
+    $inst setLocation $x $target
+    incr spread
+  }
+}
+utl::info FLW 952 "$spread of [llength $clock_buffers] clock buffers moved to a rail segment of their own"
+
 # legalize new and resized cells only
 set held {}
 foreach inst [$block getInsts] {
@@ -77,7 +116,7 @@ foreach inst [$block getInsts] {
   lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set taken [$net getName] $net
     }
   }
