@@ -54,38 +54,99 @@ repair_stage 0
 
 # Clock buffers draw the largest currents, and three leaf buffers of the input registers on one
 # rail between two M5 straps left 0.56% of VSS drop at sign-off against 0.5%. A buffer that
-# shares a rail segment with one before it is moved four rows up or down, or further, to a
-# segment of its own, and its nets are routed again.
+# shares a rail segment with one before it is moved to a free site four or more rows up or
+# down, in a segment of its own, and its nets are routed again. The sites are found here,
+# since the legalizer kept such moved buffers where they overlapped their new neighbours.
 set core [$block getCoreArea]
 set row_pitch [ord::microns_to_dbu 0.27]
+set site_width [ord::microns_to_dbu 0.054]
 set strap_pitch [ord::microns_to_dbu 5.4]
 set strap_offset [ord::microns_to_dbu 0.3]
-proc rail_segments {inst y} {
+proc rail_segments {x y width} {
   global core row_pitch strap_pitch strap_offset
   set row [expr {($y - [$core yMin]) / $row_pitch}]
-  set x [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
-  set segment [expr {($x - [$core xMin] - $strap_offset) / $strap_pitch}]
+  set segment [expr {($x + $width / 2 - [$core xMin] - $strap_offset) / $strap_pitch}]
   return [list $row,$segment [expr {$row + 1}],$segment]
 }
+
+# occupied spans of each row, and the rows' extents
+set occupied {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set row [expr {([$box yMin] - [$core yMin]) / $row_pitch}]} {[$core yMin] + $row * $row_pitch < [$box yMax]} {incr row} {
+    dict lappend occupied $row [list [$box xMin] [$box xMax]]
+  }
+}
+foreach obstruction [$block getBlockages] {
+  set box [$obstruction getBBox]
+  for {set row [expr {max(0, ([$box yMin] - [$core yMin]) / $row_pitch)}]} {[$core yMin] + $row * $row_pitch < [$box yMax]} {incr row} {
+    dict lappend occupied $row [list [$box xMin] [$box xMax]]
+  }
+}
+set row_spans {}
+foreach row_object [$block getRows] {
+  set box [$row_object getBBox]
+  dict lappend row_spans [expr {([$box yMin] - [$core yMin]) / $row_pitch}] [list [$box xMin] [$box xMax]]
+}
+proc free_site {row x width} {
+  global occupied row_spans site_width
+  if {![dict exists $row_spans $row]} {
+    return ""
+  }
+  for {set step 0} {$step <= 100} {incr step} {
+    foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+      set inside 0
+      foreach span [dict get $row_spans $row] {
+        if {$candidate >= [lindex $span 0] && $candidate + $width <= [lindex $span 1]} {
+          set inside 1
+        }
+      }
+      if {!$inside} continue
+      set clear 1
+      if {[dict exists $occupied $row]} {
+        foreach span [dict get $occupied $row] {
+          if {$candidate < [lindex $span 1] && [lindex $span 0] < $candidate + $width} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
 set used {}
 set spread 0
 set clock_buffers [lmap inst [$block getInsts] {expr {[string match clkbuf_* [$inst getName]] ? $inst : [continue]}}]
 foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_buffers] {
   lassign [$inst getLocation] x y
-  set target $y
+  set width [[$inst getMaster] getWidth]
+  set target [list $x $y]
   foreach rows {0 4 -4 8 -8 12 -12 16 -16} {
-    set candidate [expr {$y + $rows * $row_pitch}]
-    if {$candidate < [$core yMin] || $candidate + [[$inst getMaster] getHeight] > [$core yMax]} continue
-    if {![llength [lmap key [rail_segments $inst $candidate] {expr {[dict exists $used $key] ? $key : [continue]}}]]} {
-      set target $candidate
+    set candidate_y [expr {$y + $rows * $row_pitch}]
+    set row [expr {($candidate_y - [$core yMin]) / $row_pitch}]
+    if {$rows == 0} {
+      set candidate_x $x
+    } else {
+      set candidate_x [free_site $row $x $width]
+      if {$candidate_x eq ""} continue
+    }
+    if {![llength [lmap key [rail_segments $candidate_x $candidate_y $width] {expr {[dict exists $used $key] ? $key : [continue]}}]]} {
+      set target [list $candidate_x $candidate_y]
       break
     }
   }
-  foreach key [rail_segments $inst $target] {
+  lassign $target new_x new_y
+  foreach key [rail_segments $new_x $new_y $width] {
     dict set used $key 1
   }
-  if {$target != $y} {
-    $inst setLocation $x $target
+  if {$new_y != $y} {
+    $inst setLocation $new_x $new_y
+    dict lappend occupied [expr {($new_y - [$core yMin]) / $row_pitch}] [list $new_x [expr {$new_x + $width}]]
     incr spread
   }
 }
