@@ -52,6 +52,11 @@ export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# With every drain buffer's registers held, the movable cells average 0.153 um2, and the placer
+# sized its bins from them at 0.6 um (1,024 a side), finer than the 3.2 um columns of the held
+# blocks: its overflow stopped near 0.4 while the wire length grew twentyfold. At 256 bins
+# (2.4 um) it reaches its overflow target (runs/top_fifth_pass.rst).
+export GLOBAL_PLACEMENT_ARGS  = -bin_grid_count 256
 
 # The drain and notification output registers, the north drains' arrival registers and every
 # drain buffer's registers are held during global placement, and the strips are capped

@@ -82,16 +82,31 @@ foreach port {0 1 2 3 4} {
   set east_end [hold_block $port $registers $x0 $y_bottom $y_top]
 }
 
-# port 7 in two columns of the notch-west strip, from the seam upward around its output registers
+# port 7 in two columns of the notch-west strip, from the seam upward around the registers
+# already held there: its own output registers and the notification output registers, whose
+# pins share the notch's west edge (a first version skipped only its own and overlapped the
+# notification registers)
 lassign [drain_registers 7] outputs port7
-lassign $outputs - out_low - out_high
 set columns [list [expr {$slot_x(N2) + $slice_width + 5.2}] [expr {$slot_x(N2) + $slice_width + 7.6}]]
+set column_x0 [ord::microns_to_dbu [lindex $columns 0]]
+set column_x1 [ord::microns_to_dbu [expr {[lindex $columns 1] + 1.5}]]
+set taken {}
+foreach inst $::pin_registers {
+  set box [$inst getBBox]
+  if {[$box xMax] > $column_x0 && [$box xMin] < $column_x1} {
+    lappend taken [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+set taken [lsort -real -index 0 $taken]
 set y [expr {$north_y + 2.2}]
 set count 0
 foreach entry $port7 {
   lassign $entry bit slot inst
-  if {$y > $out_low - 2 * $row_height && $y < $out_high + 2 * $row_height} {
-    set y [expr {$out_high + 2 * $row_height}]
+  foreach span $taken {
+    lassign $span low high
+    if {$y + $row_height > $low - $row_height && $y < $high + $row_height} {
+      set y [expr {$high + $row_height}]
+    }
   }
   $inst setLocation [ord::microns_to_dbu [lindex $columns [expr {$count % 2}]]] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM

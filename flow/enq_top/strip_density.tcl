@@ -1,14 +1,11 @@
 # Cell density by strip. The placer fills the strips beside the slices' pins far beyond what their
-# tracks carry besides the wires that pass along them, so each is capped from its track budget.
-# The seam's cut carries W1's drain and leaves room for cells at about 20%. The notch strip's
-# 9,500 um2 of rows take the buffers of the five south drains, and the notch-west strip N2's,
-# whose registers are held there (drain_blocks.tcl).
+# tracks carry besides the wires that pass along them, so the seam is capped from its track
+# budget: its cut carries W1's drain and leaves room for cells at about 20%. The notch strip and
+# the notch-west strip hold the drain buffers' registers in planned blocks (drain_blocks.tcl),
+# which set their density, and are not capped.
 source $::env(TOP_FLOW_DIR)/outline.tcl
 set seam_bottom [expr {$south_y + $slice_height}]
-set caps [list \
-  seam [expr {$slot_x(W1) - $channel / 2}] $seam_bottom $quarter $north_y 20 \
-  notch_strip $quarter $seam_bottom $side $quarter 55 \
-  notch_west_strip [expr {$slot_x(N2) + $slice_width}] $north_y $quarter $side 50]
+set caps [list seam [expr {$slot_x(W1) - $channel / 2}] $seam_bottom $quarter $north_y 20]
 foreach {name x0 y0 x1 y1 density} $caps {
   create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density
   utl::info FLW 956 [format "density: %s capped at %d%%, x %.1f to %.1f, y %.1f to %.1f" $name $density $x0 $x1 $y0 $y1]
