@@ -556,24 +556,13 @@ of its worst cut with 39% of its rows filled, the cells of W1's drain buffer and
 repair buffers of the north drains among them, while the north and south strips held
 under 5% (Top: global-route overflow by region). A strip can hold cells at a density
 of about (0.9 x cut capacity - passing wires) / (wire per um2 of cells x row height),
-which gives these caps, set as partial placement blockages before global placement:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Strip
-     - Cap
-     - Reason
-   * - seam
-     - 20%
-     - W1's drain passes along its 12 um
-   * - notch strip
-     - 55%
-     - the drain buffers of W2 and E0 to E2 and most of W1's, about 650 um2 each, in
-       9,500 um2 of rows
-   * - notch-west strip
-     - 50%
-     - N2's drain buffer beside 174 passing wires
+which gives the seam a cap of 20%, set as a partial placement blockage before global
+placement, since W1's drain passes along its 12 um. The notch strip and the notch-west
+strip are not capped: each drain buffer's registers are held there in a planned block of
+rows (ports 0 to 4 side by side in the notch strip from the notch corner eastward, port 7
+in two columns of the notch-west strip, ports 5 and 6 in the north strip), in columns of
+3.2 um, and the blocks set those strips' density. The global placer works on bins of 2.4 um
+(256 a side), no finer than the blocks' columns.
 
 The north drains' arrival registers are held at the north ends of the channels N0|N1 and
 N1|N2, so that their wires run up the channels, and the north repeater's registers are held

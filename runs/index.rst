@@ -329,3 +329,23 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 20,439 die
      - 38,880
      - slice_third_pass.rst
+   * - top, fifth pass, drain blocks
+     - global placement (bins of 2.4 um; legalization not recorded)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 278,270 (L)
+     - not counted
+     - top_fifth_pass.rst
+   * - slice, third pass, built again on a new machine
+     - detailed route, GDS
+     - -11.3 (OpenRCX; tree +24.3, global route -8.5), equal to the third pass
+     - -152
+     - +21.6 SS, +4.9 FF
+     - not counted (FastRoute)
+     - 0 (router)
+     - 20,439 die
+     - 38,870
+     - top_fifth_pass.rst
