@@ -349,3 +349,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 20,439 die
      - 38,870
      - top_fifth_pass.rst
+   * - top, sixth pass, placer stops at 0.12, notch repair buffers moved
+     - detailed placement and repair
+     - -185.1 (ideal clocks)
+     - -609
+     - not judged
+     - not run
+     - not run
+     - 278,270 (L)
+     - 53,137
+     - top_sixth_pass.rst

@@ -55,8 +55,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # With every drain buffer's registers held, the movable cells average 0.153 um2, and the placer
 # sized its bins from them at 0.6 um (1,024 a side), finer than the 3.2 um columns of the held
 # blocks: its overflow stopped near 0.4 while the wire length grew twentyfold. At 256 bins
-# (2.4 um) it reaches its overflow target (runs/top_fifth_pass.rst).
-export GLOBAL_PLACEMENT_ARGS  = -bin_grid_count 256
+# (2.4 um) it reaches its overflow target (runs/top_fifth_pass.rst). There its overflow stands at
+# about 0.12 for some 1,800 iterations while the wire length doubles. At 0.12, 1,425 cells stand in
+# 151 piles of five or more within 0.05 um (up to 110 at one point of port 0's block), which the
+# density force does not part, since a pile's own field is zero where it stands, while each drain
+# block has four times the free area its cells take. The placer stops at 0.12 and the detailed
+# placer spreads the piles (runs/top_sixth_pass.rst).
+export GLOBAL_PLACEMENT_ARGS  = -bin_grid_count 256 -overflow 0.12
 
 # The drain and notification output registers, the north drains' arrival registers and every
 # drain buffer's registers are held during global placement, and the strips are capped

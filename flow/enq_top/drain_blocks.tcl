@@ -85,7 +85,9 @@ foreach port {0 1 2 3 4} {
 # port 7 in two columns of the notch-west strip, from the seam upward around the registers
 # already held there: its own output registers and the notification output registers, whose
 # pins share the notch's west edge (a first version skipped only its own and overlapped the
-# notification registers)
+# notification registers). The strip has 4.86 um of rows, so two registers in every row filled
+# 56% of it, and with the drain's read logic the detailed placer found no site for a register
+# there; rows take two and one register in turn (42%).
 lassign [drain_registers 7] outputs port7
 set columns [list [expr {$slot_x(N2) + $slice_width + 5.2}] [expr {$slot_x(N2) + $slice_width + 7.6}]]
 set column_x0 [ord::microns_to_dbu [lindex $columns 0]]
@@ -108,11 +110,11 @@ foreach entry $port7 {
       set y [expr {$high + $row_height}]
     }
   }
-  $inst setLocation [ord::microns_to_dbu [lindex $columns [expr {$count % 2}]]] [ord::microns_to_dbu $y]
+  $inst setLocation [ord::microns_to_dbu [lindex $columns [expr {$count % 3 == 1}]]] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
   lappend ::pin_registers $inst
   incr count
-  if {$count % 2 == 0} {
+  if {$count % 3 != 1} {
     set y [expr {$y + $row_height}]
   }
 }
