@@ -350,12 +350,12 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 38,870
      - top_fifth_pass.rst
    * - top, sixth pass, placer stops at 0.12, notch repair buffers moved
-     - detailed placement and repair
-     - -185.1 (ideal clocks)
-     - -609
-     - not judged
-     - not run
+     - global route (its repair stopped on RSZ-0074; mapped without it)
+     - -185.1 placed (ideal clocks); tree -310.9
+     - -609 placed; tree -8,371
+     - tree -3.9 SS, -71.9 FF
+     - 11,548 (CUGR), 34,100 gcell units in the notch strip
      - not run
      - 278,270 (L)
-     - 53,137
+     - 53,137 placed, 65,175 tree
      - top_sixth_pass.rst

@@ -7,7 +7,8 @@ pass's drain blocks and 2.4 um placer bins and changes three things, each found 
 placement of this pass:
 
 - the global placer stops at an overflow of 0.12 (``GLOBAL_PLACEMENT_ARGS``);
-- port 7's block in the notch-west strip takes two and one register per row in turn;
+- port 7's block in the notch-west strip takes two and one register per row in turn (taken
+  back after the tree stage, below);
 - repair buffers that land in the notch are moved to its nearer edge before legalization
   (``off_slices.tcl``).
 
@@ -71,9 +72,75 @@ On the slice's global-route views, with the timing-driven mode (run of 2026-12-2
 .. image:: pictures/top_sixth_pass_placed.png
    :width: 600
 
+Tree
+----
+
+``make -f flow/top.mk top-cts`` on that placement (``build/top_p6/cts_stage.rpt``, placement
+parasitics): 65,175 cells, 8,516 hold buffers inserted against 10,635 endpoints that missed.
+The slice views give 253.1 ps of insertion; the latest register lies at 900.0 ps behind one
+gate tap of 2,176 sinks, and 499 delay stages bring the other taps to it.
+
+==========  ====================================  ====================================
+corner       setup                                 hold
+==========  ====================================  ====================================
+SS           -310.9 ps, TNS -8,370.8 ps, 98         -3.9 ps on 6 endpoints
+FF           -64.4 ps on 1 endpoint                 -71.9 ps, TNS -2,447.2 ps, 209
+==========  ====================================  ====================================
+
+Of the 98 endpoints that miss setup at SS, 95 are port 7's: the clock-gate enables of its eight
+entries and its output gate (-287.9 to -306.9 ps) and its ``out_data`` registers (down to
+-268.2 ps); the others are ``stall`` (-310.9 ps) and two in the front end's overflow unit. Port
+7's block had grown to 303 um (y 284.3 to 587.5 um) with one register in every second row: its
+read paths and the clock gates, whose subtrees now span the block, miss. That change is taken
+back; the seventh pass keeps two registers in every row and lets the detailed placer reach 400
+rows (108 um) instead of 100, since the strip above the block is free.
+
+Global route
+------------
+
+``make -f flow/top.mk top-grt`` stopped in the repair after global routing (``RSZ-0074``, a
+hold buffer's net found to 5 of 6 pins) on a route that overflowed: CUGR left 11,548 units of
+wire overflow on 12,869 nets (third pass 12,755). The same route without the repair
+(``build/grt_A``, ``SKIP_INCREMENTAL_REPAIR = 1``, 8 threads) was mapped with
+``make -f flow/checks.mk guide-map``. Overflow by region and layer, in units of gcell demand
+over derated capacity, from the guides:
+
+==================  ======  =====  =====  =====  =====  ===  ======
+region              M2      M3     M4     M5     M6     M7   total
+==================  ======  =====  =====  =====  =====  ===  ======
+notch strip         18,079  8,576  5,221  660    1,431  133  34,100
+notch-west strip    739     7,366  148    1,626  69     456  10,403
+front end           5,369   1,440  10     4      1      0    6,825
+over the south row  477     1,048  1,146  3,050  430    36   6,187
+north strip         2,389   1,111  99     91     149    47   3,885
+seam                1,063   313    360    111    182    40   2,068
+south strip         921     120    16     1      6      0    1,065
+over N0             0       51     56     558    14     0    679
+channels            0       364    110    157    7      30   668
+==================  ======  =====  =====  =====  =====  ===  ======
+
+The worst gcells lie on M2 at x 376 to 382 um and 418 to 426 um, y 274 to 293 um: the last
+columns of ports 1 and 2's blocks (x0 + 11 x 3.2 um), which held four registers each and were
+otherwise free. The global placer stacked the read logic there (the piles above), and the
+detailed placer packed each pile into the nearest sites at full density. The notch strip's
+blocks of ports 0 to 2, side by side from x 306.6 to 423.8 um, stand out over the whole M2
+picture; the blocks of ports 3 and 4, with free strip between them, much less.
+
+.. image:: pictures/top_sixth_pass_grt_m2.png
+   :width: 600
+
+Changes for the seventh pass, each from the findings above:
+
+- drain blocks at a column pitch of 4.0 um (3.2), and as few rows as fill the columns evenly
+  (93 rows of 12 columns for ports 0 to 4), so that no block keeps a free lane;
+- piles of five or more cells spread on a 1.0 um by two-row grid before legalization
+  (``piles.tcl``, from ``off_slices.tcl``);
+- port 7 back to two registers in every row, with the detailed placer's reach at 400 rows.
+
 Open
 ----
 
 - The ``stall`` reduction over all eight slices' ``hold`` outputs crosses the die; its repair
-  buffers are too far apart (255 ps for one stage).
-- Tree and global route of this placement: see below when recorded.
+  buffers are too far apart (255 ps for one stage at placement).
+- Guides over the south row on M5 (3,050 units) and over N0 on M5 (558), where the slices
+  leave the top no track below M7, have not been explained.

@@ -68,6 +68,12 @@ export GLOBAL_PLACEMENT_ARGS  = -bin_grid_count 256 -overflow 0.12
 # (pin_registers.tcl and the files it reads: north_drains.tcl, drain_blocks.tcl, strip_density.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/off_slices.tcl
+# Port 7's block fills the notch-west strip's 4.86 um of rows to 56% with its registers, and the
+# detailed placer found no site for one of them within its stock reach of 100 rows (27 um); the
+# strip has free rows above the block. Holding one register in every second row instead made the
+# block 303 um tall, and its read and clock-gate enable paths missed by 270 to 307 ps after the
+# tree (runs/top_sixth_pass.rst).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
 
 # scan: chains 0 to 7 pass through the slices, 8 and 9 hold the top's own flops by clock
 export SCAN_CHAINS           = scan_in[8] scan_out[8] clk_q scan_in[9] scan_out[9] clk_f

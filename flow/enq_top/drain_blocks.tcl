@@ -8,12 +8,15 @@
 #   port 7 (N2): two columns of the notch-west strip beside N2's drain pins;
 #   ports 5 and 6 (N0, N1): the north strip, east of their arrival registers (north_drains.tcl),
 #     in the band of their output pins on the notch's west edge.
-# Registers go in bit order, so that each bit's eight entries sit together, in columns of 3.2 um:
-# columns of 2.0 um packed them at 63% and overflowed the notch strip.
+# Registers go in bit order, so that each bit's eight entries sit together, in columns of 4.0 um:
+# columns of 2.0 um packed them at 63% and overflowed the notch strip, and at 3.2 um global
+# routing still overflowed M2 and M3 over ports 0 to 2. Each block's rows are as few as fill its
+# columns evenly: a last column of four registers left a free lane in every block, where the
+# global placer stacked the read logic (runs/top_sixth_pass.rst).
 source $::env(TOP_FLOW_DIR)/outline.tcl
 # shared with the procedures below, since the flow sources its hooks inside a procedure
 set ::row_height 0.27
-set ::column_pitch 3.2
+set ::column_pitch 4.0
 set row_height $::row_height
 
 # A drain buffer's registers in bit and entry order, and the box of its output registers, which
@@ -44,10 +47,19 @@ proc drain_registers {port} {
   return [list $outputs [lsort -integer -index 0 [lsort -integer -index 1 $entries]]]
 }
 
-# Holds registers in columns from x0 eastward, each filled from y_top down to y_bottom, and
-# returns the block's east edge.
-proc hold_block {port registers x0 y_bottom y_top} {
+# Rows and columns of a block of count registers in at most the rows between y_bottom and y_top,
+# with the rows as few as fill the columns evenly.
+proc block_shape {count y_bottom y_top} {
   set rows [expr {int(($y_top - $y_bottom) / $::row_height)}]
+  set columns [expr {($count - 1) / $rows + 1}]
+  return [list [expr {($count - 1) / $columns + 1}] $columns]
+}
+
+# Holds registers in columns from x0 eastward, each filled from y_top down, and returns the
+# block's east edge.
+proc hold_block {port registers x0 y_bottom y_top} {
+  lassign [block_shape [llength $registers] $y_bottom $y_top] rows
+  set y_bottom [expr {$y_top - $rows * $::row_height}]
   set count 0
   foreach entry $registers {
     lassign $entry bit slot inst
@@ -73,8 +85,8 @@ foreach port {0 1 2 3 4} {
   lassign [drain_registers $port] outputs registers
   lassign $outputs out_x0 out_low
   set y_top [expr {$out_low - $row_height}]
-  set rows [expr {int(($y_top - $y_bottom) / $row_height)}]
-  set width [expr {(([llength $registers] - 1) / $rows + 1) * $::column_pitch}]
+  lassign [block_shape [llength $registers] $y_bottom $y_top] rows columns
+  set width [expr {$columns * $::column_pitch}]
   set x0 [expr {min(max($out_x0, $east_end + 1.0), $side - 1.5 - $width)}]
   if {$x0 < $east_end} {
     utl::error FLW 965 "drain blocks: port $port's block of $width um does not fit east of x $east_end"
@@ -85,9 +97,7 @@ foreach port {0 1 2 3 4} {
 # port 7 in two columns of the notch-west strip, from the seam upward around the registers
 # already held there: its own output registers and the notification output registers, whose
 # pins share the notch's west edge (a first version skipped only its own and overlapped the
-# notification registers). The strip has 4.86 um of rows, so two registers in every row filled
-# 56% of it, and with the drain's read logic the detailed placer found no site for a register
-# there; rows take two and one register in turn (42%).
+# notification registers)
 lassign [drain_registers 7] outputs port7
 set columns [list [expr {$slot_x(N2) + $slice_width + 5.2}] [expr {$slot_x(N2) + $slice_width + 7.6}]]
 set column_x0 [ord::microns_to_dbu [lindex $columns 0]]
@@ -110,11 +120,11 @@ foreach entry $port7 {
       set y [expr {$high + $row_height}]
     }
   }
-  $inst setLocation [ord::microns_to_dbu [lindex $columns [expr {$count % 3 == 1}]]] [ord::microns_to_dbu $y]
+  $inst setLocation [ord::microns_to_dbu [lindex $columns [expr {$count % 2}]]] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
   lappend ::pin_registers $inst
   incr count
-  if {$count % 3 != 1} {
+  if {$count % 2 == 0} {
     set y [expr {$y + $row_height}]
   }
 }

@@ -31,19 +31,9 @@ utl::info FLW 962 "$moved cells moved off the slices before legalization"
 
 # Repair buffers of nets that cross the notch land in it as well, where there are no rows and the
 # detailed placer failed on six of them; each is moved just past the notch's nearer edge.
-source $::env(TOP_FLOW_DIR)/outline.tcl
-set notch [ord::microns_to_dbu $quarter]
-set notch_margin [ord::microns_to_dbu 2.0]
-set in_notch 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  if {$x < $notch || $y < $notch} continue
-  if {$x - $notch < $y - $notch} {
-    $inst setLocation [expr {$notch - [[$inst getMaster] getWidth] - $notch_margin}] $y
-  } else {
-    $inst setLocation $x [expr {$notch - [[$inst getMaster] getHeight] - $notch_margin}]
-  }
-  incr in_notch
-}
-utl::info FLW 966 "$in_notch cells moved out of the notch before legalization"
+source $::env(TOP_FLOW_DIR)/notch.tcl
+utl::info FLW 966 "[move_out_of_notch] cells moved out of the notch before legalization"
+
+source $::env(TOP_FLOW_DIR)/piles.tcl
+lassign [spread_piles] piles cells
+utl::info FLW 967 "$cells cells of $piles piles spread before legalization"
