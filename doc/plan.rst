@@ -561,8 +561,12 @@ placement, since W1's drain passes along its 12 um. The notch strip and the notc
 strip are not capped: each drain buffer's registers are held there in a planned block of
 rows (ports 0 to 4 side by side in the notch strip from the notch corner eastward, port 7
 in two columns of the notch-west strip, ports 5 and 6 in the north strip), in columns of
-3.2 um, and the blocks set those strips' density. The global placer works on bins of 2.4 um
-(256 a side), no finer than the blocks' columns.
+4.0 um with as few rows as fill the columns evenly, and the blocks set those strips'
+density. The global placer works on bins of 4.8 um (128 a side): its overflow counts held
+cells at their full area against the target density of 0.55, and at finer bins the blocks'
+and the output registers' rows alone exceed it, so that the overflow cannot reach its target.
+Piles of cells that the global placer leaves at single points are spread on a grid before
+legalization.
 
 The north drains' arrival registers are held at the north ends of the channels N0|N1 and
 N1|N2, so that their wires run up the channels, and the north repeater's registers are held

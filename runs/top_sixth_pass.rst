@@ -6,7 +6,8 @@ global route (``SLICE_VIEW_DB`` pointing at a copy of its ``5_1_grt.odb``). It k
 pass's drain blocks and 2.4 um placer bins and changes three things, each found on the
 placement of this pass:
 
-- the global placer stops at an overflow of 0.12 (``GLOBAL_PLACEMENT_ARGS``);
+- the global placer stops at an overflow of 0.12 (``GLOBAL_PLACEMENT_ARGS``; replaced by
+  coarser bins, below);
 - port 7's block in the notch-west strip takes two and one register per row in turn (taken
   back after the tree stage, below);
 - repair buffers that land in the notch are moved to its nearer edge before legalization
@@ -32,12 +33,10 @@ target 0.12                    0.1199                 547                  1.81e
 
 At the 0.12 stop, 1,425 cells stand in 151 piles of five or more within 0.05 um of one point
 (147 um2), up to 110 at (342.75, 296.50) in port 0's block; 57 output inverters and port
-buffers of ``dr_data`` stand within 0.01 um there. The density force does not part a pile,
-since a pile's own field is zero where it stands. A fixed-cell count found no two held cells
-overlapping, so no part of the overflow is fixed. Each drain block in the notch strip has
-about 357 um2 of free area at the target density against 58 to 98 um2 of cells in it, so the
-piles have room close by. The placer therefore stops at 0.12 and leaves the piles to the
-detailed placer.
+buffers of ``dr_data`` stand within 0.01 um there. A fixed-cell count found no two held cells
+overlapping. Each drain block in the notch strip has about 357 um2 of free area at the target
+density against 58 to 98 um2 of cells in it. This pass first took the piles for the cause and
+stopped the placer at 0.12; the cause found later is below ("What holds the overflow up").
 
 Detailed placement of that trial failed on seven cells (``DPL-0036``):
 
@@ -136,6 +135,34 @@ Changes for the seventh pass, each from the findings above:
 - piles of five or more cells spread on a 1.0 um by two-row grid before legalization
   (``piles.tcl``, from ``off_slices.tcl``);
 - port 7 back to two registers in every row, with the detailed placer's reach at 400 rows.
+
+What holds the overflow up
+--------------------------
+
+A seventh run with the changes above (``build/top_p7``) stood at overflow 0.1235 and reached
+0.12 only at iteration 2,266, at a wire length of 3.42e6; the detailed placer then spread 7,712
+cells of 870 piles, and the legalized wire length was 3.52e6. It was stopped in the tree stage.
+So the plateau moves with the blocks and the piles form while it holds:
+
+- From the placement at overflow 0.25 (the floorplan-view copy, no timing-driven mode) only 2
+  piles of 12 cells stood. Restarted from there the placer stood again at 0.135, so the piles
+  are a result, not the cause.
+- With ``set_debug_level GPL overflow 1`` on that restart, the last iterations list 4,853 bins
+  over the target, 827.6 um2 in all, of which 287.6 um2 lie in bins without a movable cell. The
+  worst are the output-register rows below the notch's south edge: a bin at (404.5, 299.8) of
+  port 2 shows 4.78 um2 of held cells against 3.10 um2 allowed (0.55 of 5.64 um2). The placer's
+  overflow counts held standard cells at their full area against the target density, so a bin
+  that the held registers fill beyond 55% can never come under it, and the placer goes on
+  raising its density penalty.
+- Held standard cells over the target, counted for the held set of this pass
+  (``build/gp_diag/bins.tcl``): 898.8 um2 at 512 bins a side, 159.8 um2 at 256, 0.5 um2 at 128.
+  The overflow stood at 0.225 at 512 and at 0.12 at 256 (fifth pass and above), the finer the
+  higher.
+- At 128 bins (4.76 um) the same placement reaches the target of 0.10 at iteration 391, wire
+  length 1.25e6, with 4 piles of 23 cells left.
+
+The top therefore places on 128 bins with the stock target of 0.10. The stop at 0.12 is gone;
+the spreading of piles before legalization stays, since a few still form.
 
 Open
 ----

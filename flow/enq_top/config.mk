@@ -52,16 +52,14 @@ export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-# With every drain buffer's registers held, the movable cells average 0.153 um2, and the placer
-# sized its bins from them at 0.6 um (1,024 a side), finer than the 3.2 um columns of the held
-# blocks: its overflow stopped near 0.4 while the wire length grew twentyfold. At 256 bins
-# (2.4 um) it reaches its overflow target (runs/top_fifth_pass.rst). There its overflow stands at
-# about 0.12 for some 1,800 iterations while the wire length doubles. At 0.12, 1,425 cells stand in
-# 151 piles of five or more within 0.05 um (up to 110 at one point of port 0's block), which the
-# density force does not part, since a pile's own field is zero where it stands, while each drain
-# block has four times the free area its cells take. The placer stops at 0.12 and the detailed
-# placer spreads the piles (runs/top_sixth_pass.rst).
-export GLOBAL_PLACEMENT_ARGS  = -bin_grid_count 256 -overflow 0.12
+# The global placer's overflow counts held standard cells at their full area against the target
+# density: a bin of port 2's output-register rows showed 4.78 um2 of held cells against 3.10
+# allowed and no movable cell. Where held registers cover more than 55% of a bin, the overflow
+# cannot fall, and the placer piles and spreads the other cells until the wire length doubles. The
+# held registers exceed the target by 899 um2 at 1.2 um bins (512 a side, overflow stood at 0.225),
+# by 160 um2 at 2.4 um (256, stood at 0.12) and by 0.5 um2 at 4.8 um (128), where the placer
+# reaches 0.10 in 391 iterations at a wire length of 1.25e6 (runs/top_sixth_pass.rst).
+export GLOBAL_PLACEMENT_ARGS  = -bin_grid_count 128
 
 # The drain and notification output registers, the north drains' arrival registers and every
 # drain buffer's registers are held during global placement, and the strips are capped
