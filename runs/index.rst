@@ -359,3 +359,23 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 53,137 placed, 65,175 tree
      - top_sixth_pass.rst
+   * - slice, repair stage with clock buffers spread over the rail segments
+     - detailed route, GDS
+     - -2.8 (sign-off, 20 endpoints)
+     - not counted
+     - -16.8 FF (108), -9.9 TT (9), sign-off
+     - not counted (FastRoute)
+     - not run
+     - 20,439 die
+     - 38,880
+     - slice_rail_spread.rst
+   * - top, on 4.8 um placer bins (build/top_p8)
+     - detailed placement and repair
+     - -100.5 (ideal clocks)
+     - -110
+     - not judged
+     - not run
+     - not run
+     - 278,270 (L)
+     - 52,237
+     - top_sixth_pass.rst

@@ -164,6 +164,26 @@ So the plateau moves with the blocks and the piles form while it holds:
 The top therefore places on 128 bins with the stock target of 0.10. The stop at 0.12 is gone;
 the spreading of piles before legalization stays, since a few still form.
 
+Placement on 128 bins
+---------------------
+
+``make -f flow/top.mk top-place`` in ``build/top_p8`` on the slice's global-route views, 8
+threads, with the timing-driven mode, 4.0 um drain columns, port 7 two a row and the detailed
+placer's reach at 400 rows (run of 2026-12-22):
+
+- global placement reached overflow 0.0973 at iteration 391, wire length 1.19e6; its timing
+  iterations inserted 6,670 and 1,261 buffers;
+- 485 cells moved out of the notch after global placement, 91 off the slices and 1 out of the
+  notch before legalization; no pile was left to spread;
+- legalization passed, largest displacement 39.9 um, legalized wire length 1.23e6 (sixth pass
+  1.46e6, seventh 3.52e6);
+- placed (``build/top_p8/placed_timing.rpt``): 52,237 cells, setup -100.5 ps, TNS -109.8 ps on
+  4 endpoints, the worst still ``u_slice4/hold`` to ``stall`` (a 248 ps repair-buffer stage);
+- strips: notch strip 32.9%, notch-west strip 56.3%, seam 14.5%, front end 18.1%.
+
+.. image:: pictures/top_eighth_run_placed.png
+   :width: 600
+
 Open
 ----
 

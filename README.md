@@ -18,16 +18,20 @@ OpenRCX gives +0.4 ps of setup at SS and meets hold at both corners
 SIGNOFF FAIL on the static drop alone: VSS 0.558% against 0.5% under three SLVT leaf clock
 buffers on one rail segment; setup (+0.6 ps), hold (+4.5 ps), electrical, DRC, LVS, power and
 the function checks pass (runs/slice_third_pass.rst, runs/signoff.csv). The repair stage now
-gives each clock buffer a rail segment of its own; it has not been routed or signed off. The
-top's latest full sign-off run (third pass, one
+gives each clock buffer a rail segment of its own: on its first route the drop passes (VDD
+0.47%, VSS 0.48%, `signoff run --only ir`), but the moved tree costs hold (-16.8 ps at FF in the
+flow's report) and setup (-3.3 ps at SS), since the stage moves the buffers after its timing
+repair (runs/slice_rail_spread.rst). The top's latest full sign-off run (third pass, one
 detailed-routing round, 18,634 violations) ended SIGNOFF FAIL (runs/top_signoff.rst). The
-fourth top pass, on the slice's new views, caps the cell density of the strips, gives the
-global router M2 and rebuilds the queue-clock trunk through the W2|E0 channel and the
-seam; it did not reach global route (runs/top_fourth_pass.rst). The fifth pass holds every
-drain buffer in a planned block of rows; its global placement diverged until the placer's
-bins were set to 2.4 um, and it has not reached the tree stage (runs/top_fifth_pass.rst). What failed is listed in signoff/pending and in the run records. Figures that
-cross the SRAM rest on its typical view alone and are estimates. Each figure below names
-the run or check that produced it.
+fourth and fifth top passes capped the strips' density and held every drain buffer in a planned
+block of rows (runs/top_fourth_pass.rst, runs/top_fifth_pass.rst). The sixth pass found why the
+top's global placement stalled: its overflow counts held cells at full area against the target
+density, and the held registers alone stood over it at the bins used; on 4.8 um bins it reaches
+its target and the top places with setup at -100.5 ps on ideal clocks. Its global route still
+overflowed (11,548 units of CUGR overflow, 34,100 gcell units in the notch strip's drain blocks)
+on the earlier placement (runs/top_sixth_pass.rst). What failed is listed in signoff/pending
+and in the run records. Figures that cross the SRAM rest on its typical view alone and are
+estimates. Each figure below names the run or check that produced it.
 
 ## RTL freeze
 
@@ -41,7 +45,7 @@ slice, the strips and the channels.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | third pass, repaired (flow report on OpenRCX): setup +0.4 ps at SS, hold +22.6 ps at SS and +4.5 ps at FF, 0 router violations; its route before repair, in sign-off: setup -10.1 ps at SS on 41 endpoints, every hold item met, slew over 320 ps on 119 pins at SS (the repair's target). In the recorded sign-off run of the repaired slice every slack and electrical item passes (setup +0.6 ps, hold +4.5 ps) | runs/slice_third_pass.rst |
+| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | third pass, repaired (flow report on OpenRCX): setup +0.4 ps at SS, hold +22.6 ps at SS and +4.5 ps at FF, 0 router violations; its route before repair, in sign-off: setup -10.1 ps at SS on 41 endpoints, every hold item met, slew over 320 ps on 119 pins at SS (the repair's target). In the recorded sign-off run of the repaired slice every slack and electrical item passes (setup +0.6 ps, hold +4.5 ps). The repair stage with the clock buffers spread over the rail segments, in sign-off's slack check: setup -2.8 ps at SS, hold -16.8 ps at FF | runs/slice_third_pass.rst, runs/slice_rail_spread.rst |
 | queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | third pass, on the routed slice's views: placed -158.9 ps, tree -185.4 ps, global route -2,759.1 ps; routed after one detailed round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF | runs/top_seam.rst, runs/top_route.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
@@ -57,7 +61,7 @@ slice, the strips and the channels.
 | cell lists | only production cells, only clock cells on clock nets | slice third pass routed and synthesized, top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
 | top global route | no overflow | not met in the third pass: 13,656 units of CUGR overflow, 8,180 in the seam, no signal wire on M2 (a router fault); the fourth pass caps the strips and gives the router M2 | runs/top_overflow.rst, runs/top_fourth_pass.rst |
 | planned size | slice 30,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 29,796 at synthesis, 38,870 routed (third pass); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
-| static IR drop | at most 2.5% (0.5% slice, 2.0% top) | not met: slice VSS 0.558% (third pass, repaired, recorded sign-off; second pass 0.481%); top, third pass, from its bumps: 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes | runs/slice_eco.rst, runs/top_signoff.rst |
+| static IR drop | at most 2.5% (0.5% slice, 2.0% top) | not met: slice VSS 0.558% (third pass, repaired, recorded sign-off); with the clock buffers spread over the rail segments VDD 0.47% and VSS 0.48%, passing (`signoff run --only ir`, runs/slice_rail_spread.rst), on a route that misses hold; top, third pass, from its bumps: 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes | runs/slice_eco.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
 | stage setup margins | cover 95% of the 1,000 worst endpoints | met on the third routed slice: 110, 105 and 70 ps cover 99.1%, 100% and 100%; the repairs stop short of them (+40.6, +24.3 and -8.5 ps at SS) | `make checks-margins`, runs/slice_calibration.rst |
 
