@@ -370,12 +370,12 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 38,880
      - slice_rail_spread.rst
    * - top, on 4.8 um placer bins (build/top_p8)
-     - detailed placement and repair
-     - -100.5 (ideal clocks)
-     - -110
-     - not judged
-     - not run
+     - global route, without its repair
+     - -100.5 placed (ideal clocks); tree -189.7; global route -2,844.7
+     - -110 placed; tree -2,217
+     - tree -2.1 SS, -55.3 FF
+     - 225 (CUGR), 414 of 431 guide-map units on M5
      - not run
      - 278,270 (L)
-     - 52,237
+     - 52,237 placed, 63,179 tree
      - top_sixth_pass.rst

@@ -184,10 +184,39 @@ placer's reach at 400 rows (run of 2026-12-22):
 .. image:: pictures/top_eighth_run_placed.png
    :width: 600
 
+Tree and global route on 128 bins
+---------------------------------
+
+``make -f flow/top.mk top-cts top-grt`` on that placement, with ``SKIP_INCREMENTAL_REPAIR = 1``
+on the command line so that a route that still overflows can be judged (the repair stopped on
+the sixth pass's route):
+
+- tree (``build/top_p8/cts_stage.rpt``, placement parasitics): 63,179 cells, 7,675 hold
+  buffers; latest register 799.4 ps behind one gate tap (sixth pass 900.0), 323 delay stages,
+  the top's registers and slice pins at 747.1 to 815.3 ps; setup -189.7 ps at SS on 52
+  endpoints (the ``stall`` path first), hold -2.1 ps at SS and -55.3 ps at FF on 124;
+- global route: CUGR leaves 225 units of wire overflow (sixth pass 11,548). On the guide map
+  431 units on 586 gcell edges are over, 414 of them on M5, in the box over the south row
+  (269 edges) and over N0 (74); the notch strip has no edge over. The strip and channel budget
+  passes (every cut within 75% of derated capacity, channel N0|N1 the fullest at 57%);
+- setup on global-route parasitics without the repair: -2,844.7 ps at SS on 1,809 endpoints,
+  1,517 of them the slices' ``in_data`` pins (391 into E2, 311 E1, 215 E0, 104 W2, 16 W1, 175 N2,
+  161 N1, 144 N0) and 75 in the front end's overflow unit; the worst are the north bus
+  (``u_rep_north`` to N0, N1 and N2). One such net,
+  ``north_data[232]``, has guides of about 120 um on M2 and 115 um on M4 and only 45 um on M7,
+  and its inverter reads 3,104 ps. Hold -48.4 ps at SS, -34.4 ps at FF.
+
+.. image:: pictures/top_eighth_run_grt_m2.png
+   :width: 600
+
 Open
 ----
 
-- The ``stall`` reduction over all eight slices' ``hold`` outputs crosses the die; its repair
-  buffers are too far apart (255 ps for one stage at placement).
-- Guides over the south row on M5 (3,050 units) and over N0 on M5 (558), where the slices
-  leave the top no track below M7, have not been explained.
+- The bus into the slices at global route: its nets read up to -2.8 ns without the repair
+  after global routing, and a north-bus net takes M2 and M4 in the strips rather than M7; run
+  that repair (it stopped on the overflowing sixth-pass route) and read the bus's layers.
+- The last 414 units of M5 overflow over the south row and N0: whether the router sees the
+  slices' M5 as blocked there has not been checked.
+- The ``stall`` reduction over all eight slices' ``hold`` outputs crosses the die (-100.5 ps
+  placed, -189.7 ps after the tree); its repair buffers are too far apart.
+- Queue-clock insertion about 750 to 815 ps after the tree against 600.

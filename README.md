@@ -27,11 +27,12 @@ fourth and fifth top passes capped the strips' density and held every drain buff
 block of rows (runs/top_fourth_pass.rst, runs/top_fifth_pass.rst). The sixth pass found why the
 top's global placement stalled: its overflow counts held cells at full area against the target
 density, and the held registers alone stood over it at the bins used; on 4.8 um bins it reaches
-its target and the top places with setup at -100.5 ps on ideal clocks. Its global route still
-overflowed (11,548 units of CUGR overflow, 34,100 gcell units in the notch strip's drain blocks)
-on the earlier placement (runs/top_sixth_pass.rst). What failed is listed in signoff/pending
-and in the run records. Figures that cross the SRAM rest on its typical view alone and are
-estimates. Each figure below names the run or check that produced it.
+its target and the top places with setup at -100.5 ps on ideal clocks; with 4.0 um drain
+columns its global route after the tree leaves 225 units of CUGR overflow, against 11,548 on
+the earlier placement, but reads -2.8 ns of setup before its repair (runs/top_sixth_pass.rst).
+What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
+rest on its typical view alone and are estimates. Each figure below names the run or check
+that produced it.
 
 ## RTL freeze
 
@@ -46,7 +47,7 @@ slice, the strips and the channels.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | third pass, repaired (flow report on OpenRCX): setup +0.4 ps at SS, hold +22.6 ps at SS and +4.5 ps at FF, 0 router violations; its route before repair, in sign-off: setup -10.1 ps at SS on 41 endpoints, every hold item met, slew over 320 ps on 119 pins at SS (the repair's target). In the recorded sign-off run of the repaired slice every slack and electrical item passes (setup +0.6 ps, hold +4.5 ps). The repair stage with the clock buffers spread over the rail segments, in sign-off's slack check: setup -2.8 ps at SS, hold -16.8 ps at FF | runs/slice_third_pass.rst, runs/slice_rail_spread.rst |
-| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | third pass, on the routed slice's views: placed -158.9 ps, tree -185.4 ps, global route -2,759.1 ps; routed after one detailed round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF | runs/top_seam.rst, runs/top_route.rst |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | third pass, on the routed slice's views: placed -158.9 ps, tree -185.4 ps, global route -2,759.1 ps; routed after one detailed round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF ; latest placement (4.8 um bins): placed -100.5 ps, tree -189.7 ps, global route -2,844.7 ps without its repair | runs/top_seam.rst, runs/top_route.rst, runs/top_sixth_pass.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
@@ -59,7 +60,7 @@ slice, the strips and the channels.
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
 | cell lists | only production cells, only clock cells on clock nets | slice third pass routed and synthesized, top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
-| top global route | no overflow | not met in the third pass: 13,656 units of CUGR overflow, 8,180 in the seam, no signal wire on M2 (a router fault); the fourth pass caps the strips and gives the router M2 | runs/top_overflow.rst, runs/top_fourth_pass.rst |
+| top global route | no overflow | not met: 225 units of CUGR overflow after the tree, 414 of the guide map's 431 on M5 over the south row and N0 (placement on 4.8 um bins, 4.0 um drain columns); the sixth pass's earlier placement left 11,548 and the third pass 13,656; the strip and channel budget passes | runs/top_sixth_pass.rst, runs/top_overflow.rst |
 | planned size | slice 30,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 29,796 at synthesis, 38,870 routed (third pass); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | not met: slice VSS 0.558% (third pass, repaired, recorded sign-off); with the clock buffers spread over the rail segments VDD 0.47% and VSS 0.48%, passing (`signoff run --only ir`, runs/slice_rail_spread.rst), on a route that misses hold; top, third pass, from its bumps: 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes | runs/slice_eco.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
