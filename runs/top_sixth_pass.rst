@@ -213,8 +213,12 @@ Open
 ----
 
 - The bus into the slices at global route: its nets read up to -2.8 ns without the repair
-  after global routing, and a north-bus net takes M2 and M4 in the strips rather than M7; run
-  that repair (it stopped on the overflowing sixth-pass route) and read the bus's layers.
+  after global routing, and a north-bus net takes M2 and M4 in the strips rather than M7.
+  The repair itself, run on the same tree (``build/grt_B``, 8 threads, the flow's
+  ``SKIP_INCREMENTAL_REPAIR = 0``), stopped again with ``RSZ-0074``: a hold buffer's net to
+  the D pins of port 7's eight entries of bit 9 (x 299.5 to 302.6 um, y 292 to 295 um) was
+  routed to 6 of its 7 pins. Port 7's block fills the notch-west strip's 4.86 um of rows, where
+  the guide map counts 1,970 units over on M2 and M3; the block needs room beyond the strip.
 - The last 414 units of M5 overflow over the south row and N0: whether the router sees the
   slices' M5 as blocked there has not been checked.
 - The ``stall`` reduction over all eight slices' ``hold`` outputs crosses the die (-100.5 ps
