@@ -81,10 +81,17 @@ flow/top.mk top-bumps` writes to signoff/enq_top.bumps.toml from the top's grid.
 
 Known weaknesses found so far and not yet settled:
 
-- The top's clock reaches the slices' registers at about 610 to 640 ps on placement
-  parasitics (limit 600), about 100 ps of it in the unrepeated rise through the channel
-  W2|E0, and the delay stages balance cell delay against that wire, so FF skew is expected
-  to differ from SS (design review T4, T5).
+- The top's clock reaches its registers and the slices' pins at 747 to 815 ps after the
+  tree on placement parasitics (limit 600; runs/top_sixth_pass.rst), and the delay stages
+  balance cell delay against wire, so FF skew is expected to differ from SS (design review
+  T4, T5).
+- The global placer's overflow counts held cells at full area against its target density.
+  The top's 4.8 um bins keep the held registers under it; denser held blocks or finer bins
+  bring the stall back (runs/top_sixth_pass.rst).
+- The repair after global routing stops (RSZ-0074) on any net that the global router left
+  short of a pin, so it cannot run while a net stays unfinished.
+- Global placement in the timing-driven mode stopped with RSZ-2008 on a copy of the top built
+  on the slice's floorplan views; on its global-route views it runs. The cause is not known.
 - The strips' density caps act on the global placer only; legalization and repair may
   fill the seam again, and 6,342 repair buffers over the slices had to be moved to their
   edges before legalization in the fourth pass.
