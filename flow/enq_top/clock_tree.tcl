@@ -311,9 +311,15 @@ if {[llength $seam_taps] || [llength $north_taps]} {
   set seam_pins [lmap tap [concat $seam_taps $north_taps] {lindex $tap 0}]
   set seam_net [repeat $head $seam_pins $root_x $seam_y clk_q_trunk]
   if {[llength $north_taps]} {
-    set gaps {}
+    # Each gap beside a north slice is taken at the middle of the rows it holds beside the row's
+    # top, or at its middle where it holds none. The notch strip's rows (x 298.6 to 303.5) start
+    # 5 um east of N2, so the middle between N2 and the strip's end fell 0.07 um short of them:
+    # the rise was then taken between N0 and N1, without a repeater over its 232 um, and the
+    # north strip's taps were reached by way of the seam's west end, 631 ps from the port at
+    # the latest tap (eleventh run).
+    set intervals {}
     for {set index 1} {$index < [llength $north_boxes]} {incr index} {
-      lappend gaps [expr {([lindex $north_boxes $index-1 2] + [lindex $north_boxes $index 0]) / 2}]
+      lappend intervals [list [lindex $north_boxes $index-1 2] [lindex $north_boxes $index 0]]
     }
     set last [lindex $north_boxes end 2]
     set notch_x [expr {$last + 5.0}]
@@ -322,7 +328,22 @@ if {[llength $seam_taps] || [llength $north_taps]} {
         set notch_x [lindex $span 1]
       }
     }
-    lappend gaps [expr {($last + $notch_x) / 2}]
+    lappend intervals [list $last $notch_x]
+    set gaps {}
+    foreach interval $intervals {
+      lassign $interval left right
+      set gap [expr {($left + $right) / 2}]
+      set widest 0.0
+      foreach span [placeable 0 [expr {$north_top - 1.0}]] {
+        set low [expr {max($left, [lindex $span 0])}]
+        set high [expr {min($right, [lindex $span 1])}]
+        if {$high - $low > max($widest, 1.0)} {
+          set widest [expr {$high - $low}]
+          set gap [expr {($low + $high) / 2}]
+        }
+      }
+      lappend gaps $gap
+    }
     # a gap with rows along it first, so that the rise is repeated, then the nearest to the taps
     set mean [expr {[tcl::mathop::+ {*}[lmap tap $north_taps {lindex $tap 1}]] / [llength $north_taps]}]
     set ranked {}
@@ -335,7 +356,32 @@ if {[llength $seam_taps] || [llength $north_taps]} {
       lappend ranked [list $gap [expr {-round($rows / 10.0)}] [expr {abs($gap - $mean)}]]
     }
     set rise_x [lindex [lsort -real -index 1 [lsort -real -index 2 $ranked]] 0 0]
-    set north_y [expr {[lindex [lmap span [placeable 1 $rise_x] {expr {[lindex $span 0] > $north_top - 1.0 ? $span : [continue]}}] 0 0] + 0.5}]
+    # The spine runs in the first row above the north row that reaches from the rise to the
+    # westmost north tap. Its height is not read at the rise alone: the notch strip's rows run on
+    # below the north strip's first row, and a spine there would have no rows to the west.
+    set west_x [tcl::mathfunc::min {*}[lmap tap $north_taps {lindex $tap 1}]]
+    set heights {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax]] {ord::dbu_to_microns $value}] x0 y0 x1
+      if {$x0 <= $rise_x && $rise_x <= $x1 && $y0 >= $north_top} {
+        lappend heights $y0
+      }
+    }
+    set north_y ""
+    foreach y0 [lsort -real -unique $heights] {
+      foreach span [placeable 0 [expr {$y0 + 0.1}]] {
+        if {[lindex $span 0] <= $west_x && $rise_x <= [lindex $span 1]} {
+          set north_y $y0
+          break
+        }
+      }
+      if {$north_y ne ""} break
+    }
+    if {$north_y eq ""} {
+      error "clock tree: no row above the north row reaches from the rise at x $rise_x to x $west_x"
+    }
+    set north_y [expr {$north_y + 0.5}]
     set north_net [repeat $seam_net [lmap tap $north_taps {lindex $tap 0}] $rise_x $north_y clk_q_trunk]
     set north_buffer [lindex $::trunk end]
     lappend seam_taps [list [input_pin $north_buffer] $rise_x $north_y register]

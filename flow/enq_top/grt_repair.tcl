@@ -49,11 +49,21 @@ proc repair_holding_unbuilt_nets {step} {
   }
 }
 
+# The repair's incremental routes allow overflow. Where an incremental update leaves any, the
+# router otherwise rips up and reroutes every net through an overflowed gcell for up to 31
+# rounds and then legalizes the whole block (GRT-0232 if overflow is still left). Each parasitic
+# update of the setup repair is such an update: on the eleventh run, whose first route left 209
+# units, the repair slowed to about 45 s a move, and a debugger stopped on each of its full
+# legalizations in GlobalRouter::updateDirtyRoutes called from the parasitic update. These
+# routes only price the repair's moves; the repaired netlist is routed again in full
+# (reroute.tcl), so allowing their overflow costs the final route nothing.
+grt::set_allow_congestion 1
+
 proc legalize_repair {report} {
   source $::env(TOP_FLOW_DIR)/off_slices.tcl
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$report
 }
 
 proc hold_short_nets {limit} {
