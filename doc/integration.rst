@@ -538,8 +538,9 @@ Known limits
   timing, slew, shorts and rule checks are those of an unfinished route
   (runs/top_route.rst, runs/top_signoff.rst).
 - Queue-clock insertion and skew across the hierarchy miss their limits. On the latest
-  top tree (eleventh run) the latest register is at 856.1 ps at SS on placement parasitics,
-  behind two drains' gate taps; on a trial tree the trunk took about 540 ps to the north drains' taps
+  top tree (twelfth run, north trunk rising in the notch strip) the latest register is at
+  785.9 ps at SS on placement parasitics (eleventh 856.1), behind a north drain's gate tap,
+  and each gated tree adds about 200 ps below its tap; on a trial tree the trunk took about 540 ps to the north drains' taps
   and their leaf trees about 260 ps more (runs/top_clock_insertion.rst,
   runs/top_grt_repair.rst).
 - Global routing of the top, repaired and routed again from scratch, leaves 409 units of

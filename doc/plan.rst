@@ -179,7 +179,9 @@ in the W2|E0 channel to the seam and splits there into a west branch (N0, W1, N1
 and an east branch (E0, E1, E2), each driven from the middle of its slices, so that no
 trunk wire crosses a slice and the two branches are alike. Register taps are reached
 along the south strip, along the seam and the notch strip, and in the north strip by a
-rise in the north row's channel nearest them. Delay stages bring every register tap to
+rise in the channel with the most rows beside the north row (the notch strip's, above the
+root), taken at the middle of those rows, and a spine west in the first north-strip row that
+reaches the westmost tap. Delay stages bring every register tap to
 the latest slice register. Trunk nets are routed at twice the default width and spacing.
 
 The budget is about 250 ps of insertion inside the slice (a tree of SLVT buffers) and at

@@ -429,3 +429,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 52,658 placed, 65,307 tree
      - top_grt_reroute.rst
+   * - top, twelfth run, the eleventh from the tree on, north trunk rising in the notch strip (build/enq_top)
+     - clock tree; global route running at the time of this entry
+     - tree -100.4
+     - tree -2,032
+     - tree +2.1 SS, -48.3 FF
+     - not yet read
+     - not run
+     - 278,270 (L)
+     - 64,206 tree
+     - top_grt_reroute.rst

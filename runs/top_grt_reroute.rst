@@ -214,3 +214,55 @@ It was stopped too. The slowdown therefore comes with the eleventh run's tree, n
 net order; its cause is not found.
 
 The eleventh tree has no finished global route.
+
+Why the eleventh run's repair slowed
+------------------------------------
+
+The stage was replayed on a copy of the eleventh run's tree (``build/diag_p11``, the flow's
+own ``global_route.tcl`` with the stage's variables) under a debugger stopped on each call of
+the detailed placer. Every stop inside the setup repair had the same stack: the resizer's
+parasitic update calls ``GlobalRouter::updateDirtyRoutes``, which calls
+``Opendp::detailedPlacement``, a legalization of the whole block (65,457 cells), about every
+ten moves. This router's incremental update, as its source is described, rips up and
+reroutes every net through an overflowed gcell for up to 31 rounds and then legalizes the
+whole block when an update leaves overflow and overflow is not allowed, and raises GRT-0232 if
+overflow is still left. The replay was stopped after eight such calls. The
+eleventh run's first route left 209 units. Two replays without the flow's pin access and
+repair-design step, whose first route left 199 units, ran 846 moves in 158 s and 101 s and
+never called the placer (most of their moves were threshold-voltage swaps); what sets the
+stage's updates apart from theirs was not isolated.
+
+The repair's incremental routes only price its moves; the repaired netlist is routed again in
+full by the reroute session. ``grt_repair.tcl`` therefore allows overflow from the repair's
+first step on (``grt::set_allow_congestion 1``, and ``-allow_congestion`` on the incremental
+routes around each legalization).
+
+Twelfth top run: the north trunk's rise
+---------------------------------------
+
+Read on the eleventh run's tree (placement parasitics, SS), the input of the north strip's latest
+gate tap, with no delay chain ahead of it, was 631 ps from the port: the trunk rose from the seam between N0 and N1
+(x 96.4 um), 232 um without a repeater, after running 204 um west along the seam, and then ran
+east along the north strip again. The rise was meant for the notch strip beside the root, whose
+rows run from x 298.6 to 303.5 um, but ``clock_tree.tcl`` took that gap at the middle between
+N2's edge and the strip's end, x 298.5 um, just outside the rows; the gap then counted no rows
+and lost to the one nearest the taps. The gap is now taken at the middle of the rows it holds,
+and the north spine runs in the first row above the north row that reaches from the rise to the
+westmost north tap (the notch strip's rows continue below that height).
+
+The twelfth run is the eleventh from the tree on, on 8 threads:
+
+=========================  =======================  =======================
+tree (placement RC, SS)    eleventh run             twelfth run
+=========================  =======================  =======================
+latest register            856.1 ps                 785.9 ps
+registers and slices       765.4 to 869.7 ps        712.5 to 804.2 ps
+delay stages               482                      418
+setup (endpoints)          -98.8 ps (45)            -100.4 ps (42)
+hold SS / FF               -18.2 / -64.2 ps         +2.1 / -48.3 ps
+cells                      65,307                   64,206
+=========================  =======================  =======================
+
+The latest register is now behind the gate tap of another north drain block (1,088 sinks at
+x 145 um), then the north repeater's gate tap (752.0 ps) and a gate tap in the notch strip
+(730.2 ps); each gated tree adds about 200 ps below its tap.

@@ -38,7 +38,12 @@ setup reads -981.0 ps, since the full route gives some repaired nets detours. Th
 run holds each bus repeater where it splits its arm into equal hops and regroups the hold
 junction's OR by row: it places at +0.5 ps and builds its tree at -98.8 ps, with the latest
 register at 856.1 ps; its global route was stopped twice, since the repair slowed to about
-45 s a move, for a cause not yet found (runs/top_grt_reroute.rst).
+45 s a move. The cause was read under a debugger: each parasitic update of the repair ran the
+router's rip-up rounds and a legalization of the whole block, since its incremental routes
+left overflow; they now allow it, as the full reroute replaces them. The twelfth run raises the
+north trunk in the notch strip's rows beside the root (it had risen between N0 and N1, by way
+of the seam's west end): its tree has the latest register at 785.9 ps and setup -100.4 ps, hold
++2.1 ps at SS and -48.3 ps at FF (runs/top_grt_reroute.rst).
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
 that produced it.
@@ -56,7 +61,7 @@ slice, the strips and the channels.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | met: recorded sign-off of the repair stage's second round, setup +5.3 ps at SS, +48.5 ps at TT, +69.9 ps at FF; hold +4.3 ps at FF, +11.1 ps at TT, +21.8 ps at SS; electrical passes (flow report on OpenRCX: +4.6 ps setup, +4.3 ps hold at FF). Its first round alone missed hold by 16.8 ps at FF on 108 scan paths | runs/slice_rail_spread.rst, runs/signoff.csv |
-| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | third pass, on the routed slice's views: placed -158.9 ps, tree -185.4 ps, global route -2,759.1 ps; routed after one detailed round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF ; eighth run (4.8 um bins): placed -100.5 ps, tree -189.7 ps, global route -2,844.7 ps without its repair; ninth run, on the signed-off slice's views: placed -84.4 ps, tree -182.5 ps, global route after the project's repair -462.4 ps at SS, hold -14.6 ps at SS; tenth run, same tree: -311.8 ps on the repair's incremental routes, -981.0 ps at SS on the full reroute that the stage hands on; eleventh run (repeaters held mid-arm, hold OR by row): placed +0.5 ps, tree -98.8 ps, hold -18.2 ps at SS and -64.2 ps at FF | runs/top_seam.rst, runs/top_route.rst, runs/top_sixth_pass.rst, runs/top_grt_repair.rst, runs/top_grt_reroute.rst |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | third pass, on the routed slice's views: placed -158.9 ps, tree -185.4 ps, global route -2,759.1 ps; routed after one detailed round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF ; eighth run (4.8 um bins): placed -100.5 ps, tree -189.7 ps, global route -2,844.7 ps without its repair; ninth run, on the signed-off slice's views: placed -84.4 ps, tree -182.5 ps, global route after the project's repair -462.4 ps at SS, hold -14.6 ps at SS; tenth run, same tree: -311.8 ps on the repair's incremental routes, -981.0 ps at SS on the full reroute that the stage hands on; eleventh run (repeaters held mid-arm, hold OR by row): placed +0.5 ps, tree -98.8 ps, hold -18.2 ps at SS and -64.2 ps at FF; twelfth run (north trunk rising in the notch strip): tree -100.4 ps, hold +2.1 ps at SS and -48.3 ps at FF | runs/top_seam.rst, runs/top_route.rst, runs/top_sixth_pass.rst, runs/top_grt_repair.rst, runs/top_grt_reroute.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
@@ -90,8 +95,10 @@ flow/top.mk top-bumps` writes to signoff/enq_top.bumps.toml from the top's grid.
 
 Known weaknesses found so far and not yet settled:
 
-- The top's clock reaches its latest register at 856.1 ps after the tree on placement
-  parasitics (eleventh run; ninth 801.5; limit 600), behind two drains' gate taps. On the
+- The top's clock reaches its latest register at 785.9 ps after the tree on placement
+  parasitics (twelfth run; eleventh 856.1, before the north trunk rose in the notch strip;
+  limit 600), behind a north drain's gate tap, and each gated tree adds about 200 ps below
+  its tap. On the
   worst bus path of the tenth run's global route the north repeater's register is clocked
   347.5 ps after N2's clock pin. On a trial tree the trunk took about 540 ps to the north
   drains' taps and their leaf trees about 260 ps more (runs/top_grt_repair.rst,
