@@ -430,11 +430,11 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 52,658 placed, 65,307 tree
      - top_grt_reroute.rst
    * - top, twelfth run, the eleventh from the tree on, north trunk rising in the notch strip (build/enq_top)
-     - clock tree; global route running at the time of this entry
-     - tree -100.4
+     - clock tree; global route stopped in its hold repair (no reroute), to end the session between runs
+     - tree -100.4; -175.1 on the setup repair's incremental routes (from -919.4)
      - tree -2,032
      - tree +2.1 SS, -48.3 FF
-     - not yet read
+     - 219 (CUGR, first route)
      - not run
      - 278,270 (L)
      - 64,206 tree

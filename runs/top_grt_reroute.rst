@@ -266,3 +266,10 @@ cells                      65,307                   64,206
 The latest register is now behind the gate tap of another north drain block (1,088 sinks at
 x 145 um), then the north repeater's gate tap (752.0 ps) and a gate tap in the notch strip
 (730.2 ps); each gated tree adds about 200 ps below its tap.
+
+Its global route left 219 units of CUGR overflow on the first route. With overflow allowed on
+the incremental routes, the setup repair made 937 moves in 405 s and took setup from -919.4 ps
+(worst ``u_slice4/scan_in``) to -175.1 ps on 38 endpoints on its incremental routes, calling the
+placer only in the flow's own legalizations. The hold repair was still running (1,510 moves,
+worst -4.8 ps) when the run was stopped to end the session between runs, so the twelfth run has
+no full reroute and no stage database (``build/logs/top_p12_grt_stopped.log``).
