@@ -27,9 +27,9 @@ TOP_ENV = FLOW_VARS=$(CURDIR)/$(TOP_WORK)/objects/asap7/enq_top/base/vars.tcl PL
 # its latest database (global route, tree or placement), else its floorplan.
 SLICE_HANDOFF := build/enq_slice/views
 SLICE_STAGES  := build/enq_slice/results/asap7/enq_slice/base
-SLICE_VIEW_DB ?= $(firstword $(wildcard $(SLICE_STAGES)/5_1_grt.odb $(SLICE_STAGES)/4_cts.odb build/enq_slice/enq_slice_placed.odb) \
+TOP_SLICE_DB ?= $(firstword $(wildcard $(SLICE_STAGES)/5_1_grt.odb $(SLICE_STAGES)/4_cts.odb build/enq_slice/enq_slice_placed.odb) \
   $(SLICE_STAGES)/2_floorplan.odb)
-SLICE_VIEW_ENV = SLICE_VARS=build/enq_slice/objects/asap7/enq_slice/base/vars.tcl SLICE_DB=$(SLICE_VIEW_DB) \
+TOP_SLICE_VIEW_ENV = SLICE_VARS=build/enq_slice/objects/asap7/enq_slice/base/vars.tcl SLICE_DB=$(TOP_SLICE_DB) \
   SLICE_SDC=constraints/enq_slice.func.sdc PLATFORM_BUILD=$(PLATFORM_OUT) VIEW_DIR=$(SLICE_VIEW)
 
 .PHONY: top-slice-view top-synth top-floorplan top-place top-grt top-image
@@ -40,7 +40,7 @@ top-slice-view: $(PLATFORM_OUT)/platform.mk
 	    $(SLICE_HANDOFF)/enq_slice_fast.lib $(SLICE_HANDOFF)/enq_slice.gds $(SLICE_VIEW)/; \
 	else \
 	  for corner in slow typical fast; do \
-	    $(SLICE_VIEW_ENV) VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/enq_top/slice_view.tcl > $(SLICE_VIEW)/$$corner.log || exit 1; \
+	    $(TOP_SLICE_VIEW_ENV) VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/enq_top/slice_view.tcl > $(SLICE_VIEW)/$$corner.log || exit 1; \
 	  done; \
 	fi
 
