@@ -428,6 +428,16 @@ that E0 to E2 lie wholly below the notch. Slice ``k`` serves drain port ``k``.
      - (202.416, 282.132)
      - MX
 
+The slices then move off these corners by a few M4 and M5 pitches (0.048) against the
+global-routing grid, whose gcells are 0.57 on a side from the die's origin
+(``flow/enq_top/slices.tcl``). A bus pin is an M5 shape 0.48 deep from the slice's edge. Its
+gcell must hold the slice's edge as well, or every wire to it crosses a gcell edge that the
+slice blocks. The router also counts an M5 track only over the part of the edge, from one
+gcell centre to the next, that the slice leaves free, so the slice's edge must lie beyond the
+centre of its gcell (south row) or short of it (north row), the centre being 0.285 into the
+gcell. Both hold with the south row's lower edge 0.288 into its gcell (y 45.888) and the north
+row's upper edge 0.264 into its gcell (y 506.424). The seam is then 12.34 high.
+
 The south row faces its bus pins to the south strip. The north row is mirrored about
 the x axis, so its bus pins face the north strip and its drain pins sit 18 to 35 above
 the seam. No slice is turned by 90 degrees. The notch corner (304.56, 304.56) falls in the
