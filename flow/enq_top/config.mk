@@ -89,6 +89,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_placed.tcl
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+# The tree stage routes the tree with the global router's settings (post_cts.tcl), and the flow
+# clears the router's variables in that stage, so they are handed on under names of its own.
+export TOP_MIN_ROUTING_LAYER_CTS = $(MIN_ROUTING_LAYER)
+export TOP_MAX_ROUTING_LAYER_CTS = $(MAX_ROUTING_LAYER)
+export TOP_GLOBAL_ROUTE_ARGS_CTS = $(GLOBAL_ROUTE_ARGS)
 export TOP_SDC_CTS            = $(PROJECT_ROOT)/constraints/enq_top.func.sdc
 
 # the stock reports at every stage take minutes at this size, and the top's own reports replace them

@@ -65,6 +65,34 @@ proc delay_ahead {pin cell count} {
   }
 }
 
+# The groups are balanced on the global route's estimate of the tree, not on the placement
+# estimate. The trunk's nets carry the wide rule, whose halved resistance the route's estimate
+# counts and the placement estimate does not, and the router lays them mostly on M4 and M5
+# where the placement estimate assumes M5 throughout: the fourteenth tree, balanced to a spread
+# of 62.4 ps on the placement estimate, spread 189.1 ps on its global route. The tree is routed
+# once with the stage's own router and settings (pre_global_route.tcl), then again
+# incrementally after each change.
+set ::clock_routed 0
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS} {
+  set ::env($name) $::env(TOP_${name}_CTS)
+}
+proc clock_estimate {} {
+  if {!$::clock_routed} {
+    source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
+    pin_access
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+    set ::clock_routed 1
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental -allow_congestion
+}
+proc clock_estimate_end {} {
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
 # Groups are balanced by their latest register at the slow corner: each tap and each clock
 # gate behind a gate tap is delayed until its latest register meets the latest of all, which
 # is a slice's unless a leaf tree is slower. Taps go first, since their chains move the gates
@@ -80,7 +108,7 @@ foreach tap [get_cells clk_q_gate_tap*] {
     dict set gates $pin [sinks_behind [get_cells -of_objects $pin]]
   }
 }
-estimate_parasitics -placement
+clock_estimate
 set arrivals [dict map {pin sinks} $groups {latest $sinks}]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 puts [format "post_cts: %d taps, latest register %.1f ps, earliest tap group %.1f ps" \
@@ -96,10 +124,10 @@ foreach {pin arrival} [lrange [lsort -real -decreasing -stride 2 -index 1 $arriv
 # from 538.2 to 717.2 ps; counted at the second stage, from 662.3 to 734.7 ps.
 set probe [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
 delay_ahead $probe $::delay_cell 1
-estimate_parasitics -placement
+clock_estimate
 set first [latest [dict get $groups $probe]]
 delay_ahead $probe $::delay_cell 1
-estimate_parasitics -placement
+clock_estimate
 set stage [expr {[latest [dict get $groups $probe]] - $first}]
 puts [format "post_cts: %s adds %.1f ps a stage (the first %.1f ps)" $::delay_cell $stage \
   [expr {$first - [dict get $arrivals $probe]}]]
@@ -118,14 +146,14 @@ proc delay_to {target stage arrivals} {
 }
 # taps twice, the second pass taking up what the first left, then the gates behind gate taps
 set stages [delay_to $target $stage $arrivals]
-estimate_parasitics -placement
+clock_estimate
 incr stages [delay_to $target $stage [dict map {pin sinks} $groups {latest $sinks}]]
-estimate_parasitics -placement
+clock_estimate
 incr stages [delay_to $target $stage [dict map {pin sinks} $gates {latest $sinks}]]
 puts "post_cts: $stages delay stages"
 source $::env(TOP_FLOW_DIR)/off_slices.tcl
 detailed_placement
-estimate_parasitics -placement
+clock_estimate
 set first 1e30
 foreach sinks [dict values $groups] {
   foreach pin $sinks {
@@ -136,8 +164,9 @@ foreach sinks [dict values $groups] {
     set first [expr {min($first, $arrival)}]
   }
 }
-puts [format "post_cts: clk_q registers and slices from %.1f to %.1f ps, late arrivals" $first \
+puts [format "post_cts: clk_q registers and slices from %.1f to %.1f ps, late arrivals on the global route's estimate" $first \
   [tcl::mathfunc::max {*}[lmap sinks [dict values $groups] {latest $sinks}]]]
+clock_estimate_end
 
 # port delays count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
