@@ -538,22 +538,20 @@ Known limits
 - The top was detailed-routed in a single round, which left 18,634 violations, so its
   timing, slew, shorts and rule checks are those of an unfinished route
   (runs/top_route.rst, runs/top_signoff.rst).
-- Queue-clock insertion and skew across the hierarchy miss their limits. On the latest
-  top tree (fourteenth run, SLVT trunk, taps and leaf trees, the trunk's rise repeated in an
-  island of rows) the latest group is at 673.1 ps at SS on placement parasitics (twelfth
-  785.9), behind a north drain's gate tap reached at 417.3 ps, and the registers and slices
-  lie from 637.8 to 695.8 ps. On the twelfth run's
-  global route the slices came 69 to 84 ps earlier than on the placement estimate
-  that balanced them (runs/top_clock_insertion.rst, runs/top_grt_reroute.rst).
-- Global routing of the top, repaired and routed again from scratch, leaves 409 units of
-  wire overflow, 397 of them on edges into the slices' pin gcells. With M7 at its full
-  capacity, 453 of the 512 north-bus nets run over N0 on M7 as planned; about one net in ten
-  of those over 50 um still gets guides over 1.5 times its span, and which nets get them
-  changes from one route to the next, so the setup that the repair reaches on one route is
-  lost on the next (-311.8 ps against -981.0 ps, tenth run; -176.3 ps against -1,039.7 ps,
-  twelfth run, with 431 units of wire overflow in its guide map). The fourteenth run, whose
-  tree needed half the hold buffers at global route, hands on -206.0 ps at SS with 422 units
-  (runs/top_grt_reroute.rst).
+- Queue-clock insertion misses its limit. The fifteenth run balances the top's tree on a
+  global route of itself rather than on the placement estimate, on which the fourteenth
+  tree had spread 62.4 ps and then 189.1 ps on its route. On the fifteenth run's global route
+  the top's registers are clocked at 585.8 to 643.0 ps and the slices' registers at 628.0 to
+  654.3 ps at SS (spread 68.5 ps, limit 100; insertion limit 600), with the slice's views
+  from its global route (runs/top_fifteenth_run.rst, runs/top_clock_insertion.rst).
+- Global routing of the top, repaired and routed again from scratch, now leaves 16 units of
+  CUGR overflow (39 in the guide map) since the slices stand 0.288 um further from their
+  gcell boundaries; before, 409 of about 420 units lay on the M5 edges into the slices' bus
+  pin gcells. Setup on the full reroute is -1,641.3 ps at SS against -117.5 ps on the
+  repair's own routes, whose 10,993 units of overflow rule them out: the reroute loops a few
+  nets around about 1,200 hold buffers that the tree stage's repair packed below the south
+  row's pins, working on the placement estimate on which the tree is not balanced
+  (runs/top_fifteenth_run.rst, runs/top_grt_reroute.rst).
 - The top's drop misses its share on the row below the south slices (31.0% on VDD, third
   pass), whose straps the slice grid's halo cut short; the halo is corrected but the drop
   has not been measured again (runs/top_signoff.rst).
@@ -580,15 +578,14 @@ were last revised. The last column names the run records that hold the figures.
      - Figure
      - Run record
    * - ``top_global_route_overflow``
-     - tenth top run (runs/top_grt_reroute.rst): with M7 at full capacity and the
-       repaired netlist routed again from scratch, the guides after the repair overflow
-       by 409 gcell units on 571 edges, 397 of them on edges into a gcell that holds a
-       slice pin, where the wire ends on the pin inside the slice's blockage, and 12
-       elsewhere (ninth run, on the repair's incremental routes: 69,513); setup on that
-       route is -981.0 ps at SS against -311.8 ps on the routes the repair saw, since
-       the full route gives some repaired nets detours, so the route is not yet fit for
-       detailed routing
-     - runs/top_grt_reroute.rst, runs/top_grt_repair.rst
+     - fifteenth top run (runs/top_fifteenth_run.rst), slices moved 0.288 um against the
+       routing grid: after the repair and the full reroute CUGR leaves 16 units of
+       overflow and the guide map 39 on 96 edges (38 on M2, 2 into slice pin gcells on
+       M4; fourteenth run 422, 410 of them into slice pin gcells); setup on that route
+       is -1,641.3 ps at SS against -117.5 ps on the routes the repair saw, since nets
+       loop around about 1,200 hold buffers packed below the south row's pins, so the
+       route is not yet fit for detailed routing
+     - runs/top_fifteenth_run.rst, runs/top_grt_reroute.rst
    * - ``rc_correlation``
      - repaired third-pass slice: M6 capacitance 10.5% below OpenRCX's fit (limit
        5%), table 0.1334 against 0.1490 fF/um on 2,707 um of wire in 316 nets; the

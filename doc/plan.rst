@@ -184,7 +184,9 @@ root), taken at the middle of those rows, and a spine west in the first north-st
 reaches the westmost tap. Spines are repeated at most 150 um apart, and each column branches
 off the spine's net where it passes. Delay stages (LVT BUFx4, their delay read from the second
 of two stages) bring every tap, and then every clock gate behind a gate tap, to the latest
-group. The trunk, the taps and the leaf trees are SLVT, the only SLVT cells of the top: the
+group. The groups are read on a global route of the tree with the stage's own router and
+settings, not on the placement estimate: the trunk's wide rule halves its resistance on the
+route, and the router lays the trunk on M4 to M7 rather than the estimate's M5. The trunk, the taps and the leaf trees are SLVT, the only SLVT cells of the top: the
 top's synthesis and repair hold SLVT as dont-use. Trunk nets are routed at twice the default
 width and spacing.
 

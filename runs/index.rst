@@ -459,3 +459,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 64,659 tree, 65,897 global route
      - top_clock_insertion.rst, top_grt_reroute.rst
+   * - top, fifteenth run, rebuilt machine, slice views from the slice's global route: slices moved 0.288 um against the routing grid, tree balanced on a global route of itself
+     - global route (repair and full reroute)
+     - tree -78.4; -117.5 on the repair's incremental routes (from -1,055.4); -1,641.3 on the full reroute
+     - tree -571.1; global route -17,582
+     - tree +11.8 SS, -2.0 FF; global route +23.6 SS, -17.0 FF
+     - 16 (CUGR, first route), 16 (CUGR, reroute); guide map 39 on 96 edges, 2 into slice pin gcells
+     - not run
+     - 278,270 (L)
+     - 66,585 tree, 67,536 global route
+     - top_fifteenth_run.rst
