@@ -550,7 +550,9 @@ Known limits
   pin gcells. Setup on the full reroute is -1,641.3 ps at SS against -117.5 ps on the
   repair's own routes, whose 10,993 units of overflow rule them out: the reroute loops a few
   nets around about 1,200 hold buffers that the tree stage's repair packed below the south
-  row's pins, working on the placement estimate on which the tree is not balanced
+  row's pins, working on the placement estimate on which the tree is not balanced. With hold
+  repaired after global routing instead (sixteenth run), the reroute overflows by 5 units and
+  setup reads -362.0 ps, on north-bus nets routed around N0 on M2 and M3
   (runs/top_fifteenth_run.rst, runs/top_grt_reroute.rst).
 - The top's drop misses its share on the row below the south slices (31.0% on VDD, third
   pass), whose straps the slice grid's halo cut short; the halo is corrected but the drop
@@ -578,12 +580,12 @@ were last revised. The last column names the run records that hold the figures.
      - Figure
      - Run record
    * - ``top_global_route_overflow``
-     - fifteenth top run (runs/top_fifteenth_run.rst), slices moved 0.288 um against the
-       routing grid: after the repair and the full reroute CUGR leaves 16 units of
-       overflow and the guide map 39 on 96 edges (38 on M2, 2 into slice pin gcells on
-       M4; fourteenth run 422, 410 of them into slice pin gcells); setup on that route
-       is -1,641.3 ps at SS against -117.5 ps on the routes the repair saw, since nets
-       loop around about 1,200 hold buffers packed below the south row's pins, so the
+     - sixteenth top run (runs/top_fifteenth_run.rst), slices moved 0.288 um against the
+       routing grid, hold repaired after global routing: after the repair and the full
+       reroute CUGR leaves 5 units of overflow and the guide map 13 on 29 edges (12 on
+       M2, 1 into a slice pin gcell on M4; fourteenth run 422, 410 of them into slice pin
+       gcells); setup on that route is -362.0 ps at SS against -87.4 ps on the routes the
+       repair saw, on north-bus nets that the reroute lays on M2 and M3 around N0, so the
        route is not yet fit for detailed routing
      - runs/top_fifteenth_run.rst, runs/top_grt_reroute.rst
    * - ``rc_correlation``

@@ -605,6 +605,9 @@ the router price M7 over N0 as congested while it was a quarter full. The repair
 routing changes nets that the router's incremental mode routes without holding them to
 capacity, so the repaired netlist is routed again from scratch in a session of its own, and
 that route is handed on. Both routes order their nets by slack on the placement estimate.
+The tree stage repairs setup alone: its parasitics are the placement estimate, on which the
+tree, balanced on its route, is not, and a hold repair there packed its buffers below the
+south row's pins. Hold is repaired after global routing, on the route.
 
 Pins
 ^^^^

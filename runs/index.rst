@@ -469,3 +469,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 66,585 tree, 67,536 global route
      - top_fifteenth_run.rst
+   * - top, sixteenth run, the fifteenth from the tree on, with the tree stage's repair set to setup alone (hold repaired after global routing, on the route)
+     - global route (repair and full reroute)
+     - tree -79.6; -87.4 on the repair's incremental routes (from -228.4); -362.0 on the full reroute
+     - tree -530.3; global route -4,882
+     - tree -89.0 SS, -106.6 FF (no hold repair); global route +12.8 SS, -28.4 FF
+     - 5 (CUGR, first route), 5 (CUGR, reroute); guide map 13 on 29 edges
+     - not run
+     - 278,270 (L)
+     - 55,881 tree, 61,434 global route
+     - top_fifteenth_run.rst

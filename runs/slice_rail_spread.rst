@@ -131,6 +131,19 @@ Own checks on this route
   capacitance 10.9% under OpenRCX on 2,696 um in 312 nets, FAIL, the pending row
   ``rc_correlation``.
 
+Rebuilt on a new machine
+------------------------
+
+The slice was built again from committed files on a machine with an empty build folder, with
+``make slice-place slice-cts slice-grt`` and then ``make slice-route slice-final slice-rail
+slice-eco slice-views`` (7 threads to the final stage, 4 for both repair rounds). Every stage
+report gave this record's figures again: the route before repair -11.3 ps at SS on 64
+endpoints, the first round -3.3 ps on 29 with -16.8 ps of hold at FF on 108, and the second
+round +4.6 ps of setup at SS, hold +21.8 ps at SS and +4.3 ps at FF, 39,091 cells. The
+router's last round on the second round's route ended with no violation. ``signoff run
+signoff/enq_slice.toml -j 4`` on that route (not recorded) ended ``SIGNOFF PASS enq_slice: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+
 Open
 ----
 

@@ -1,5 +1,5 @@
-Top, fifteenth run: slice edges on the routing grid, a tree balanced on its route
-=================================================================================
+Top, fifteenth and sixteenth runs: slice edges on the routing grid, a tree balanced on its route
+================================================================================================
 
 The fifteenth top run (``make top-place top-cts top-grt``, 8 threads, ``build/enq_top``) is the
 first on a rebuilt machine. Its slice views were written by the make's fallback
@@ -169,13 +169,68 @@ largest on nets the route detours). The hold that the buffers fixed is thus most
 the estimate, on which this tree is not balanced. The sixteenth run repairs setup alone in the
 tree stage and leaves hold to the repair after global routing.
 
+Sixteenth run: hold left to the route
+-------------------------------------
+
+The sixteenth run is the fifteenth from the tree stage on, with the tree stage's repair set to
+setup alone (``repair_timing_helper -setup`` in ``post_cts.tcl``; ``make top-cts top-grt``,
+8 threads, ``build/logs/top16_cts.log`` and ``top16_grt.log``). Its tree is the fifteenth's
+(the same balance line for line: latest group 624.3 ps, 268 delay stages).
+
+==========================================  ====================  ====================
+                                            fifteenth run         sixteenth run
+==========================================  ====================  ====================
+tree: cells                                 66,585                55,881
+tree: hold SS / FF, placement estimate      +11.8 / -2.0 ps       -89.0 / -106.6 ps
+tree: setup SS, placement estimate          -78.4 ps (16)         -79.6 ps (9)
+global route, first: CUGR overflow          16                    5
+global route, first: setup SS               -1,055.4 ps (156)     -228.4 ps (185)
+setup after the stage's setup repair        -107.3 ps (15)        -87.8 ps (12)
+hold endpoints under 10 ps on the route     1,698                 5,321
+worst hold on the route (total)             not read              -52.9 ps (-47,425 ps)
+==========================================  ====================  ====================
+
+Without the tree stage's hold buffers the first route no longer loops: its worst setup is
+-228.4 ps (``u_rep_north.out_data[383]``) against -1,055.4 ps. The route still finds 5,321
+endpoints under the 10 ps hold margin, worst -52.9 ps at ``u_front.skid_next[493]``, inside
+the front end and the drains rather than at the slices' inputs. The stage's hold repair on the
+route is slow: it took 4,989 s, and the database then holds 5,488
+hold buffers (688 of them from placement), 149 of them in the 10 um of strip below the south
+row between x 160 and 290 um (1,189 in the fifteenth run). Its incremental routes read
+-87.4 ps of setup and +9.4 ps of hold. The full reroute left 5 units of CUGR overflow
+(62,238 nets, 1,654,305 um).
+
+=======================================  ===================  ===================
+global route, handed on                  fifteenth run        sixteenth run
+=======================================  ===================  ===================
+CUGR overflow, first route / reroute     16 / 16              5 / 5
+guide map: wire overflow (edges)         39 (96)              13 (29)
+setup SS, worst (endpoints)              -1,641.3 ps (195)    -362.0 ps (178)
+setup SS, total                          -17,582 ps           -4,882 ps
+setup FF, worst                          -1,041.4 ps          -59.3 ps (1)
+hold SS / FF                             +23.6 / -17.0 ps     +12.8 / -28.4 ps (663)
+routes that miss a pin (EST-0026)        196 warnings         160 warnings
+cells                                    67,536               61,434
+top's registers on the route, SS         585.8 to 643.0 ps    589.9 to 647.0 ps
+slices' registers on the route, SS       628.0 to 654.3 ps    626.2 to 654.3 ps
+=======================================  ===================  ===================
+
+The worst path is now the north bus's hop from the front end to the north repeater,
+``u_front.bus_data[381]`` to ``u_rep_north.out_data[381]``: the repair buffer ``place19106``
+(x 54.2 um, y 199.8 um) drives 311.8 um of half-perimeter with 643.5 um of guides, 284 um of
+them on M2 and 260 um on M3 and 19 um on M7, so the net does not cross N0 on M7 as planned,
+and the wire takes 680.4 ps; the capturing register is clocked 79.7 ps before the launching
+one (533.5 against 613.2 ps). The guide map's 13 units lie on M2 (12) and on one M4 edge
+into a slice pin gcell.
+
 What is open
 ------------
 
-- Setup on the handed-on route: the full reroute loops a few nets around the block of hold
-  buffers at the south row's pins. The tree stage's hold repair has to place its buffers
-  where they do not fill the strip below the pins, or the hold it fixes has to be taken up
-  otherwise (the slices' input hold budget, plan, Timing budgets); neither was tried here.
+- Setup on the handed-on route: -362.0 ps at SS in the sixteenth run, on north-bus nets that
+  the full reroute lays on M2 and M3 around N0 instead of over it on M7, and on a north
+  repeater clocked about 80 ps early. The hold repair after global routing took 4,989 s; a
+  hold repair in the tree stage on the route's clock (for instance with the route's clock
+  arrivals annotated on ideal clocks) was not tried.
 - Insertion: 654.3 ps at the slices' registers on the route against 600. Unpadded, the
   latest groups are gate taps (624.3 ps for 1,088 sinks on the tree stage's route); the
   slices' own branch reaches them about 253 ps after the port.

@@ -168,11 +168,16 @@ puts [format "post_cts: clk_q registers and slices from %.1f to %.1f ps, late ar
   [tcl::mathfunc::max {*}[lmap sinks [dict values $groups] {latest $sinks}]]]
 clock_estimate_end
 
-# port delays count from the built tree, so the constraints are read again before repair
+# Port delays count from the built tree, so the constraints are read again before repair.
+# The repair here is setup alone. Its parasitics are the placement estimate, on which the tree
+# is not balanced: on the fifteenth run's tree the slices' input pins had 94.1 ps more hold
+# slack on a global route than on that estimate (mean over 4,288 pins), and a hold repair here
+# inserted 10,704 buffers, about 1,200 of them packed below the south row's pins, around which
+# the stage's full reroute then looped. Hold is repaired after global routing, on the route.
 set ::clock_tree_built 1
 source $::env(TOP_SDC_CTS)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 source $::env(TOP_FLOW_DIR)/off_slices.tcl
 detailed_placement
 check_placement -verbose

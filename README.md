@@ -62,7 +62,12 @@ units (CUGR, first route and full reroute) and 39 in the guide map, and the cloc
 top's registers at 585.8 to 643.0 ps and the slices' at 628.0 to 654.3 ps on the route, a
 spread of 68.5 ps. Setup on the full reroute is -1,641.3 ps at SS, on nets that loop around
 about 1,200 hold buffers packed below the south row's pins; the repair's own routes read
--117.5 ps but overflow by 10,993 units (runs/top_fifteenth_run.rst).
+-117.5 ps but overflow by 10,993 units. The tree stage's hold repair had read the
+placement estimate, on which the slices' input pins have 94.1 ps less hold slack than on the
+route. The sixteenth run repairs setup alone in the tree stage and hold after global routing
+(4,989 s): its full reroute overflows by 5 units (13 in the guide map) and hands on -362.0 ps
+at SS, hold +12.8 ps at SS and -28.4 ps at FF, on north-bus nets routed around N0 on M2 and
+M3 (runs/top_fifteenth_run.rst).
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
 that produced it.
@@ -87,13 +92,13 @@ slice, the strips and the channels.
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (the two left equivalent by a written argument); 100% and 100% at both levels | runs/mutants.rst, CI |
 | scan shift through every chain | every bit of every chain | slice netlist after the repair stage's second round (the signed-off route): one chain of 7,579 flops, PASS; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
-| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Fifteenth run, on its global route at SS: the top's registers 585.8 to 643.0 ps, the slices' registers 628.0 to 654.3 ps (spread 68.5 ps, insertion 654.3 ps). Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS. The slice's routed tree now takes 258.1 ps at SS (third pass); the fourth pass's trunk reaches the slice pins at 355 to 383 ps on placement parasitics, about 610 to 640 ps to the slices' registers; thirteenth run's tree, placement parasitics at SS: registers and slices 662.3 to 734.7 ps; fourteenth run's 637.8 to 695.8 ps, and on its global route the top's registers 507.5 to 696.6 ps and the slices' 609.4 to 634.1 ps (spread 189.1 ps). On the twelfth run's global route the top's registers read 633.6 to 815.0 ps and the slices' 680.2 to 698.9 ps, against 701.8 to 792.9 and 760.6 to 768.5 ps on the placement estimate of the same tree | runs/top_clock_insertion.rst, runs/top_grt_reroute.rst, runs/flat_timing.rst, runs/slice_third_pass.rst, runs/top_fourth_pass.rst |
+| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Sixteenth run, on its global route at SS: the top's registers 589.9 to 647.0 ps, the slices' registers 626.2 to 654.3 ps (spread 64.4 ps, insertion 654.3 ps); fifteenth run 585.8 to 643.0 and 628.0 to 654.3 ps. Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS. The slice's routed tree now takes 258.1 ps at SS (third pass); the fourth pass's trunk reaches the slice pins at 355 to 383 ps on placement parasitics, about 610 to 640 ps to the slices' registers; thirteenth run's tree, placement parasitics at SS: registers and slices 662.3 to 734.7 ps; fourteenth run's 637.8 to 695.8 ps, and on its global route the top's registers 507.5 to 696.6 ps and the slices' 609.4 to 634.1 ps (spread 189.1 ps). On the twelfth run's global route the top's registers read 633.6 to 815.0 ps and the slices' 680.2 to 698.9 ps, against 701.8 to 792.9 and 760.6 to 768.5 ps on the placement estimate of the same tree | runs/top_clock_insertion.rst, runs/top_grt_reroute.rst, runs/flat_timing.rst, runs/slice_third_pass.rst, runs/top_fourth_pass.rst |
 | slice utilization | 54% | core sized at 54%; 60% after global route with repair and hold buffers | runs/slice_route.rst |
 | SLVT share | at most 35% of instances | slice 18.8% (third pass, routed), top 0% (third pass, routed), 3.4% after the tree of the thirteenth run (its SLVT clock buffers), 14.3% over the chip (second-pass slice) | `make checks-slvt`, runs/slice_third_pass.rst |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
 | cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's second round: PASS (0 off the list, 0 clock-net misses); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
-| top global route | no overflow | not met: fifteenth run, after the repair and the full reroute, 16 units of CUGR overflow and 39 on 96 edges in the guide map (38 on M2, 2 into the slices' pin gcells on M4), with setup -1,641.3 ps at SS on that route; fourteenth run, after the repair and the full reroute, 422 units of wire overflow on 595 edges in the guide map, 410 of them into the slices' pin gcells (409 on M5) and 12 on M2 elsewhere; twelfth run, after the repair and the full reroute, 431 units of wire overflow on 616 edges in the guide map, 408 of them on M5 into the slices' pin gcells; tenth run, after the repair and the full reroute, 409 units of wire overflow on 571 edges in the guide map, 397 of them on edges into a gcell that holds a slice pin and 12 elsewhere (ninth run, on the repair's incremental routes: 69,513 on 30,695 edges); the strip and channel budget passes (M7 over N0 48%, N0 to N1 channel 44%) | runs/top_grt_reroute.rst, runs/top_grt_repair.rst |
+| top global route | no overflow | not met: sixteenth run, after the repair and the full reroute, 5 units of CUGR overflow and 13 on 29 edges in the guide map (12 on M2, 1 into a slice pin gcell on M4), with setup -362.0 ps at SS on that route; fifteenth run, 16 units of CUGR overflow and 39 on 96 edges in the guide map, with setup -1,641.3 ps at SS; fourteenth run, after the repair and the full reroute, 422 units of wire overflow on 595 edges in the guide map, 410 of them into the slices' pin gcells (409 on M5) and 12 on M2 elsewhere; twelfth run, after the repair and the full reroute, 431 units of wire overflow on 616 edges in the guide map, 408 of them on M5 into the slices' pin gcells; tenth run, after the repair and the full reroute, 409 units of wire overflow on 571 edges in the guide map, 397 of them on edges into a gcell that holds a slice pin and 12 elsewhere (ninth run, on the repair's incremental routes: 69,513 on 30,695 edges); the strip and channel budget passes (M7 over N0 48%, N0 to N1 channel 44%) | runs/top_grt_reroute.rst, runs/top_grt_repair.rst |
 | planned size | slice 30,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 29,796 at synthesis, 38,870 routed (third pass); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.478% worst (3.35 mV) in the recorded sign-off of the repair stage's second round, with each clock buffer on a rail segment of its own (the third pass had VSS 0.558%); top not met: third pass, from its bumps, 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes; the own sum of both levels is not run, since the top has no drop to add | runs/slice_rail_spread.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
@@ -150,11 +155,15 @@ Known weaknesses found so far and not yet settled:
   not read from its source. The fourteenth run, with half the hold buffers, has no such loop
   on its worst paths and reads -206.0 ps, its worst net running 616 um of guides on 257 um
   (runs/top_grt_reroute.rst).
-- The tree stage's hold repair reads the placement estimate, while the tree is balanced on
-  its route. On the fifteenth run it inserted 10,704 hold buffers for 7,829 endpoints (worst
-  -108.6 ps at ``u_slice1/in_valid[3]``), about 1,200 of them in the 10 um of strip below the
-  south row's pins between x 160 and 290 um, where the full reroute loops nets through the
-  seam (a 409.5 um bus net takes 1,192.4 um of guides) (runs/top_fifteenth_run.rst).
+- The top's hold is repaired after global routing, on the route, since the tree stage reads
+  the placement estimate on which the tree is not balanced. There it inserted 10,704 hold
+  buffers (fifteenth run), about 1,200 of them below the south row's pins, around which the
+  full reroute looped nets through the seam. After global routing the same repair takes
+  4,989 s (sixteenth run) (runs/top_fifteenth_run.rst).
+- On the sixteenth run's full reroute the north bus's hop from the front end to the north
+  repeater runs on M2 and M3 around N0 (643.5 um of guides on 311.8 um) rather than over it on
+  M7, and the north repeater is clocked about 80 ps before the front end: setup -362.0 ps at
+  SS (runs/top_fifteenth_run.rst).
 - The trunk is not held to M6 and M7: the router takes its clock nets from the timer, and
   cutting the timer's clock network at the taps for the route did not change them
   (runs/top_fifteenth_run.rst).
