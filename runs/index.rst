@@ -479,3 +479,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 55,881 tree, 61,434 global route
      - top_fifteenth_run.rst
+   * - top, seventeenth run, from synthesis on the signed-off slice's hand-off views (the sixteenth run's flow)
+     - clock tree
+     - tree -99.1
+     - tree -649.0
+     - tree -101.9 SS, -124.8 FF (no hold repair in the tree stage)
+     - not run
+     - not run
+     - 278,270 (L)
+     - 55,865 tree
+     - top_fifteenth_run.rst

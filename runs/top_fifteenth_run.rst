@@ -223,6 +223,25 @@ and the wire takes 680.4 ps; the capturing register is clocked 79.7 ps before th
 one (533.5 against 613.2 ps). The guide map's 13 units lie on M2 (12) and on one M4 edge
 into a slice pin gcell.
 
+Seventeenth run: the tree on the signed-off slice's views
+---------------------------------------------------------
+
+Once the slice's hand-off views from its signed-off route existed, ``make top-cts`` copied
+them and the bookkeeping rebuilt the top from synthesis (8 threads,
+``build/logs/top17_cts.log``). The views give the slice a clock insertion of 264.3 ps at SS
+(253.1 ps in the views from its global route). The run stopped after the tree, with no global
+route.
+
+==============================================  ======================  ======================
+tree, SS, on the tree stage's own route         sixteenth run           seventeenth run
+==============================================  ======================  ======================
+latest group (target)                           624.3 ps (gate tap)     601.1 ps (gate tap)
+delay stages                                    268                     234
+registers and slices                            592.0 to 647.5 ps       576.0 to 628.9 ps
+setup after the stage's repair, placement       -79.6 ps (9)            -99.1 ps (11)
+cells                                           55,881                  55,865
+==============================================  ======================  ======================
+
 What is open
 ------------
 
@@ -238,5 +257,5 @@ What is open
   the taps (``set_disable_timing``) for the route left the router's clock nets unchanged
   (2,585 with and without the cut, as ``sta::find_all_clk_nets`` lists them), so the layer
   range would still reach the tree builder's nets; it was stopped before routing.
-- The slice views of this run come from the slice's global route, not from its signed-off
-  route: the slice's routed views give a clock insertion about 11 ps longer (264.3 ps).
+- The fifteenth and sixteenth runs read slice views from the slice's global route; only the
+  seventeenth, which stopped after the tree, reads the signed-off route's views.

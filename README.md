@@ -67,7 +67,9 @@ placement estimate, on which the slices' input pins have 94.1 ps less hold slack
 route. The sixteenth run repairs setup alone in the tree stage and hold after global routing
 (4,989 s): its full reroute overflows by 5 units (13 in the guide map) and hands on -362.0 ps
 at SS, hold +12.8 ps at SS and -28.4 ps at FF, on north-bus nets routed around N0 on M2 and
-M3 (runs/top_fifteenth_run.rst).
+M3. Rebuilt from synthesis on the signed-off slice's hand-off views (slice insertion 264.3 ps
+against 253.1 ps), the seventeenth run's tree reads 576.0 to 628.9 ps on its own route, latest
+group 601.1 ps; it has no global route yet (runs/top_fifteenth_run.rst).
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
 that produced it.
