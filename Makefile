@@ -49,12 +49,18 @@ views:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS and its views, then sign-off of each. The top is
-# built and judged even when the slice's sign-off fails, and the target fails if either does.
+# Every level from a clean checkout to GDS and its views, then sign-off of each, then the
+# project's own scripts: flat timing and the other layout checks, the scan shift through every
+# chain of both final netlists and the four-state reset run. The top is built and judged even
+# when the slice's sign-off fails, every script runs even when an earlier one fails, and the
+# target fails if any of them does.
 signoff:
 	$(MAKE) -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-views
 	status=0; \
 	signoff run signoff/enq_slice.toml --out $(BUILD)/signoff/enq_slice || status=1; \
 	$(MAKE) -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-final top-views || exit 1; \
 	signoff run signoff/enq_top.toml --out $(BUILD)/signoff/enq_top || status=1; \
+	for target in checks scan-shift-slice scan-shift-top xcheck; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
 	exit $$status

@@ -1,6 +1,10 @@
 # One corner a session: with several loaded, every view would get the slow corner's clock-to-output.
 # The session without a corner writes the abstract and the constraints.
 source $::env(FLOW_VARS)
+
+# the views carry sign-off's functional constraints, with scan_en held low, not the flow's
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 set slice_dir $::env(SLICE_VIEW_DIR)

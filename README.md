@@ -235,7 +235,7 @@ Known weaknesses found so far and not yet settled:
 | `make -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-views` | the slice to GDS, a scripted repair on its routed database in two rounds, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) in build/enq_slice/views |
 | `make -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-final top-views` | the top on the slice's views, to GDS and its hand-off views in build/enq_top/views; every stage copies the slice's views first |
 | `make -f flow/top.mk top-bumps` | the bumps' feed points for sign-off's drop analysis, written to signoff/enq_top.bumps.toml from the top's grid |
-| `make signoff` | both levels from a clean checkout to GDS and views, then sign-off of each (hours) |
+| `make signoff` | both levels from a clean checkout to GDS and views, sign-off of each, then `make checks`, `make scan-shift-slice`, `make scan-shift-top` and `make xcheck`; it fails when a sign-off or any of these fails (hours) |
 | `make checks`, `make scan-shift-slice`, `make scan-shift-top` | the project's own layout checks (flat timing, utilization and channels, SLVT, RC and margin correlation, cell lists, well taps) and the scan shift simulation |
 | `make views` | hand-off views of both levels: build/enq_slice/views and build/enq_top/views, each with GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF at slow and fast (the kit's one extraction corner), SDC of the func and shift modes |
 | `make guide-map` | the use of each routing layer by gcell from the route guides, as pictures and a report (GUIDE_MAP_DB names the database; the top's global route by default) |
