@@ -193,9 +193,10 @@ buffers and inverters are on clock nets.
 
 The statement of work (Targets) allows 600 ps of queue-clock insertion and 100 ps of skew
 across the hierarchy, which the plan (Clocks and reset) divides between the slice and the
-top. The routed slice's slow view carries 283.3 ps (runs/top_route.rst). Flat
-timing of the routed top of the third pass measured 578.2 to 1,090.2 ps of insertion and
-512.0 ps of skew at SS (runs/flat_timing.rst), so neither limit is met.
+top. The signed-off slice's views carry 264.3 ps of it at SS, 214.3 ps at TT and 187.7 ps
+at FF (runs/slice_rail_spread.rst). Flat timing of the routed top of the third pass
+measured 578.2 to 1,090.2 ps of insertion and 512.0 ps of skew at SS (runs/flat_timing.rst),
+so neither limit is met.
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +258,8 @@ The fabric side keeps running and answers ERROR until it has seen the queue doma
 reset, within 16 ``clk_f`` cycles.
 
 A fabric reset alone leaves the write, credit, drain and notification traffic and the
-register contents unchanged. While it lasts, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY
-and no transfer is taken. An access in progress is performed whole or not at all. The cases
-where an access overlaps either reset are specified in the interface (Resets of one domain).
+register contents unchanged. The AHB responses during and after it, and the cases where an
+access overlaps either reset, are specified in the interface (Resets of one domain).
 
 Port budgets
 ------------
@@ -304,15 +304,20 @@ adjacent. Every minimum delay at the top is 0 ps. Inputs are driven by a
      - 625
      - 625
    * - scan, functional mode only
-     - ``scan_in`` and ``scan_out`` bits 0 to 8, bit 9
-     - ``clk_q``, ``clk_f``
-     - 0
-     - 0
+     - ``scan_in`` and ``scan_out`` bits 0 to 8
+     - ``clk_q``
+     - 91
+     - 91
+   * - 
+     - ``scan_in`` and ``scan_out`` bit 9
+     - ``clk_f``
+     - 125
+     - 125
 
 The scan ports carry no data in the functional mode and nothing outside samples them
-there, so that mode times them against the whole period of their clock and they do not
-steer the placement of the functional logic (``constraints/enq_top.func.sdc``). The shift
-mode holds them to its 2,000 ps budget.
+there, so that mode gives them a tenth of their clock's period outside the block, and the
+long chain wires from the far slices do not steer the placement of the functional logic
+(``constraints/enq_top.func.sdc``). The shift mode holds them to its 2,000 ps budget.
 The locked limits bind the other budgets to the port prefixes ``wr_``, ``cr_``, ``dr_``,
 ``nt_`` and ``ahb_``, so no other port may start with one of these prefixes.
 
@@ -532,9 +537,9 @@ Known limits
 ------------
 
 - The slice is signed off (SIGNOFF PASS, repair stage's second round) and its hand-off
-  views are written from that route, one session a corner, with no driving cell on any port:
-  clock insertion 264.3 ps at SS, 214.3 ps at TT and 187.7 ps at FF. The ninth and tenth top
-  runs are placed on them (runs/slice_rail_spread.rst, runs/top_grt_repair.rst).
+  views are written from that route, one session a corner, with no driving cell on any port.
+  The ninth and tenth top runs are placed on them (runs/slice_rail_spread.rst,
+  runs/top_grt_repair.rst).
 - The top was detailed-routed in a single round, which left 18,634 violations, so its
   timing, slew, shorts and rule checks are those of an unfinished route
   (runs/top_route.rst, runs/top_signoff.rst).

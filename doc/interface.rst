@@ -34,6 +34,11 @@ Clocks and resets
      - in
      - fabric-domain reset, active low. Asserted asynchronously, released synchronously inside.
 
+Either clock may run below its rated frequency. The AHB wait figures and the 16 cycles of
+``clk_f`` in which the fabric side sees the end of a queue reset hold at the rated
+frequencies. ``clk_f`` may stop while no AHB transfer is in progress, and the queue side and
+its ports keep running.
+
 Each reset is synchronized in its own domain, and both its assertion and its release
 reach the logic on clock edges. The logic of a domain enters reset within four rising
 edges of its clock after the reset pin falls, and leaves it within eight rising edges
@@ -177,9 +182,11 @@ are both high. While ``dr_valid[s]`` is high and ``dr_ready[s]`` low, the elemen
 its queue ID stay unchanged. ``dr_valid`` and the data are driven from registers, and
 ``dr_ready`` may change in any cycle. With ``dr_ready[s]`` held high, port ``s``
 delivers one element per cycle while any of its queues holds elements that have been
-written. A drain read loses its bank to an older element waiting for the same bank at
-most once in a row, so the port can pause for one cycle at a time, never for two
-cycles in a row once its buffer has run dry.
+written. An element written into its bank at edge W in slice ``s``, with no other traffic
+in that slice, is transferred at edge W+6 when ``dr_ready[s]`` is high. A drain read loses
+its bank to an older element waiting for the same bank at most once in a row, so the port
+can pause for one cycle at a time, never for two cycles in a row once its buffer has run
+dry.
 
 The queues of one port are served round robin, one element per turn. The interleaving
 of different queues on one port is otherwise free. Order within a queue is as stated
@@ -272,11 +279,18 @@ than 2, with ``ahb_haddr[1:0]`` not zero, or to an address that is not in the ma
 gets an ERROR response and changes nothing.
 
 The registers are held in the queue domain. Every access crosses into it and back, so
-``ahb_hreadyout`` stays low for several cycles of ``clk_f`` before an OKAY response. The
-wait is 7 data-phase cycles for a read and 9 for a write when the slave is idle, and one
-or two more when a transfer follows another at once. An ERROR response takes the two
-cycles that AHB-Lite prescribes (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
-high).
+``ahb_hreadyout`` stays low for several cycles of ``clk_f`` before an OKAY response. At
+the rated clock frequencies the data phase of an OKAY transfer, from the cycle after its
+address phase to the cycle in which ``ahb_hreadyout`` is high, lasts 7 cycles of ``clk_f``
+for a read and 9 for a write (6 and 8 of them with ``ahb_hreadyout`` low). A read whose
+address phase is sampled n edges after the edge at which the previous transfer completed
+(n = 0 to 2) takes up to 3 - n cycles more, and a write sampled at that edge up to one
+more.
+
+An ERROR response takes the two cycles that AHB-Lite prescribes (``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high). An ERROR for the size, the alignment, the address
+or a queue domain in reset begins in the first data-phase cycle. An access cut short by a
+queue reset ends with ERROR after its wait cycles.
 
 .. list-table:: Register map (byte addresses)
    :header-rows: 1
@@ -335,7 +349,8 @@ Requests that meet
      - Lines accepted after the write has completed on the AHB side are checked
        against the new value. Lines accepted while the access is in progress may be
        checked against either value, element by element within a line, and the choice
-       is free.
+       is free. A line whose credit has not been returned when the access begins may
+       also be checked against either value.
    * - counter write while drops occur
      - the written value is loaded, and drops in that same queue-clock cycle are not
        counted
@@ -353,9 +368,10 @@ Resets of one domain
 in the block is discarded without credit, notification or count, every queue is
 emptied, and the registers and counters return to their reset values. ``wr_ready``,
 ``cr_valid``, every ``dr_valid`` and every ``nt_valid`` are low from the fourth
-``clk_q`` edge after ``rst_q_n`` falls until the queue domain leaves reset, and
-``wr_ready`` rises only once every slice is out of reset. The credits of lines accepted
-before the reset and not yet returned are not returned.
+``clk_q`` edge after ``rst_q_n`` falls until the queue domain leaves reset. ``wr_ready``
+rises only once every slice is out of reset, and it is high within eight rising edges of
+``clk_q`` after ``rst_q_n`` rises. The credits of lines accepted before the reset and not
+yet returned are not returned.
 
 The fabric side keeps running during a queue reset. An AHB transfer that starts while the
 queue domain is in reset, or before the fabric side has seen it leave reset, gets an ERROR
@@ -363,22 +379,25 @@ response and has no effect. The fabric side sees the end of a queue reset within
 of ``clk_f``, and from then on accesses complete with OKAY.
 
 The fabric side learns of a queue reset only through a synchronizer, so an access in
-progress when ``rst_q_n`` falls may already have been performed by the queue side. An
-access that the queue side has not performed when the reset reaches it ends with ERROR and
-has no effect. A write whose ``rst_q_n`` falls before the third rising edge of ``clk_f`` in
-its data phase has not yet left the fabric side, and always ends this way. An access that
-the queue side has already performed ends with OKAY or ERROR, depending on whether its
-acknowledge or the reset reaches the fabric side first, and a register that it wrote
-returns to its reset value with all the others. No access is performed after the reset has
-reached the queue side. Software therefore finds every register at its reset value after a
-queue reset, whatever the response of an access that overlapped it.
+progress when ``rst_q_n`` falls may already have been performed by the queue side. A
+transfer that starts after ``rst_q_n`` falls but before the fabric side has seen the reset
+is handled as one in progress when ``rst_q_n`` falls. An access that the queue side has
+not performed when the reset reaches it ends with ERROR and has no effect. A write whose
+``rst_q_n`` falls before the third rising edge of ``clk_f`` in its data phase has not yet
+left the fabric side, and always ends this way. An access that the queue side has already
+performed ends with OKAY or ERROR, depending on whether its acknowledge or the reset
+reaches the fabric side first, and a register that it wrote returns to its reset value
+with all the others. No access is performed after the reset has reached the queue side.
+Software therefore finds every register at its reset value after a queue reset, whatever
+the response of an access that overlapped it.
 
 **Fabric domain alone** (``rst_f_n`` low, ``rst_q_n`` high). Traffic on the write,
 credit, drain and notification ports continues unchanged, and the registers keep their
-values. While the fabric side is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
-OKAY and no transfer is taken. An access in progress when the reset asserts is
-performed whole or not at all. After the reset, the first transfer may wait a few more
-cycles (``ahb_hreadyout`` low) until the queue side has finished with the old one.
+values. While ``rst_f_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A
+transfer whose address phase is sampled at any ``clk_f`` edge after ``rst_f_n`` rises is
+performed, with ``ahb_hreadyout`` low until it has been, so the first transfer after a
+fabric reset may wait a few more cycles. An access in progress when the reset asserts is
+performed whole or not at all.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -434,7 +453,8 @@ The hardened slice ``enq_slice`` is instantiated eight times (``u_slice0`` to
    * - ``rst_q_n``
      - in
      - 1
-     - synchronous reset, active low, from the top's reset stages
+     - synchronous reset, active low, from the top's reset stages. ``in_valid`` and
+       ``dr_credit`` are taken from the second ``clk_q`` edge at which ``rst_q_n`` is high.
    * - ``in_valid``
      - in
      - 4
@@ -454,7 +474,8 @@ The hardened slice ``enq_slice`` is instantiated eight times (``u_slice0`` to
    * - ``ovf_valid``
      - out
      - 4
-     - lane ``i`` element was dropped because its queue was full
+     - lane ``i`` element was dropped because its queue was full. Every dropped lane of
+       one line is reported in the same cycle.
    * - ``ovf_port``
      - out
      - 16
@@ -466,7 +487,9 @@ The hardened slice ``enq_slice`` is instantiated eight times (``u_slice0`` to
    * - ``dr_credit``
      - in
      - 1
-     - one pulse returns one drain buffer entry
+     - one pulse returns one drain buffer entry. The slice holds eight credits after reset
+       and sends an element only against one. Each cycle with ``dr_credit`` high returns
+       one, at most one for each element sent.
    * - ``dr_data``
      - out
      - 128
