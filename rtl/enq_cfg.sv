@@ -5,6 +5,7 @@ module enq_cfg
   input  logic                          rst_q_n,
   input  logic                          clk_f,
   input  logic                          rst_f_n,
+  input  logic                          rst_f_early_n,
   input  logic                          scan_en,
 
   input  logic                          ahb_hsel,
@@ -34,6 +35,8 @@ module enq_cfg
   logic        busy_f;
   logic        ack_sync;
   logic        ready_sync;
+  logic        bus_take;
+  logic        bus_shape;
   logic        take;
   logic        legal;
   logic        raise;
@@ -48,8 +51,42 @@ module enq_cfg
 
   // ahb_hready is low while this slave holds its data phase, and the
   // term on ahb_hreadyout only guards against a master that ignores it
-  assign take = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
-  assign legal = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0) & (ahb_haddr[11:10] == 2'd0) & (ahb_haddr[7:6] == 2'd0) & ready_sync;
+  assign bus_take = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
+  assign bus_shape = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0) & (ahb_haddr[11:10] == 2'd0) & (ahb_haddr[7:6] == 2'd0);
+
+  // parked transfer
+  logic       park;
+  logic       parked;
+  logic       parked_next;
+  logic [1:0] park_recent;
+  logic [5:0] park_addr;
+  logic       park_write;
+  logic       park_shape;
+
+  // The synchronizer holds this side in reset until the fourth edge after the pin rises,
+  // but the master may start a transfer at the first. Such a transfer is parked with
+  // ahb_hreadyout low and taken when the reset ends. This relies on the master driving IDLE
+  // while the pin is low, as AHB-Lite requires. Past its first two edges a parked transfer
+  // is kept only while the early reset is released, so that it is dropped if the pin falls again.
+  assign park = ~rst_f_n & bus_take;
+  assign parked_next = park | (parked & ((park_recent != 2'b00) | rst_f_early_n));
+
+  always_ff @(posedge clk_f) begin
+    parked <= ~rst_f_n & parked_next;
+    park_recent <= {park_recent[0], park};
+  end
+
+  always_ff @(posedge clk_f) begin
+    if (park) begin
+      park_addr <= {ahb_haddr[9:8], ahb_haddr[5:2]};
+      park_write <= ahb_hwrite;
+      park_shape <= bus_shape;
+    end
+  end
+
+  // a parked transfer cannot meet a new address phase, because ahb_hreadyout is low
+  assign take = bus_take | parked;
+  assign legal = (parked ? park_shape : bus_shape) & ready_sync;
 
   // write data is taken at the first data-phase edge, and the request waits
   // two more edges, so that a reset pin falling before that edge has reached
@@ -64,7 +101,7 @@ module enq_cfg
       busy_f <= 1'b0;
       age <= 2'd0;
       request <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= ~parked_next;
       ahb_hresp <= 1'b0;
     end else begin
       busy_f <= take ? legal : (busy_f & ~finish & ~abort);
@@ -79,8 +116,8 @@ module enq_cfg
   // side before the reset is carried out whole
   always_ff @(posedge clk_f) begin
     if (take & legal & rst_f_n) begin
-      addr_hold <= {ahb_haddr[9:8], ahb_haddr[5:2]};
-      write_hold <= ahb_hwrite;
+      addr_hold <= parked ? park_addr : {ahb_haddr[9:8], ahb_haddr[5:2]};
+      write_hold <= parked ? park_write : ahb_hwrite;
     end
     if (busy_f & (age == 2'd0) & write_hold) begin
       wdata_hold <= ahb_hwdata;

@@ -4,6 +4,7 @@ module enq_rst_sync #(
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
+  output logic rst_early_n,
   output logic rst_out_n
 );
 
@@ -27,6 +28,8 @@ module enq_rst_sync #(
     end
   end
 
+  // the last asynchronous stage, which asserts with the pin and releases ahead of the plain stages
+  assign rst_early_n = test_mode ? rst_in_n : async_stage[1];
   assign rst_out_n = test_mode ? rst_in_n : timed_stage[TIMED_STAGES-1];
 
 endmodule

@@ -44,23 +44,26 @@ module enq_top
   // resets
   logic rst_q_sync_n;
   logic rst_f_sync_n;
+  logic rst_f_early_n;
   logic slice_rst_n;
 
   // the queue reset's second plain stage is the per-unit stage below
   enq_rst_sync #(
     .TIMED_STAGES (1)
   ) u_rst_sync_q (
-    .clk       (clk_q),
-    .rst_in_n  (rst_q_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_q_sync_n)
+    .clk         (clk_q),
+    .rst_in_n    (rst_q_n),
+    .test_mode   (test_mode),
+    .rst_early_n (),
+    .rst_out_n   (rst_q_sync_n)
   );
 
   enq_rst_sync u_rst_sync_f (
-    .clk       (clk_f),
-    .rst_in_n  (rst_f_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_f_sync_n)
+    .clk         (clk_f),
+    .rst_in_n    (rst_f_n),
+    .test_mode   (test_mode),
+    .rst_early_n (rst_f_early_n),
+    .rst_out_n   (rst_f_sync_n)
   );
 
   // The second plain stage of the queue reset is one shared register for the slices, so that
@@ -112,6 +115,7 @@ module enq_top
     .rst_q_n       (cfg_rst_n),
     .clk_f         (clk_f),
     .rst_f_n       (rst_f_sync_n),
+    .rst_f_early_n (rst_f_early_n),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
