@@ -24,6 +24,7 @@ package enq_ref_pkg;
     int       port;
     longint   accepted;
     bit       optional;
+    bit       overflow;
   } entry_t;
 
   typedef struct {
@@ -89,6 +90,10 @@ package enq_ref_pkg;
     bit [31:0] drop_count[PORTS];
     bit [31:0] ovf_count[PORTS];
 
+    // With a drain reading, a queue that holds 32 undelivered elements may have room again
+    // by the time the next element is given a slot, so that element may be stored or dropped.
+    bit        full_unknown;
+
     // configuration write in progress
     bit        pending;
     bit [11:0] pending_address;
@@ -109,6 +114,8 @@ package enq_ref_pkg;
     int        elements_delivered;
     int        optional_stored;
     int        optional_dropped;
+    int        overflow_stored;
+    int        overflow_dropped;
     int        max_latency;
     int        latency_samples;
     string     error;
@@ -273,6 +280,11 @@ package enq_ref_pkg;
             fail($sformatf("test fault: optional element to queue %0d with %0d undelivered", qid, size));
             continue;
           end
+          if (full_unknown) begin
+            stored[qid].push_back('{data: element, port: port, accepted: cycle, optional: 1, overflow: 1});
+            optional_total[qid]++;
+            continue;
+          end
           if (occupied >= QUEUE_SLOTS) begin
             ovf_count[port]++;
             continue;
@@ -287,12 +299,12 @@ package enq_ref_pkg;
         if (buffer_known(slice) >= 0 && buffer_known(slice) < DRAIN_BUFFER)
           forget_buffer(slice);
 
-        stored[qid].push_back('{data: element, port: port, accepted: cycle, optional: optional});
+        stored[qid].push_back('{data: element, port: port, accepted: cycle, optional: optional, overflow: 0});
         if (optional)
           optional_total[qid]++;
         else begin
           allocated[qid]++;
-          unwritten[qid].push_back('{data: element, port: port, accepted: cycle, optional: 0});
+          unwritten[qid].push_back('{data: element, port: port, accepted: cycle, optional: 0, overflow: 0});
         end
       end
     endfunction
@@ -324,7 +336,9 @@ package enq_ref_pkg;
           void'(stored[q].pop_front());
           delivered[q]++;
           elements_delivered++;
-          if (head.optional)
+          if (head.overflow)
+            overflow_stored++;
+          else if (head.optional)
             optional_stored++;
           return "";
         end
@@ -332,8 +346,7 @@ package enq_ref_pkg;
           return $sformatf("drain %0d queue %0d: got %h, expected %h (port %0d, accepted at cycle %0d)",
                            slice, q, data, head.data, head.port, head.accepted);
         void'(stored[q].pop_front());
-        drop_count[head.port]++;
-        optional_dropped++;
+        drop_optional(head);
       end
       return $sformatf("drain %0d queue %0d: element %h was not expected", slice, q, data);
     endfunction
@@ -381,6 +394,17 @@ package enq_ref_pkg;
       return total;
     endfunction
 
+    // an optional element passed over by the drain, or left over once it has emptied
+    function void drop_optional(entry_t head);
+      if (head.overflow) begin
+        ovf_count[head.port]++;
+        overflow_dropped++;
+      end else begin
+        drop_count[head.port]++;
+        optional_dropped++;
+      end
+    endfunction
+
     // after the drains have emptied, optional elements still listed were dropped
     function string final_check();
       for (int q = 0; q < QUEUES; q++) begin
@@ -389,8 +413,7 @@ package enq_ref_pkg;
           if (!head.optional)
             return $sformatf("queue %0d: element %h (port %0d, accepted at cycle %0d) never delivered",
                              q, head.data, head.port, head.accepted);
-          drop_count[head.port]++;
-          optional_dropped++;
+          drop_optional(head);
         end
         if (notified[q] != delivered[q])
           return $sformatf("queue %0d: %0d notifications for %0d delivered elements", q, notified[q], delivered[q]);

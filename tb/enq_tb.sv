@@ -183,6 +183,7 @@ module enq_tb;
   int        ahb_started = 0;
 
   bit failed = 1'b0;
+  string late_failure = "";
 
   function automatic void fail(string message);
     if (!failed)
@@ -417,7 +418,8 @@ module enq_tb;
     if (!rst_f_n || !f_live) begin
       f_fall_edges++;
       f_rise_edges = rst_f_n ? f_rise_edges + 1 : 0;
-      if (f_checks && f_fall_edges >= RESET_SHOWN_EDGE && (!ahb_hreadyout || ahb_hresp))
+      // a transfer started right after the pin rises may wait or end with ERROR
+      if (f_checks && f_fall_edges >= RESET_SHOWN_EDGE && !(rst_f_n && ahb_active) && (!ahb_hreadyout || ahb_hresp))
         fail($sformatf("fabric reset: hreadyout %b hresp %b, must be 1 and 0", ahb_hreadyout, ahb_hresp));
       if (f_rise_edges >= 4)
         f_live = 1'b1;
@@ -835,17 +837,47 @@ module enq_tb;
     $display("lines %0d, elements delivered %0d, in-progress elements stored %0d and dropped %0d, wr_ready low %0d cycles",
              model.lines, model.elements_delivered, model.optional_stored, model.optional_dropped, ready_low_cycles);
     $display("FIGURE cycles %0d", cycle);
+    if (late_failure != "")
+      fail(late_failure);
     if (!failed)
       $display("BENCH PASS");
     $finish;
   endtask
 
   // tests
+  // Lane i of line n goes to local queue order[n mod 4] of slice 2i, from reset, so that each
+  // slice writes four queues in turn and each lane's run of four elements falls on one bank.
+  task automatic spread_pattern();
+    int order[4] = '{0, 1, 3, 2};
+    int first = accepted_lines;
+    int low_before = ready_low_cycles;
+    int lines = 500;
+    int span;
+
+    for (int n = 0; n < lines; n++) begin
+      int local_queue = order[n % 4];
+      line_queue.push_back(line_to(0, local_queue, 64 + local_queue, 128 + local_queue, 192 + local_queue));
+    end
+    wait_sent();
+
+    span = int'(accept_cycles[first + lines - 1] - accept_cycles[first + 100]);
+    $display("spread pattern: lines 100 to %0d accepted in %0d cycles, wr_ready low %0d cycles in all",
+             lines - 1, span, ready_low_cycles - low_before);
+    $display("FIGURE spread_pattern_lines_per_cycle %0.3f", line_rate(first + 100, first + lines - 1));
+    if (span != lines - 101 && late_failure == "")
+      late_failure = $sformatf("spread pattern at %0.3f lines per cycle, one line per cycle required",
+                               line_rate(first + 100, first + lines - 1));
+  endtask
+
   task automatic run_spread();
+    int first;
+    spread_pattern();
+
+    first = accepted_lines;
     generate_mode = GEN_SPREAD;
     generate_percent = 100;
-    wait_accepted(1100);
-    $display("FIGURE spread_lines_per_cycle %0.3f", line_rate(100, 1099));
+    wait_accepted(first + 1100);
+    $display("FIGURE spread_lines_per_cycle %0.3f", line_rate(first + 100, first + 1099));
     finish_run(1'b1);
   endtask
 
@@ -929,7 +961,97 @@ module enq_tb;
     for (int i = 0; i < 6; i++)
       lines.push_back(line_to(i, 200, 201, 200, 200));
     burst(lines);
+
+    // one to four lanes of every line to one queue while its drain reads
+    all_drains(DRAIN_OPEN);
+    wait_quiet(500);
+    one_queue_streams();
     finish_run(1'b1);
+  endtask
+
+  function automatic void shuffle(ref int items[$]);
+    for (int i = items.size() - 1; i > 0; i--) begin
+      int other = choice.below(i + 1);
+      int keep = items[i];
+      items[i] = items[other];
+      items[other] = keep;
+    end
+  endfunction
+
+  // Each line sends the given number of lanes, chosen afresh, to queue qid and its other
+  // lanes to other slices. The queue fills when two or more lanes a line reach it, and
+  // from then on the elements beyond its slots are dropped without a stall.
+  task automatic one_queue_stream(int qid, int lanes, int lines, output int span, output int dropped);
+    int slice = qid / SLICE_QUEUES;
+    int first = accepted_lines;
+    int dropped_before = model.overflow_dropped;
+    string message;
+
+    model.full_unknown = 1'b1;
+    for (int n = 0; n < lines; n++) begin
+      int    order[$] = '{0, 1, 2, 3};
+      int    others[$];
+      int    qids[LANES] = '{-1, -1, -1, -1};
+      line_t line;
+
+      others.delete();
+      for (int t = 0; t < SLICES; t++)
+        if (t != slice)
+          others.push_back(t);
+      shuffle(order);
+      shuffle(others);
+      for (int k = 0; k < LANES; k++) begin
+        int lane = order[k];
+        qids[lane] = k < lanes ? qid : pick_in(SLICE_QUEUES*others[k], SLICE_QUEUES*others[k] + SLICE_QUEUES - 1, qids, lane);
+        if (qids[lane] < 0)
+          fail("test fault: no queue with room in another slice");
+      end
+      line.port = choice.below(PORTS);
+      for (int lane = 0; lane < LANES; lane++)
+        line.data[128*lane +: 128] = element_to(qids[lane]);
+      line_queue.push_back(line);
+    end
+    wait_sent();
+    span = int'(accept_cycles[first + lines - 1] - accept_cycles[first + 100]);
+
+    // The quiet wait follows only the elements that were certain to be stored. The queue's
+    // other stored elements, 40 at most, leave at one a cycle within the extra wait.
+    wait_quiet(1000);
+    wait_q(120);
+    message = model.final_check();
+    if (message != "")
+      fail(message);
+    model.full_unknown = 1'b0;
+    dropped = model.overflow_dropped - dropped_before;
+  endtask
+
+  task automatic one_queue_streams();
+    int    targets[LANES] = '{8'h2B, 8'h6E, 8'hC5, 8'h91};
+    int    lines = 400;
+    real   worst = 1.0;
+    string rates = "";
+    bit    stalled = 1'b0;
+
+    for (int lanes = 1; lanes <= LANES; lanes++) begin
+      int  span;
+      int  dropped;
+      int  low_before = ready_low_cycles;
+      real rate;
+
+      one_queue_stream(targets[lanes - 1], lanes, lines, span, dropped);
+      rate = real'(lines - 101) / real'(span);
+      $display("%0d of 4 lanes to queue %0d: lines 100 to %0d in %0d cycles (%0.3f lines per cycle), wr_ready low %0d cycles, %0d elements dropped for a full queue",
+               lanes, targets[lanes - 1], lines - 1, span, rate, ready_low_cycles - low_before, dropped);
+      rates = {rates, $sformatf(" %0.3f", rate)};
+      if (rate < worst)
+        worst = rate;
+      if (span != lines - 101)
+        stalled = 1'b1;
+      check_counters();
+    end
+    $display("FIGURE one_queue_lines_per_cycle %0.3f", worst);
+    if (stalled && late_failure == "")
+      late_failure = $sformatf("lines with 1 to 4 lanes to one queue at%s lines per cycle, one line per cycle required", rates);
   endtask
 
   task automatic configure_validation();
@@ -1651,7 +1773,92 @@ module enq_tb;
     wait_f(20);
     reg_check(12'h038);
     wait_q(200);
+
+    // an access on each of the first eight edges after the pin rises, with no lines in flight
+    generate_mode = GEN_NONE;
+    wait_sent();
+    all_drains(DRAIN_OPEN);
+    wait_quiet(1000);
+    release_sweep();
     finish_run(1'b1);
+  endtask
+
+  // The shortest fabric reset with the bus idle, then a write or a read of PORT_RANGE[0] whose
+  // address phase is on the given clk_f edge after rst_f_n rises. The transfer may wait or end
+  // with ERROR and no effect. Returns 1 when it ended OKAY without having been performed.
+  task automatic access_after_release(bit write, int edge_index, output bit lost);
+    ahb_xfer_t result;
+    bit [31:0] held = write ? 32'h0000_FF00 : 32'(16'hC030 + 16'h0101 * edge_index);
+    bit [31:0] data = 32'h0000_1F00;
+    bit [31:0] value;
+    bit        taken;
+    string     name = "read";
+    string     response = "OKAY";
+
+    if (write)
+      name = "write";
+    reg_write(12'h000, held);
+    wait_f(4);
+
+    @(posedge clk_f);
+    #(period_f * 0.3);
+    rst_f_n = 1'b0;
+    repeat (4) begin
+      @(posedge clk_f);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("rst_f_n low: hreadyout %b hresp %b, must be 1 and 0", ahb_hreadyout, ahb_hresp));
+    end
+    #(period_f * 0.3);
+    rst_f_n = 1'b1;
+
+    wait_f(edge_index - 1);
+    fork
+      ahb_one(transfer(write, 12'h000, data), result);
+      begin
+        @(posedge clk_f);
+        taken = ahb_hreadyout;
+      end
+    join
+    if (!taken)
+      fail($sformatf("address phase on edge %0d after rst_f_n rose not taken: hreadyout low with the bus idle", edge_index));
+    if (!result.done)
+      fail($sformatf("%s on edge %0d after rst_f_n rose not completed", name, edge_index));
+
+    wait_f(20);
+    reg_value(12'h000, value);
+    if (result.error)
+      response = "ERROR";
+    $display("fabric reset, %s on edge %0d after the rise: %s after %0d waits, data %h, register then reads %h",
+             name, edge_index, response, result.waits, write ? data : result.rdata, value);
+    lost = 1'b0;
+    if (write && !result.error && value != data)
+      lost = 1'b1;
+    if (write && result.error && value != held)
+      fail($sformatf("write on edge %0d after rst_f_n rose ended with ERROR but was performed", edge_index));
+    if (!write && !result.error && result.rdata != held)
+      lost = 1'b1;
+    if (!write && value != held)
+      fail($sformatf("read on edge %0d after rst_f_n rose changed PORT_RANGE[0] to %h", edge_index, value));
+  endtask
+
+  task automatic release_sweep();
+    string missed[2] = '{"", ""};
+    int    count = 0;
+
+    for (int write = 1; write >= 0; write--)
+      for (int edge_index = 1; edge_index <= 8; edge_index++) begin
+        bit lost;
+        access_after_release(1'(write), edge_index, lost);
+        if (lost) begin
+          missed[write] = {missed[write], $sformatf(" %0d", edge_index)};
+          count++;
+        end
+      end
+    reg_write(12'h000, 32'h0000_FF00);
+    $display("%0d of 16 transfers after a fabric reset ended OKAY without effect", count);
+    if (count != 0 && late_failure == "")
+      late_failure = $sformatf("%0d transfers after a fabric reset ended OKAY without effect (writes on edges%s, reads on edges%s after the rise)",
+                               count, missed[1] == "" ? " none" : missed[1], missed[0] == "" ? " none" : missed[0]);
   endtask
 
   task automatic replay_pattern(int slice, bit stall, int lines);
