@@ -238,7 +238,9 @@ Resets
        it again beside their pin
    * - ``rst_f_n``
      - ``clk_f``
-     - ``u_rst_sync_f`` (two asynchronous-reset flops and two plain flops)
+     - ``u_rst_sync_f`` (two asynchronous-reset flops and two plain flops). The AHB slave
+       also reads the second asynchronous flop, so that it can hold an address phase that
+       arrives before the fabric side leaves reset
 
 Both resets are active low. They are asserted asynchronously at the pin and reach the
 logic, which resets synchronously, on clock edges. A domain enters reset within four rising

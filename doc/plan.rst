@@ -204,8 +204,11 @@ edges of every reset are clocked and timed. In the queue domain the second plain
 flop is one register for the slices, so that every slice leaves reset in the same cycle,
 and one beside each unit of the top (front end, configuration, each repeater, each drain
 buffer with its notification registers). With one register for the whole top, its reset
-tree took 760 ps of the 909 ps period at placement. In test mode the synchronizer passes
-the reset pin through.
+tree took 760 ps of the 909 ps period at placement. In the fabric domain the AHB slave
+also reads the second asynchronous flop, which releases two edges ahead of the logic, and
+holds an address phase that arrives in that window with ``ahb_hreadyout`` low until the
+logic is out of reset and can perform it. In test mode the synchronizer passes the reset
+pin through.
 
 Registers use synchronous reset, because the kit's scan flops have none. Scan chains
 stay within one clock domain: one for each slice, one for the top's ``clk_q`` registers
