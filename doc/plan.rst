@@ -86,23 +86,35 @@ Allocation
   allocated whole or not at all.
 
 Banks and replay
-  Slot ``s`` of queue ``q`` lives in bank ``s mod 4`` at address ``{q, s[4:2]}``. Each bank
-  takes one access a cycle. The oldest replay entry goes first, then the drain read,
-  then the new elements in lane order. A replay head that is not next in its queue
-  requests no bank. Age is the order in which lines entered S2, the lower lane first
-  within a line. A new element that loses its bank, or that must wait for an older
-  element of its queue, goes into its lane's replay FIFO of ``REPLAY_DEPTH`` entries.
-  Only the head of each FIFO competes, and heads are ordered by a short line sequence
-  number.
+  Slot ``s`` of queue ``q`` lives in bank ``s mod 4`` at address ``{q, s[4:2]}``. Each
+  bank takes one access a cycle. The oldest replay entry goes first, then a replay head
+  that waits on another lane's head (see Order), then the drain read, then the new
+  elements in lane order. Any other replay head that is not next in its queue requests
+  no bank. Age is the order in which lines entered S2, the lower lane first within a
+  line. A new element that loses its bank, or that must wait for an older element of its
+  queue, goes into its lane's replay FIFO of ``REPLAY_DEPTH`` entries. Only the head of
+  each FIFO competes, and heads are ordered by a short line sequence number.
 
 Order
   A slot is written only when every earlier slot of its queue has been written or is
-  written in the same cycle. A replay head writes only when its slot equals the queue's
-  written pointer. A new element writes only when the first slot of its queue in the
-  line equals the written pointer and every earlier lane of the line with the same
-  queue also writes in that cycle. The oldest pending element is always a FIFO head
-  whose predecessor is written, and it has the highest priority on its bank, so at
-  least one replay entry is written in every cycle in which replay is not empty.
+  written in the same cycle. A replay head is ready when its slot equals the queue's
+  written pointer. A head whose slot follows the ready head of another lane waits on
+  that head. It keeps its bank from the drain read and the new elements, and it is
+  written in the same cycle as that head when the ready head is alone among the ready
+  heads on its bank and neither bank is taken by a ready head or a held read. Each
+  replay entry records the lane and place of the entry before it in its queue when it is
+  pushed behind another lane's head or tail or behind a loser of its own line, so that a
+  waiting head is known without a slot compare. Where none of these holds, the entry
+  waits until it is ready. A new element writes when the first slot of its queue in the
+  line equals the written pointer, or when the queue's only replay entry is a ready head
+  that is written in that cycle as above, and in both cases every earlier lane of the
+  line with the same queue must also write in that cycle. So a queue with entries in
+  replay is written up to two replay slots and the following new slots in one cycle, as
+  the banks allow. Waiting heads that are written never meet on a bank, because the
+  heads that they follow are alone on theirs, and they never take a bank from a ready
+  head. The oldest pending element is always a ready FIFO head, and it has the highest
+  priority on its bank, so at least one replay entry is written in every cycle in which
+  replay is not empty.
 
 Replay room
   The head line is allocated only when, on every lane that it uses, the entries in use,
@@ -878,12 +890,18 @@ the bank contents. It runs with 2 lanes, 2 or 4 banks, 2 or 3 queues of 4 slots 
 queue's written pointer, no write over an unread slot, reads in slot order with the data
 written, no replay overflow, and that the oldest replayed element writes in every cycle.
 Leaving out the S2 term of the room rule overflows replay at both depths (review finding
-R1). Under the plan's first priority a drain read lost its bank to replay writes
-several cycles in a row, which led to the hold-over rule above; the model passes with
-it.
+R1), with 3 queues, since a loser that waits only for the head before it is written with
+it. The waiting heads and new elements that follow a ready head are in the model, and a
+run with the slice's own rules (held-over read, heads counted as freed only when alone
+on their bank) passes. Under the plan's first priority a drain read lost its bank to
+replay writes several cycles in a row, which led to the hold-over rule above; the model
+passes with it.
 
 Some cases are left out of the models. The cases of 4 lanes, 32 slots and depths 3 and 4
-rest on the argument above, not on a run. The 3-queue run at depth 2 checks progress by the
+rest on the argument above, not on a run. With 2 lanes and depths up to 2 the entry before
+a replay entry in the other lane is always at its head or its tail, so the recorded lane
+and place find every waiting head there, and the model takes the slot relation itself
+in place of the records. The 3-queue run at depth 2 checks progress by the
 oldest-writes assertion rather than full liveness. The SRAM's one-edge delay,
 notifications, the top drain buffer and its credit loop, validation and resets are outside
 both models. Each counterexample is a run of the testbench (``hold_stall`` and
@@ -917,10 +935,37 @@ synthesis and first placement).
      - drain buffers (9,952 flops for 8 x 9 entries of 136 bits with their input
        registers), front end (3,412), repeaters (1,064), configuration (927)
 
-``REPLAY_DEPTH`` is the slice's area parameter. Depth 1 gives 27,679 cells but holds
-only 0.991 lines per cycle on spread traffic against the required 1.0, so the design
-uses depth 2. The slice is therefore planned at 30,000 cells and the top's own logic at
-45,000, and sign-off allows 48,000 and 90,000. The top's growth over the first plan comes
-from the credit-based drain that the first review required (finding R3), because each
-drain port needs eight buffered elements to cover its credit loop at one element per
-cycle.
+``REPLAY_DEPTH`` is the slice's area parameter. A drain read that has lost its bank
+takes it in the next cycle ahead of a replay head, and the element that then loses
+joins the entry already waiting on that lane. On spread traffic a lane therefore holds
+two entries for a run of lines, and the room rule, which cannot count on a head being
+written in the next cycle, needs two entries more than that to take a line every
+cycle. The worst line rates measured on spread traffic after the first 100 lines, with
+every ``dr_ready`` high, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REPLAY_DEPTH``
+     - Lane ``i`` to queue ``64i + [0, 1, 3, 2][n mod 4]`` of line ``n``
+     - One lane a line to one queue, other lanes to three other slices
+   * - 1
+     - 0.500
+     - 0.688
+   * - 2
+     - 0.769
+     - 0.903
+   * - 3
+     - 1.000
+     - 0.996
+   * - 4
+     - 1.000
+     - 1.000
+
+Only depth 4 meets one line per cycle, so the design uses it. At depth 4 the slice
+synthesizes to 35,828 cells and 5,421 um2 of standard cells, against 29,796 cells and
+4,541 um2 at depth 2, since each replay entry holds about 145 bits. The top's own logic
+is planned at 45,000 cells, and sign-off allows 48,000 and 90,000. The top's growth over
+the first plan comes from the credit-based drain that the first review required (finding
+R3), because each drain port needs eight buffered elements to cover its credit loop at
+one element per cycle.

@@ -53,15 +53,17 @@ pipeline_freed_alone.src := enq_pipeline.m
 pipeline_freed_alone.set := QUEUES=2 BANKS=4 REPLAY_DEPTH=2 ROOM_FREED_ALONE=1
 pipeline_freed_alone.expect := pass
 
-# four banks, so that the traces replay unchanged on the slice
+# Three queues, since a loser that waits only for the head before it in its queue
+# is written with it. Depth 1 fails on four banks, so that its trace replays
+# unchanged on the slice, and depth 2 needs two banks to fail within the time.
 pipeline_no_s2_term_1r.src := enq_pipeline.m
-pipeline_no_s2_term_1r.set := QUEUES=2 BANKS=4 REPLAY_DEPTH=1 ROOM_S2_TERM=0
+pipeline_no_s2_term_1r.set := QUEUES=3 BANKS=4 REPLAY_DEPTH=1 ROOM_S2_TERM=0
 pipeline_no_s2_term_1r.cut := liveness
 pipeline_no_s2_term_1r.expect := replay overflow
 pipeline_no_s2_term_1r.threads := 1
 
 pipeline_no_s2_term_2r.src := enq_pipeline.m
-pipeline_no_s2_term_2r.set := QUEUES=3 BANKS=4 REPLAY_DEPTH=2 ROOM_S2_TERM=0
+pipeline_no_s2_term_2r.set := QUEUES=3 BANKS=2 REPLAY_DEPTH=2 ROOM_S2_TERM=0
 pipeline_no_s2_term_2r.cut := liveness
 pipeline_no_s2_term_2r.expect := replay overflow
 pipeline_no_s2_term_2r.threads := 1
@@ -77,11 +79,16 @@ pipeline_drain_holdover.src := enq_pipeline.m
 pipeline_drain_holdover.set := QUEUES=2 REPLAY_DEPTH=2 DRAIN_HOLDOVER=1 DRAIN_LOSS_CHECK=1
 pipeline_drain_holdover.expect := pass
 
+# the slice's own rule set: held-over drain read, room counting heads alone on their bank
+pipeline_slice_rules.src := enq_pipeline.m
+pipeline_slice_rules.set := QUEUES=2 BANKS=4 REPLAY_DEPTH=2 DRAIN_HOLDOVER=1 ROOM_FREED_ALONE=1 DRAIN_LOSS_CHECK=1
+pipeline_slice_rules.expect := pass
+
 RUNS := message message_two_repeaters message_hold_3 message_gated_valids \
   pipeline_2q_1r pipeline_2q_2r pipeline_3q_1r pipeline_3q_2r pipeline_2q_2r_4b \
   pipeline_freed_alone \
   pipeline_no_s2_term_1r pipeline_no_s2_term_2r \
-  pipeline_drain_losses pipeline_drain_holdover
+  pipeline_drain_losses pipeline_drain_holdover pipeline_slice_rules
 
 .PHONY: model clean
 .NOTPARALLEL:

@@ -151,7 +151,85 @@ begin
   return false;
 end;
 
+-- a ready head alone on its bank and not held back by a held read
+function head_sure(i: lane_t): boolean;
+begin
+  if !head_ready(i) | bank_shared(i) then
+    return false;
+  end;
+  if read_held() then
+    if bank_of(read.ptr) = bank_of(replay[i].entry[0].e.ptr) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- a head that is not ready and whose slot follows the ready head of the other
+-- lane keeps its bank from the drain read and the new elements
+function head_waits(i: lane_t): boolean;
+  var e: element_t;
+begin
+  if replay[i].count = 0 then
+    return false;
+  end;
+  if head_ready(i) then
+    return false;
+  end;
+  e := replay[i].entry[0].e;
+  for j: lane_t do
+    if j != i & head_ready(j) then
+      if replay[j].entry[0].e.q = e.q & step(replay[j].entry[0].e.ptr, 1) = e.ptr then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- it is written with that head when the head is sure to be written and its own
+-- bank is free of ready heads and of a held read
+function head_chained(i: lane_t): boolean;
+  var b: bank_t;
+begin
+  if !head_waits(i) then
+    return false;
+  end;
+  b := bank_of(replay[i].entry[0].e.ptr);
+  if bank_has_replay(b) then
+    return false;
+  end;
+  if read_held() then
+    if bank_of(read.ptr) = b then
+      return false;
+    end;
+  end;
+  for j: lane_t do
+    if j != i & head_sure(j) then
+      if replay[j].entry[0].e.q = replay[i].entry[0].e.q
+          & step(replay[j].entry[0].e.ptr, 1) = replay[i].entry[0].e.ptr then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- a new element may follow a sure head of its queue in this cycle
+function follows_sure_head(q: queue_t; p: ptr_t): boolean;
+begin
+  for j: lane_t do
+    if head_sure(j) then
+      if replay[j].entry[0].e.q = q & step(replay[j].entry[0].e.ptr, 1) = p then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function read_wins(): boolean;
+  var b: bank_t;
 begin
   if !read.valid then
     return false;
@@ -159,7 +237,16 @@ begin
   if read_held() then
     return true;
   end;
-  return !bank_has_replay(bank_of(read.ptr));
+  b := bank_of(read.ptr);
+  if bank_has_replay(b) then
+    return false;
+  end;
+  for i: lane_t do
+    if head_waits(i) & bank_of(replay[i].entry[0].e.ptr) = b then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- replay room rule of S1 for one lane of the line
@@ -171,7 +258,7 @@ begin
     used := used + 1;
   end;
   if ROOM_FREED_ALONE = 1 then
-    if head_ready(i) & !bank_shared(i) then
+    if head_sure(i) then
       used := used - 1;
     end;
   elsif replay_wins(i) then
@@ -352,6 +439,7 @@ rule "clk_q edge"
   & (!v0 | room(0)) & (!v1 | room(1))
 ==>
   var replay_win: array [lane_t] of boolean;
+  var chain_win: array [lane_t] of boolean;
   var new_win: array [lane_t] of boolean;
   var busy: array [bank_t] of boolean;
   var read_win: boolean;
@@ -388,11 +476,25 @@ begin
       busy[b] := true;
     end;
   end;
+  for i: lane_t do
+    chain_win[i] := head_chained(i);
+    if chain_win[i] then
+      b := bank_of(replay[i].entry[0].e.ptr);
+      assert !busy[b] "two accesses to one bank";
+      busy[b] := true;
+    end;
+  end;
   read_win := read_wins();
   if read_win then
     b := bank_of(read.ptr);
     assert !busy[b] "two accesses to one bank";
     busy[b] := true;
+  end;
+  -- a waiting head keeps its bank from the new elements even when not written
+  for i: lane_t do
+    if head_waits(i) then
+      busy[bank_of(replay[i].entry[0].e.ptr)] := true;
+    end;
   end;
 
   -- the oldest replayed element writes in every cycle but one taken by a held read
@@ -440,7 +542,7 @@ begin
         end;
       end;
       b := bank_of(e.ptr);
-      new_win[i] := ok & first = written[e.q] & !busy[b];
+      new_win[i] := ok & (first = written[e.q] | follows_sure_head(e.q, first)) & !busy[b];
       if new_win[i] then
         busy[b] := true;
       end;
@@ -486,6 +588,15 @@ begin
     end;
   end;
   for i: lane_t do
+    if chain_win[i] then
+      e := replay[i].entry[0].e;
+      assert e.ptr = written[e.q] "chained replay write out of slot order";
+      assert isundefined(bank[e.q][e.ptr % SLOTS]) "unread slot overwritten";
+      bank[e.q][e.ptr % SLOTS] := e.ptr;
+      written[e.q] := step(written[e.q], 1);
+    end;
+  end;
+  for i: lane_t do
     if new_win[i] then
       e := s2[i].e;
       assert e.ptr = written[e.q] "new write out of slot order";
@@ -524,7 +635,7 @@ begin
   -- replay entries leave from the head and enter at the tail
   for i: lane_t do
     n := replay[i].count;
-    if replay_win[i] then
+    if replay_win[i] | chain_win[i] then
       for k: 0..REPLAY_DEPTH-1 do
         if k > 0 & k < n then
           replay[i].entry[k-1] := replay[i].entry[k];

@@ -1,7 +1,7 @@
 module enq_alloc
   import enq_pkg::*;
 #(
-  parameter  int REPLAY_DEPTH = 2,
+  parameter  int REPLAY_DEPTH = 4,
   parameter  int SEQ_BITS     = 5,
   localparam int QUEUE_BITS   = $clog2(SLICE_QUEUES),
   localparam int POINTER_BITS = $clog2(QUEUE_SLOTS) + 1,

@@ -1,11 +1,13 @@
 module enq_replay
   import enq_pkg::*;
 #(
-  parameter  int DEPTH        = 2,
+  parameter  int DEPTH        = 4,
   parameter  int SEQ_BITS     = 5,
   localparam int QUEUE_BITS   = $clog2(SLICE_QUEUES),
   localparam int POINTER_BITS = $clog2(QUEUE_SLOTS) + 1,
-  localparam int COUNT_BITS   = $clog2(DEPTH + 1)
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1),
+  localparam int LANE_BITS    = $clog2(LANES),
+  localparam int PLACE_BITS   = (DEPTH > 1) ? $clog2(DEPTH) : 1
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -16,7 +18,11 @@ module enq_replay
   input  logic [SEQ_BITS-1:0]                push_seq,
   input  logic [ELEM_BITS-1:0]               push_data,
   input  logic                               push_ready,
+  input  logic                               push_link,
+  input  logic [LANE_BITS-1:0]               push_link_lane,
+  input  logic [PLACE_BITS-1:0]              push_link_place,
   input  logic                               pop,
+  input  logic [LANES-1:0]                   lane_pop,
   input  logic [LANES-1:0]                   writer_valid,
   input  logic [LANES-1:0][QUEUE_BITS-1:0]   writer_queue,
   input  logic [LANES-1:0][POINTER_BITS-1:0] writer_next,
@@ -26,6 +32,10 @@ module enq_replay
   output logic [POINTER_BITS-1:0]            head_slot,
   output logic [SEQ_BITS-1:0]                head_seq,
   output logic [ELEM_BITS-1:0]               head_data,
+  output logic                               head_link,
+  output logic [LANE_BITS-1:0]               head_link_lane,
+  output logic [QUEUE_BITS-1:0]              tail_queue,
+  output logic [POINTER_BITS-1:0]            tail_slot,
   output logic [COUNT_BITS-1:0]              count,
   output logic [DEPTH-1:0]                   held_valid,
   output logic [DEPTH-1:0][QUEUE_BITS-1:0]   held_queue
@@ -42,6 +52,16 @@ module enq_replay
   logic [DEPTH-1:0] push_here;
   logic [DEPTH-1:0] valid_next;
   logic [DEPTH-1:0] ready_next;
+
+  // Where known, each entry keeps the lane and place of the element before it in
+  // its queue, so that a head can follow another lane's head without comparing
+  // slots. The place counts down with that lane's pops.
+  logic [DEPTH-1:0]                 link;
+  logic [DEPTH-1:0][LANE_BITS-1:0]  link_lane;
+  logic [DEPTH-1:0][PLACE_BITS-1:0] link_place;
+  logic [DEPTH-1:0]                 link_next;
+  logic [DEPTH-1:0][LANE_BITS-1:0]  link_lane_next;
+  logic [DEPTH-1:0][PLACE_BITS-1:0] link_place_next;
 
   logic [QUEUE_BITS-1:0]   entry_queue [DEPTH];
   logic [POINTER_BITS-1:0] entry_slot  [DEPTH];
@@ -78,6 +98,38 @@ module enq_replay
         ready_next[e] = push_ready;
       else
         ready_next[e] = valid_next[e] & (ready[e] | follows[e]);
+    end
+  end
+
+  // links move down with their entries
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic                  source;
+      logic [LANE_BITS-1:0]  source_lane;
+      logic [PLACE_BITS-1:0] source_place;
+      if (e < DEPTH - 1) begin
+        source       = link[e + 1];
+        source_lane  = link_lane[e + 1];
+        source_place = link_place[e + 1];
+      end else begin
+        source       = 1'b0;
+        source_lane  = '0;
+        source_place = '0;
+      end
+      if (!shift[e]) begin
+        source       = link[e];
+        source_lane  = link_lane[e];
+        source_place = link_place[e];
+      end
+      if (push_here[e]) begin
+        link_next[e]       = push_link;
+        link_lane_next[e]  = push_link_lane;
+        link_place_next[e] = push_link_place;
+      end else begin
+        link_next[e]       = valid_next[e] & source & ~(lane_pop[source_lane] && (source_place == '0));
+        link_lane_next[e]  = source_lane;
+        link_place_next[e] = source_place - PLACE_BITS'(lane_pop[source_lane]);
+      end
     end
   end
 
@@ -133,7 +185,21 @@ module enq_replay
   assign head_slot  = entry_slot[0];
   assign head_seq   = entry_seq[0];
   assign head_data  = entry_data[0];
+  assign head_link  = link[0] & (link_place[0] == '0);
   assign held_valid = valid;
+
+  assign head_link_lane = link_lane[0];
+
+  // the youngest entry
+  always_comb begin
+    tail_queue = '0;
+    tail_slot  = '0;
+    for (int e = 0; e < DEPTH; e++)
+      if (valid[e] && !valid_above[e + 1]) begin
+        tail_queue = entry_queue[e];
+        tail_slot  = entry_slot[e];
+      end
+  end
 
   always_comb begin
     count = '0;
@@ -147,10 +213,17 @@ module enq_replay
     if (!rst_n) begin
       valid <= '0;
       ready <= '0;
+      link  <= '0;
     end else begin
       valid <= valid_next;
       ready <= ready_next;
+      link  <= link_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    link_lane  <= link_lane_next;
+    link_place <= link_place_next;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 module enq_slice
   import enq_pkg::*;
 #(
-  parameter int REPLAY_DEPTH = 2
+  parameter int REPLAY_DEPTH = 4
 ) (
   input  logic                           clk_q,
   input  logic                           rst_q_n,
