@@ -2204,6 +2204,9 @@ module enq_tb;
       fail("wr_ready did not recover");
     $display("wr_ready low for %0d of the offered cycles (%0d after the first 150 lines)", ready_low_cycles, ready_low_cycles - low_before);
 
+    // the blocked slice's queues hold up to 1,024 elements, which its port drains one a cycle
+    wait_quiet(1200);
+
     // every other slice blocked in turn, its input queue filled with lines of every lane pattern
     for (int slice = 0; slice < SLICES; slice++)
       if (slice != 6) begin
