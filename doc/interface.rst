@@ -334,7 +334,11 @@ Requests that meet
    * - Case
      - Outcome
    * - two or more lanes of one line to one queue
-     - consecutive slots in lane order, all in the same cycle, with no stall
+     - consecutive slots in lane order, with no stall. Lines with two, three or four lanes
+       to one queue are accepted at one line per cycle, measured after the first 100 lines,
+       also while that slice's drain port reads the queue. An element whose bank the drain
+       read takes is written in a later cycle, still in slot order, and lanes beyond the
+       queue's 32 slots are dropped as overflow.
    * - back-to-back lines to one queue
      - slots in acceptance order, with no stall
    * - a write and a drain read on one bank in one cycle

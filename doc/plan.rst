@@ -24,7 +24,7 @@ Levels
    * - ``enq_slice`` (8 copies, hardened)
      - input registers, input queue, allocation (``enq_alloc``), bank arbitration and
        replay (``enq_bank_arb``), drain arbiter, four ``enq_sram_256x128`` banks
-     - 30,000 each (see Sizes)
+     - 36,000 each (see Sizes)
 
 Pipeline
 --------
@@ -298,7 +298,10 @@ scan flops add 553 um2 over plain flops, taps about 90 um2, and the four
 ``fakeram_256x128`` 5,618 um2, which is 10,801 um2 and a core of 20,002 um2 at 54%. The
 two SRAMs of a column stand 168.24 um tall and the drain logic and east pins need rows
 above them, so the outline is 224.10 um tall and takes its width from the area: the core
-is 90.126 um wide and the outline 91.206 x 224.10 um. The core starts 2.16 um above the
+is 90.126 um wide and the outline 91.206 x 224.10 um. The outline is frozen at that size.
+At ``REPLAY_DEPTH`` 4 (see Sizes) the standard cells take 5,421 um2 at synthesis, and the
+core is 60.1% used after global placement and 60.9% after the placement repair, over the
+54% of the requirements. The core starts 2.16 um above the
 die edge, so that the lower SRAMs, flush with it, have their M4 pins on the routing
 tracks; with the core at 1.08 um the detailed router found no access to 45 SRAM pins
 (DRT-0255).

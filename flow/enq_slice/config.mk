@@ -25,7 +25,7 @@ export MIN_BUF_CELL_AND_PORTS = $(PLATFORM_MIN_BUFFER_LVT) A Y
 export HOLD_BUF_CELL          = $(PLATFORM_MIN_BUFFER_LVT)
 export ABC_DRIVER_CELL        = $(PLATFORM_MIN_BUFFER_LVT)
 
-# floorplan: outline 91.206 x 224.1 um, core from 54% utilization at synthesis (REPLAY_DEPTH 2);
+# floorplan: outline 91.206 x 224.1 um, core sized at 54% utilization at synthesis with REPLAY_DEPTH 2;
 # the core starts four rows up, where the SRAMs flush with it have their pins on M4 tracks
 export DIE_AREA            = 0 0 91.206 224.100
 export CORE_AREA           = 0.540 2.160 90.666 223.020
