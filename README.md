@@ -10,95 +10,26 @@ hardened slice `enq_slice`, each owning 32 queues and four `fakeram_256x128` ban
 
 ![Routed slice](runs/pictures/enq_slice_routed.png)
 
-The design is **not signed off** as a whole; the slice is. The slice has been taken to GDS
-three times. Its third pass moved the clock pin to the north edge, took a 30 ps minimum input
-delay from the top and routed with no violation (runs/slice_third_pass.rst). Its repair stage
-on the routed database runs in two rounds: the first gives each clock buffer a rail segment of
-its own, which brought the static drop under 0.5%, and the second repairs setup and hold on
-the first round's route and extraction. Its recorded `signoff run` ends **SIGNOFF PASS**:
-setup +5.3 ps at SS, hold +4.3 ps at FF, static drop 0.478%
-(runs/slice_rail_spread.rst, runs/signoff.csv). The top's latest full sign-off run (third pass, one
-detailed-routing round, 18,634 violations) ended SIGNOFF FAIL (runs/top_signoff.rst). The
-fourth and fifth top passes capped the strips' density and held every drain buffer in a planned
-block of rows (runs/top_fourth_pass.rst, runs/top_fifth_pass.rst). The sixth pass found why the
-top's global placement stalled: its overflow counts held cells at full area against the target
-density, and the held registers alone stood over it at the bins used; on 4.8 um bins it reaches
-its target and the top places with setup at -100.5 ps on ideal clocks; with 4.0 um drain
-columns its global route after the tree leaves 225 units of CUGR overflow, against 11,548 on
-the earlier placement, but reads -2.8 ns of setup before its repair (runs/top_sixth_pass.rst).
-The ninth top run, on the signed-off slice's hand-off views, places at -84.4 ps and builds its
-tree at -182.5 ps; its repair after global routing is now the project's own step, around two
-faults of the resizer on CUGR's routes, and takes setup to -462.4 ps, but its reroutes leave
-the route overflowing by 69,513 gcell units, most in the channel beside N0, where the north
-bus runs around N0 instead of over it on M7 (runs/top_grt_repair.rst). The tenth run gives M7
-its full capacity, since CUGR prices a layer with few tracks in a gcell as congested long before
-it is full, and routes the repaired netlist again from scratch: the route then keeps to
-capacity (409 units of wire overflow, 397 of them on edges into the slices' pin gcells), but its
-setup reads -981.0 ps, since the full route gives some repaired nets detours. The eleventh
-run holds each bus repeater where it splits its arm into equal hops and regroups the hold
-junction's OR by row: it places at +0.5 ps and builds its tree at -98.8 ps, with the latest
-register at 856.1 ps; its global route was stopped twice, since the repair slowed to about
-45 s a move. The cause was read under a debugger: each parasitic update of the repair ran the
-router's rip-up rounds and a legalization of the whole block, since its incremental routes
-left overflow; they now allow it, as the full reroute replaces them. The twelfth run raises the
-north trunk in the notch strip's rows beside the root (it had risen between N0 and N1, by way
-of the seam's west end): its tree has the latest register at 785.9 ps and setup -100.4 ps, hold
-+2.1 ps at SS and -48.3 ps at FF (runs/top_grt_reroute.rst). Its finished global route
-hands on -1,039.7 ps at SS after the full reroute, whose worst nets loop up to ten times
-their span out of the south strip below the south row, and 431 units of wire overflow in the
-guide map, 408 of them on M5 into the slices' pin gcells. The thirteenth run loads SLVT for
-the clock tree alone, repeats the spines at their pitch instead of under every column and
-reads the delay stage from a chain: its tree has the latest group at 709.6 ps and no hold
-miss at either corner (setup -74.3 ps). The fourteenth run adds rows in the channel above the
-clock pin for the rise's repeaters: latest group 673.1 ps, setup -69.4 ps, hold +11.2 ps at SS
-and +5.6 ps at FF (runs/top_clock_insertion.rst). Its global route hands on -206.0 ps at SS on
-the full reroute (+57.8 ps at FF), hold -11.4 ps at SS and -17.0 ps at FF, with 882 hold
-buffers from the stage's repair against 1,563 and 422 units of wire overflow in the guide map,
-410 of them into the slices' pin gcells (runs/top_grt_reroute.rst). The fifteenth run, on a
-rebuilt machine and on slice views written from the slice's global route, moves the slices
-0.288 um against the routing grid, so that the router counts every M5 track into a bus pin's
-gcell, and balances the tree on a global route of itself. Its global route overflows by 16
-units (CUGR, first route and full reroute) and 39 in the guide map, and the clock reaches the
-top's registers at 585.8 to 643.0 ps and the slices' at 628.0 to 654.3 ps on the route, a
-spread of 68.5 ps. Setup on the full reroute is -1,641.3 ps at SS, on nets that loop around
-about 1,200 hold buffers packed below the south row's pins; the repair's own routes read
--117.5 ps but overflow by 10,993 units. The tree stage's hold repair had read the
-placement estimate, on which the slices' input pins have 94.1 ps less hold slack than on the
-route. The sixteenth run repairs setup alone in the tree stage and hold after global routing
-(4,989 s): its full reroute overflows by 5 units (13 in the guide map) and hands on -362.0 ps
-at SS, hold +12.8 ps at SS and -28.4 ps at FF, on north-bus nets routed around N0 on M2 and
-M3. Rebuilt from synthesis on the signed-off slice's hand-off views (slice insertion 264.3 ps
-against 253.1 ps), the seventeenth run's tree reads 576.0 to 628.9 ps on its own route, latest
-group 601.1 ps (runs/top_fifteenth_run.rst); its full reroute hands on -506.2 ps at SS. The
-eighteenth run holds the north repeater's registers in distinct columns over N0, which did not
-measurably move the north bus onto M7, and hands on -169.9 ps. The nineteenth run repairs hold
-in the tree stage with the tree's delays from its own global route annotated over the placement
-estimate: the hold repair after global routing drops from 1,342 s to 123 s and the stage from
-2,228 s to 1,140 s, with hold +9.4 ps at SS and -7.3 ps at FF on the handed-on route, but the
-full reroute hands on -548.1 ps at SS. Which nets that reroute detours changes from route to
-route, and the repair's own routes read -132.7 to -217.2 ps in all three runs; repairing the
-reroute once more and rerouting it again made it worse (-854.6 ps), and scaling M7's capacity
-for the router overflowed M7. The twentieth run ends port 4's drain block at the east strip's
-west side, which took E2's drain off the failing paths; it hands on -475.2 ps at SS, on the
-north bus, a scan input and port 7's clock gates, hold -2.2 ps at SS and -1.3 ps at FF. The
-twenty-first run scales M7's capacity by 1.25 for the router's pricing, so that nets crossing
-the slices take M7 at moderate use: its full reroute hands on -95.3 ps at SS (67 endpoints,
-port 7's clock gate enables first), +143.4 ps at FF, hold +7.1 ps at SS and -1.7 ps at FF, with
-8 units of CUGR overflow and 25 in the guide map, 22 of them on M7 beside N2. The
-twenty-second run holds port 7's control registers at the foot of the notch-west strip, beside
-its pins, which took port 7's clock gates off the failing paths: -75.1 ps at SS, +180.3 ps at
-FF, hold +1.7 ps at SS and -7.3 ps at FF; but its route overfills M7's real tracks by 457 units
-in the guide map, most over the south row, under the router's scaled M7 capacity
-(runs/top_seventeenth_run.rst).
+The design is **not signed off**. The slice's last layout (third pass, repaired on its
+routed database in two rounds) ended **SIGNOFF PASS** (runs/slice_rail_spread.rst), but it
+was built from the slice RTL before the repair of its replay path (`REPLAY_DEPTH` 2), so
+it is not the delivered slice. SLICE_STATE The top has been detailed-routed once, in its third
+pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). Its global route is not yet
+fit for detailed routing: the twenty-second top run, on the signed-off slice's views, hands
+on -75.1 ps at SS after the full reroute, with 468 units of overflow in the guide map, most
+of it on M7 over the south row (runs/top_seventeenth_run.rst). runs/index.rst lists every
+run with its record.
+
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
 that produced it.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 4c213f8, its last change. From then on an RTL change needs a reason from a
+The RTL is frozen as of commit 4c213f8. From then on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The outline is fixed with it:
-the slice is 91.206 x 224.1 um, its core sized at 54% utilization from synthesis, and the
+the slice is 91.206 x 224.1 um, its core sized at 54% utilization from synthesis at
+`REPLAY_DEPTH` 2, and the
 top's L is 609.12 um on a side less the 304.56 um notch, derived in the plan from the
 slice, the strips and the channels.
 
@@ -106,22 +37,23 @@ slice, the strips and the channels.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | met: recorded sign-off of the repair stage's second round, setup +5.3 ps at SS, +48.5 ps at TT, +69.9 ps at FF; hold +4.3 ps at FF, +11.1 ps at TT, +21.8 ps at SS; electrical passes (flow report on OpenRCX: +4.6 ps setup, +4.3 ps hold at FF). Its first round alone missed hold by 16.8 ps at FF on 108 scan paths | runs/slice_rail_spread.rst, runs/signoff.csv |
-| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | third pass, on the routed slice's views: placed -158.9 ps, tree -185.4 ps, global route -2,759.1 ps; routed after one detailed round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF ; eighth run (4.8 um bins): placed -100.5 ps, tree -189.7 ps, global route -2,844.7 ps without its repair; ninth run, on the signed-off slice's views: placed -84.4 ps, tree -182.5 ps, global route after the project's repair -462.4 ps at SS, hold -14.6 ps at SS; tenth run, same tree: -311.8 ps on the repair's incremental routes, -981.0 ps at SS on the full reroute that the stage hands on; eleventh run (repeaters held mid-arm, hold OR by row): placed +0.5 ps, tree -98.8 ps, hold -18.2 ps at SS and -64.2 ps at FF; twelfth run (north trunk rising in the notch strip): tree -100.4 ps, hold +2.1 ps at SS and -48.3 ps at FF, global route -1,039.7 ps at SS on the full reroute, hold -14.8 ps at SS and -11.2 ps at FF; thirteenth run (SLVT clock tree): tree -74.3 ps, hold +15.1 ps at SS and +6.0 ps at FF; fourteenth run (rows for the trunk's rise): tree -69.4 ps, hold +11.2 ps at SS and +5.6 ps at FF, global route -206.0 ps at SS and +57.8 ps at FF on the full reroute, hold -11.4 ps at SS and -17.0 ps at FF; fifteenth to twenty-second runs, on the full reroute: -1,641.3, -362.0, -506.2, -169.9, -548.1, -475.2, -95.3 and -75.1 ps at SS (twenty-second run, hold repaired in the tree stage on the route's clock and M7 scaled for the router: +180.3 ps at FF, hold +1.7 ps at SS and -7.3 ps at FF) | runs/top_seam.rst, runs/top_route.rst, runs/top_sixth_pass.rst, runs/top_grt_repair.rst, runs/top_grt_reroute.rst, runs/top_fifteenth_run.rst, runs/top_seventeenth_run.rst |
-| throughput, lines to different slices | 1 line per cycle | 1.000 | bench run `spread` |
+| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | met at `REPLAY_DEPTH` 2 only: recorded sign-off of the repair stage's second round, setup +5.3 ps at SS, +48.5 ps at TT, +69.9 ps at FF; hold +4.3 ps at FF, +11.1 ps at TT, +21.8 ps at SS; electrical passes (flow report on OpenRCX: +4.6 ps setup, +4.3 ps hold at FF). Its first round alone missed hold by 16.8 ps at FF on 108 scan paths | runs/slice_rail_spread.rst, runs/signoff.csv |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | not met. Third pass, routed after one detailed-routing round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF. Twenty-second run (global route, on the signed-off slice's views): -75.1 ps at SS and +180.3 ps at FF on the full reroute, hold +1.7 ps at SS and -7.3 ps at FF. Every run's figures are in the run table | runs/index.rst, runs/top_signoff.rst, runs/top_seventeenth_run.rst |
+| throughput, lines to different slices | 1 line per cycle | 1.000 on random spread traffic; 1.000 on the fixed pattern of lane i to queue 64i + [0, 1, 3, 2][n mod 4] (0.769 at `REPLAY_DEPTH` 2) | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
+| lines with several lanes to one queue | no stall | 1.000 lines per cycle with one, two, three and four lanes to one queue while its drain port reads (0.500, 0.333 and 0.250 before the repair of the replay path) | bench run `same_queue` |
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 (the two left equivalent by a written argument); 100% and 100% at both levels | runs/mutants.rst, CI |
 | scan shift through every chain | every bit of every chain | slice netlist after the repair stage's second round (the signed-off route): one chain of 7,579 flops, PASS; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
-| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Twenty-second run, on its global route at SS: the top's registers 580.5 to 648.5 ps, the slices' registers 614.5 to 627.6 ps (spread 68.0 ps, within 100 on this estimate; insertion 648.5 ps). Twenty-first run, on its global route at SS: the top's registers 580.3 to 649.1 ps, the slices' registers 626.2 to 650.3 ps (spread 70.0 ps, within 100 on this estimate; insertion 650.3 ps). Twentieth run, on its global route at SS: the top's registers 608.9 to 651.7 ps, the slices' registers 626.2 to 651.9 ps (spread 43.0 ps, within 100 on this estimate; insertion 651.9 ps). Nineteenth run, on its global route at SS: the top's registers 575.4 to 639.0 ps, the slices' registers 623.1 to 649.0 ps (spread 73.6 ps, within 100 on this estimate; insertion 649.0 ps); eighteenth run 572.6 to 639.7 and 623.1 to 649.5 ps (76.9 ps). Sixteenth run, on its global route at SS: the top's registers 589.9 to 647.0 ps, the slices' registers 626.2 to 654.3 ps (spread 64.4 ps, insertion 654.3 ps); fifteenth run 585.8 to 643.0 and 628.0 to 654.3 ps. Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS. The slice's routed tree now takes 258.1 ps at SS (third pass); the fourth pass's trunk reaches the slice pins at 355 to 383 ps on placement parasitics, about 610 to 640 ps to the slices' registers; thirteenth run's tree, placement parasitics at SS: registers and slices 662.3 to 734.7 ps; fourteenth run's 637.8 to 695.8 ps, and on its global route the top's registers 507.5 to 696.6 ps and the slices' 609.4 to 634.1 ps (spread 189.1 ps). On the twelfth run's global route the top's registers read 633.6 to 815.0 ps and the slices' 680.2 to 698.9 ps, against 701.8 to 792.9 and 760.6 to 768.5 ps on the placement estimate of the same tree | runs/top_seventeenth_run.rst, runs/top_clock_insertion.rst, runs/top_grt_reroute.rst, runs/flat_timing.rst, runs/slice_third_pass.rst, runs/top_fourth_pass.rst |
-| slice utilization | 54% | core sized at 54%; 60% after global route with repair and hold buffers | runs/slice_route.rst |
+| skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Twenty-second run, on its global route at SS: the top's registers 580.5 to 648.5 ps, the slices' registers 614.5 to 627.6 ps (spread 68.0 ps, within 100 on this estimate; insertion 648.5 ps). Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS | runs/top_seventeenth_run.rst, runs/flat_timing.rst |
+| slice utilization | 54% | not met at `REPLAY_DEPTH` 4: 60.1% after global placement, 60.9% after the placement repair (core sized at 54% for depth 2) | `make -f flow/slice.mk slice-check-floorplan`, doc/plan.rst |
 | SLVT share | at most 35% of instances | slice 18.8% (third pass, routed), top 0% (third pass, routed), 3.4% after the tree of the thirteenth run (its SLVT clock buffers), 14.3% over the chip (second-pass slice) | `make checks-slvt`, runs/slice_third_pass.rst |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
 | cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's second round: PASS (0 off the list, 0 clock-net misses); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
 | top global route | no overflow | not met: twenty-second run, after the repair and the full reroute, 3 units of CUGR overflow and 468 on 435 edges in the guide map (457 on M7, most over the south row, under the router's scaled M7 capacity), with setup -75.1 ps at SS on that route; twenty-first run, after the repair and the full reroute, 8 units of CUGR overflow and 25 on 30 edges in the guide map (22 on M7 over the notch-west strip beside N2), with setup -95.3 ps at SS on that route; twentieth run, after the repair and the full reroute, 8 units of CUGR overflow and 13 on 23 edges in the guide map, with setup -475.2 ps at SS on that route; nineteenth run, after the repair and the full reroute, 8 units of CUGR overflow and 15 on 46 edges in the guide map, with setup -548.1 ps at SS on that route (eighteenth run 6 units, 8 on 23 edges); sixteenth run, after the repair and the full reroute, 5 units of CUGR overflow and 13 on 29 edges in the guide map (12 on M2, 1 into a slice pin gcell on M4), with setup -362.0 ps at SS on that route; fifteenth run, 16 units of CUGR overflow and 39 on 96 edges in the guide map, with setup -1,641.3 ps at SS; fourteenth run, after the repair and the full reroute, 422 units of wire overflow on 595 edges in the guide map, 410 of them into the slices' pin gcells (409 on M5) and 12 on M2 elsewhere; twelfth run, after the repair and the full reroute, 431 units of wire overflow on 616 edges in the guide map, 408 of them on M5 into the slices' pin gcells; tenth run, after the repair and the full reroute, 409 units of wire overflow on 571 edges in the guide map, 397 of them on edges into a gcell that holds a slice pin and 12 elsewhere (ninth run, on the repair's incremental routes: 69,513 on 30,695 edges); the strip and channel budget passes (M7 over N0 48%, N0 to N1 channel 44%) | runs/top_seventeenth_run.rst, runs/top_grt_reroute.rst, runs/top_grt_repair.rst |
-| planned size | slice 30,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 29,796 at synthesis, 38,870 routed (third pass); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
+| planned size | slice 36,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 35,828 at synthesis (`REPLAY_DEPTH` 4; 29,796 at depth 2), 38,870 routed (third pass, depth 2); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.478% worst (3.35 mV) in the recorded sign-off of the repair stage's second round, with each clock buffer on a rail segment of its own (the third pass had VSS 0.558%); top not met: third pass, from its bumps, 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes; the own sum of both levels is not run, since the top has no drop to add | runs/slice_rail_spread.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
 | stage setup margins | cover 95% of the 1,000 worst endpoints | met on the signed-off slice (repair stage's second round, its SPEF): 110, 105 and 70 ps cover 98.3%, 100% and 100%; 99, 76 and 47 ps would cover 95% | `make -f flow/checks.mk checks-margins`, runs/slice_rail_spread.rst |
@@ -141,6 +73,26 @@ flow/top.mk top-bumps` writes to signoff/enq_top.bumps.toml from the top's grid.
 
 Known weaknesses found so far and not yet settled:
 
+- The AHB slave holds an address phase that arrives in the first clk_f edges after
+  `rst_f_n` rises, and tells that window from reset by the synchronizer's second
+  asynchronous flop. It relies on the master driving IDLE while `rst_f_n` is low, as
+  AHB-Lite requires: a master that does not gets `ahb_hreadyout` low for up to three edges
+  during reset and then OKAY with no effect. If the pin falls again two to four edges
+  after a transfer was held, `ahb_hreadyout` can go metastable for one cycle while the
+  master is in reset.
+- A replay head follows another lane's head in the same cycle only where its predecessor's
+  lane and place were recorded at push time (another lane's head or tail, or a loser of
+  its own line). With four lanes a predecessor in the middle of another lane's FIFO is not
+  recorded, and that head then waits until it is ready. This loses throughput in that case
+  only. The pipeline model has two lanes and depths up to 2, where the records are always
+  exact, so the recorded lane and place are checked only by the testbench at four lanes
+  and depth 4.
+- While a queue fills and its drain port reads, the testbench accepts either outcome for an
+  element that arrives with 32 or more undelivered: it checks delivery order and that every
+  dropped element is counted, not which elements are dropped.
+- `REPLAY_DEPTH` 4 raises the slice's core use to 60.1% after global placement in the
+  frozen outline, against the 54% of the requirements (`make -f flow/slice.mk
+  slice-check-floorplan` fails on it, and so does CI's floorplan check).
 - The top's clock reaches the slices' registers at 628.0 to 654.3 ps on the fifteenth run's
   global route (limit 600), balanced there to the latest gate tap's group (624.3 ps on the tree
   stage's own route, 1,088 sinks). The tree stage's report still reads the placement estimate,
