@@ -539,3 +539,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 61,840 tree, 62,478 global route
      - top_seventeenth_run.rst
+   * - slice, fourth pass (repaired replay path, REPLAY_DEPTH 4)
+     - global route
+     - -24.1 (placed +12.4, tree -26.1)
+     - -48.6
+     - +12.5 SS, +9.7 FF
+     - 0 (CUGR)
+     - not run
+     - 20,439 die
+     - 46,198
+     - slice_fourth_pass.rst
