@@ -10,10 +10,13 @@ hardened slice `enq_slice`, each owning 32 queues and four `fakeram_256x128` ban
 
 ![Routed slice](runs/pictures/enq_slice_routed.png)
 
-The design is **not signed off**. The slice's last layout (third pass, repaired on its
+The design is **not signed off**. The slice's third-pass layout (repaired on its
 routed database in two rounds) ended **SIGNOFF PASS** (runs/slice_rail_spread.rst), but it
 was built from the slice RTL before the repair of its replay path (`REPLAY_DEPTH` 2), so
-it is not the delivered slice. SLICE_STATE The top has been detailed-routed once, in its third
+it is not the delivered slice. The repaired slice's first layout (fourth pass) reaches
+global route at -24.1 ps at SS on four input ports, with hold met at SS and FF and no
+overflow, but its core is 60.1% used against 54%; it has not been routed or signed off
+(runs/slice_fourth_pass.rst). The top has been detailed-routed once, in its third
 pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). Its global route is not yet
 fit for detailed routing: the twenty-second top run, on the signed-off slice's views, hands
 on -75.1 ps at SS after the full reroute, with 468 units of overflow in the guide map, most
