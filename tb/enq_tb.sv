@@ -178,6 +178,10 @@ module enq_tb;
   int        expected_latency[int];
   int        exact_checked = 0;
 
+  // elements of a queue that its next notification cycle must cover
+  int        expected_together[int];
+  int        together_checked = 0;
+
   ahb_xfer_t ahb_list[$];
   bit        ahb_active = 1'b0;
   int        ahb_started = 0;
@@ -338,6 +342,13 @@ module enq_tb;
                          nt_queue[i], latency, expected_latency[nt_queue[i]]));
         expected_latency.delete(nt_queue[i]);
         exact_checked++;
+      end
+      if (expected_together.exists(nt_queue[i])) begin
+        if (nt_count[i] != expected_together[nt_queue[i]])
+          fail($sformatf("queue %0d: %0d elements written in one cycle, expected %0d",
+                         nt_queue[i], nt_count[i], expected_together[nt_queue[i]]));
+        expected_together.delete(nt_queue[i]);
+        together_checked++;
       end
       if (nt_queue[i] / SLICE_QUEUES == age_slice)
         check_bank_age(nt_queue[i], nt_count[i]);
@@ -2148,6 +2159,159 @@ module enq_tb;
     wait_q(30);
   endtask
 
+  // queues of the slice whose next slots all fall on the bank that most of them share
+  function automatic void shared_bank(int slice, int count, output int qids[$]);
+    int groups[BANKS][$];
+    int bank = 0;
+    for (int qid = SLICE_QUEUES*slice; qid < SLICE_QUEUES*(slice+1); qid++)
+      if (model.has_room(qid, 2))
+        groups[(model.allocated[qid] + model.optional_total[qid]) % BANKS].push_back(qid);
+    for (int b = 1; b < BANKS; b++)
+      if (groups[b].size() > groups[bank].size())
+        bank = b;
+    if (groups[bank].size() < count)
+      fail("test fault: too few queues share a bank");
+    qids = groups[bank];
+  endfunction
+
+  // lines of the case back to back, then every queue named in expected_together seen
+  task automatic together_case(int slice, string name, line_t lines[$]);
+    back_to_back(lines);
+    wait_q(30);
+    if (expected_together.size() != 0)
+      fail($sformatf("slice %0d, %s: %0d queues not written", slice, name, expected_together.size()));
+  endtask
+
+  // Lane 0 takes the bank of the element on lane j, so it waits in replay and the next
+  // element of its queue, on lane i, waits behind it. That one is linked to the lane j
+  // head and written with it in the next cycle.
+  task automatic chained_losers(int slice, int j, int i);
+    int    group[$];
+    int    qids[LANES] = '{-1, -1, -1, -1};
+    line_t lines[$];
+
+    shared_bank(slice, 2, group);
+    qids[0] = group[0];
+    qids[j] = group[1];
+    qids[i] = group[1];
+    lines.push_back(lanes_to(qids));
+    expected_together[group[1]] = 2;
+    together_case(slice, $sformatf("lanes %0d and %0d chained", j, i), lines);
+  endtask
+
+  // The only replay entry of a queue is a ready head alone on its bank when the next line
+  // brings the following slot on lane i. The new element is written with that head.
+  task automatic head_follower(int slice, int k, int i);
+    int    group[$];
+    int    qids[LANES] = '{-1, -1, -1, -1};
+    line_t lines[$];
+
+    shared_bank(slice, 2, group);
+    qids[0] = group[0];
+    qids[k] = group[1];
+    lines.push_back(lanes_to(qids));
+    qids = '{-1, -1, -1, -1};
+    qids[i] = group[1];
+    lines.push_back(lanes_to(qids));
+    expected_together[group[1]] = 2;
+    together_case(slice, $sformatf("lane %0d following the lane %0d head", i, k), lines);
+  endtask
+
+  // The lane 3 element is linked to place 1 of lane 2, behind an entry that an older
+  // lane 1 head keeps from the bank for a cycle. The link reaches place 0 when that
+  // entry is written, and the two elements of the queue are written together after it.
+  task automatic link_countdown(int slice);
+    int    group[$];
+    int    qids[LANES] = '{-1, -1, -1, -1};
+    line_t lines[$];
+
+    shared_bank(slice, 4, group);
+    qids[0] = group[0];
+    qids[1] = group[1];
+    qids[2] = group[2];
+    lines.push_back(lanes_to(qids));
+    qids = '{-1, -1, -1, -1};
+    qids[2] = group[3];
+    qids[3] = group[3];
+    lines.push_back(lanes_to(qids));
+    expected_together[group[3]] = 2;
+    together_case(slice, "link counting down", lines);
+  endtask
+
+  // Lanes 1 to 3 of one line wait on one bank, and with two fillers lane 3 waits once more.
+  // The last line links its lane 3 element to lane 2, which the older lane 3 entries
+  // reach before it. The link moves down with the element and counts the lane 2 pops, and
+  // the element is written with the lane 2 head once that head wins its bank.
+  task automatic link_moves_down(int slice, int fillers);
+    int    group[$];
+    int    qids[LANES] = '{-1, -1, -1, -1};
+    line_t lines[$];
+    int    last;
+
+    shared_bank(slice, 4 + fillers, group);
+    qids[0] = group[0];
+    qids[1] = group[1];
+    qids[2] = group[2];
+    qids[3] = group[3];
+    lines.push_back(lanes_to(qids));
+    if (fillers > 1) begin
+      qids = '{-1, -1, -1, -1};
+      qids[3] = group[4];
+      lines.push_back(lanes_to(qids));
+    end
+    last = group[3 + fillers];
+    qids = '{-1, -1, -1, -1};
+    qids[2] = last;
+    qids[3] = last;
+    lines.push_back(lanes_to(qids));
+    expected_together[last] = 2;
+    together_case(slice, $sformatf("link moving down past %0d entries", fillers), lines);
+  endtask
+
+  // Lane 3 holds three older entries when the element that follows the lane 2 head is
+  // pushed into its last entry. A lane 1 entry from the line before keeps the bank for the
+  // first cycle, so that every lane of the next line waits.
+  task automatic push_behind_three(int slice);
+    int    group[$];
+    int    qids[LANES] = '{-1, -1, -1, -1};
+    line_t lines[$];
+
+    shared_bank(slice, 9, group);
+    qids[0] = group[0];
+    qids[1] = group[1];
+    lines.push_back(lanes_to(qids));
+    qids = '{group[2], group[3], group[4], group[5]};
+    lines.push_back(lanes_to(qids));
+    for (int k = 6; k < 8; k++) begin
+      qids = '{-1, -1, -1, -1};
+      qids[3] = group[k];
+      lines.push_back(lanes_to(qids));
+    end
+    qids = '{-1, -1, -1, -1};
+    qids[2] = group[8];
+    qids[3] = group[8];
+    lines.push_back(lanes_to(qids));
+    expected_together[group[8]] = 2;
+    together_case(slice, "push behind three entries", lines);
+  endtask
+
+  // replay heads written in the same cycle as the heads that they follow, no drain reads
+  task automatic replay_chains(int slice);
+    shut_drain(slice);
+    for (int j = 1; j < LANES; j++)
+      for (int i = j + 1; i < LANES; i++)
+        chained_losers(slice, j, i);
+    for (int k = 1; k < LANES; k++)
+      for (int i = 0; i < LANES; i++)
+        head_follower(slice, k, i);
+    link_countdown(slice);
+    link_moves_down(slice, 1);
+    link_moves_down(slice, 2);
+    push_behind_three(slice);
+    drain_mode[slice] = DRAIN_OPEN;
+    wait_quiet(600);
+  endtask
+
   // no drain reads while the cases run, so that every bank goes by the replay rules alone
   task automatic replay_timing(int slice);
     shut_drain(slice);
@@ -2177,8 +2341,10 @@ module enq_tb;
     end
     for (int slice = 0; slice < SLICES; slice++)
       replay_timing(slice);
-    $display("%0d bank writes checked for age order, %0d for exact latency, longest drain pause %0d cycles",
-             age_checked, exact_checked, longest_gap);
+    for (int slice = 0; slice < SLICES; slice++)
+      replay_chains(slice);
+    $display("%0d bank writes checked for age order, %0d for exact latency, %0d for chained writes, longest drain pause %0d cycles",
+             age_checked, exact_checked, together_checked, longest_gap);
     finish_run(1'b1);
   endtask
 
