@@ -549,3 +549,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 20,439 die
      - 46,198
      - slice_fourth_pass.rst
+   * - top, twenty-third run, the twenty-second's flow from synthesis on the repaired RTL, on the fourth-pass slice's tree-stage views
+     - global route (repair and full reroute)
+     - placed -4.8; tree -20.3 (placement estimate); -49.0 on the repair's incremental routes; -143.4 on the full reroute
+     - tree -213.2; global route -1,554.0
+     - global route +14.3 SS, -4.0 FF
+     - 6 (CUGR, reroute); guide map 118 on 139 edges, 94 on M7
+     - not run
+     - 278,270 (L)
+     - 61,860 tree, 62,173 global route
+     - top_twentythird_run.rst
