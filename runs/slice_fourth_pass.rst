@@ -70,7 +70,7 @@ Not run
 -------
 
 Detailed routing was started (``make -f flow/slice.mk slice-route slice-final``, 7 threads)
-and stopped in its second optimization round, at 1,978 violations after 47 minutes, so
+and stopped 80% into its second optimization round (1,978 violations) after 47 minutes, so
 there is no routed database. The final stage, the two repair rounds, the hand-off views and
 ``signoff run`` were not run on this pass. The slice's
 recorded SIGNOFF PASS (runs/slice_rail_spread.rst) is of the depth-2 RTL.
