@@ -2295,6 +2295,148 @@ module enq_tb;
     together_case(slice, "push behind three entries", lines);
   endtask
 
+  function automatic int next_slot(int qid);
+    return model.allocated[qid] + model.optional_total[qid];
+  endfunction
+
+  // a queue of the slice, other than those given, whose next slot is on the bank, moved
+  // there with single elements when no queue is
+  task automatic queue_on_bank(int slice, int bank, int extra, int used[$], output int found);
+    int qids[LANES];
+
+    found = -1;
+    for (int qid = SLICE_QUEUES*slice; qid < SLICE_QUEUES*(slice+1); qid++)
+      if (found < 0 && next_slot(qid) % BANKS == bank && model.has_room(qid, extra) && !(qid inside {used}))
+        found = qid;
+    for (int qid = SLICE_QUEUES*slice; qid < SLICE_QUEUES*(slice+1); qid++)
+      if (found < 0 && model.has_room(qid, extra + BANKS) && !(qid inside {used}))
+        found = qid;
+    if (found < 0)
+      fail($sformatf("test fault: no queue of slice %0d left for bank %0d", slice, bank));
+    while (next_slot(found) % BANKS != bank) begin
+      qids = '{found, -1, -1, -1};
+      line_queue.push_back(lanes_to(qids));
+      wait_sent();
+    end
+    wait_q(20);
+  endtask
+
+  // The lane 3 element follows the lane k head, which is written now, but an element of
+  // another queue on lane 0 takes its bank. It waits in replay, ready at once, and is
+  // written in the next cycle.
+  task automatic follower_blocked(int slice, int k);
+    int    group[$];
+    int    qids[LANES] = '{-1, -1, -1, -1};
+    int    other;
+    line_t lines[$];
+
+    shared_bank(slice, 2, group);
+    qids[0] = group[0];
+    qids[k] = group[1];
+    lines.push_back(lanes_to(qids));
+    queue_on_bank(slice, (next_slot(group[1]) + 1) % BANKS, 1, group, other);
+    qids = '{other, -1, -1, group[1]};
+    lines.push_back(lanes_to(qids));
+    expected_together[group[1]] = 1;
+    together_case(slice, $sformatf("lane 3 following the lane %0d head off its bank", k), lines);
+  endtask
+
+  // as link_countdown, with the element before the lane 3 one on lane l
+  task automatic link_from_lane(int slice, int l);
+    int    group[$];
+    int    qids[LANES] = '{-1, -1, -1, -1};
+    line_t lines[$];
+
+    shared_bank(slice, 4, group);
+    qids[0] = group[0];
+    qids[1] = group[1];
+    qids[2] = group[2];
+    lines.push_back(lanes_to(qids));
+    qids = '{-1, -1, -1, -1};
+    qids[l] = group[3];
+    qids[3] = group[3];
+    lines.push_back(lanes_to(qids));
+    expected_together[group[3]] = 2;
+    together_case(slice, $sformatf("lane 3 linked to lane %0d", l), lines);
+  endtask
+
+  // Lanes j and 3 chain one queue behind lane 0, with the queue's pointer moved on so
+  // that bit 3 of the slot after the lane 3 element is clear. The drain reads each half
+  // of the slice before the other half is written, because a later write of a queue
+  // would hide a wrong written pointer.
+  task automatic chain_every_queue(int slice, int j);
+    for (int half = 0; half < 2; half++) begin
+      int low = SLICE_QUEUES*slice + half*SLICE_QUEUES/2;
+      int this_half[$];
+
+      for (int qid = SLICE_QUEUES*slice; qid < SLICE_QUEUES*(slice+1); qid++)
+        if (qid >= low && qid < low + SLICE_QUEUES/2)
+          this_half.push_back(qid);
+      shut_drain(slice);
+      for (int qid = low; qid < low + SLICE_QUEUES/2; qid++) begin
+        int    qids[LANES];
+        int    other;
+        line_t lines[$];
+
+        if (!model.has_room(qid, 12))
+          fail($sformatf("test fault: queue %0d too full to chain", qid));
+        while (((next_slot(qid) + 2) & 8) != 0) begin
+          qids = '{-1, -1, -1, -1};
+          for (int lane = 0; lane < LANES && ((next_slot(qid) + 2 + lane) & 8) != 0; lane++)
+            qids[lane] = qid;
+          line_queue.push_back(lanes_to(qids));
+          wait_sent();
+        end
+        wait_q(20);
+        queue_on_bank(slice, next_slot(qid) % BANKS, 1, this_half, other);
+        qids = '{other, -1, -1, qid};
+        qids[j] = qid;
+        lines.push_back(lanes_to(qids));
+        expected_together[qid] = 2;
+        together_case(slice, $sformatf("queue %0d chained on lanes %0d and 3", qid, j), lines);
+      end
+      drain_mode[slice] = DRAIN_OPEN;
+      wait_quiet(600);
+    end
+  endtask
+
+  // Lane 0 brings the slot after a lane 1 head, which an older lane 0 head keeps from the
+  // bank for a cycle, and is written with it. The first queue of the slice is used at
+  // slots 0 and 1, where an empty lane reads as holding queue 0 at slot 0.
+  task automatic link_at_slot_zero(int slice);
+    int    qid = SLICE_QUEUES * slice;
+    int    qids[LANES];
+    int    used[$];
+    int    older[3];
+    line_t lines[$];
+
+    drain_mode[slice] = DRAIN_OPEN;
+    wait_quiet(600);
+    while (next_slot(qid) % (2*QUEUE_SLOTS) != 0) begin
+      qids = '{-1, -1, -1, -1};
+      for (int lane = 0; lane < LANES && (next_slot(qid) + lane) % (2*QUEUE_SLOTS) != 0; lane++)
+        qids[lane] = qid;
+      line_queue.push_back(lanes_to(qids));
+      wait_sent();
+      wait_quiet(600);
+    end
+    shut_drain(slice);
+
+    used = '{qid};
+    foreach (older[k]) begin
+      queue_on_bank(slice, 0, 2, used, older[k]);
+      used.push_back(older[k]);
+    end
+    qids = '{older[0], -1, -1, older[1]};
+    lines.push_back(lanes_to(qids));
+    qids = '{older[2], qid, -1, -1};
+    lines.push_back(lanes_to(qids));
+    qids = '{qid, -1, -1, -1};
+    lines.push_back(lanes_to(qids));
+    expected_together[qid] = 2;
+    together_case(slice, "lane 0 linked at slot 1", lines);
+  endtask
+
   // replay heads written in the same cycle as the heads that they follow, no drain reads
   task automatic replay_chains(int slice);
     shut_drain(slice);
@@ -2308,6 +2450,21 @@ module enq_tb;
     link_moves_down(slice, 1);
     link_moves_down(slice, 2);
     push_behind_three(slice);
+    drain_mode[slice] = DRAIN_OPEN;
+    wait_quiet(600);
+  endtask
+
+  // links to other lanes and their places, each group from empty queues
+  task automatic replay_links(int slice);
+    shut_drain(slice);
+    for (int k = 1; k < LANES; k++)
+      follower_blocked(slice, k);
+    link_from_lane(slice, 0);
+    link_from_lane(slice, 1);
+    drain_mode[slice] = DRAIN_OPEN;
+    wait_quiet(600);
+    chain_every_queue(slice, 1 + slice % 2);
+    link_at_slot_zero(slice);
     drain_mode[slice] = DRAIN_OPEN;
     wait_quiet(600);
   endtask
@@ -2343,6 +2500,8 @@ module enq_tb;
       replay_timing(slice);
     for (int slice = 0; slice < SLICES; slice++)
       replay_chains(slice);
+    for (int slice = 0; slice < SLICES; slice++)
+      replay_links(slice);
     $display("%0d bank writes checked for age order, %0d for exact latency, %0d for chained writes, longest drain pause %0d cycles",
              age_checked, exact_checked, together_checked, longest_gap);
     finish_run(1'b1);
