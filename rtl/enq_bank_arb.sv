@@ -206,9 +206,12 @@ module enq_bank_arb
       lane_next[i]   = s2_slot[i] + 1'b1;
       lane_select[i] = SLICE_QUEUES'(1) << s2_queue[i];
     end
-    for (int i = 0; i < LANES; i++)
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] links;
       for (int h = 0; h < LANES; h++)
-        lane_link[i][h] = s2_valid[i] && head_valid[h] && (head_queue[h] == s2_queue[i]) && (head_next[h] == s2_slot[i]);
+        links[h] = s2_valid[i] && head_valid[h] && (head_queue[h] == s2_queue[i]) && (head_next[h] == s2_slot[i]);
+      lane_link[i] = links;
+    end
     for (int i = 0; i < LANES; i++) begin
       logic [LANES-1:0] queue_hit;
       logic [LANES-1:0] bank_hit;
@@ -264,11 +267,13 @@ module enq_bank_arb
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [LANES-1:0] queue_hit;
+      logic [LANES-1:0] links;
       queue_hit     = same_queue[i];
+      links         = lane_link[i];
       push[i]       = s2_valid[i] & ~write[i];
       push_ready[i] = in_order[i];
       for (int h = 0; h < LANES; h++)
-        if (replay_win[h] && lane_link[i][h])
+        if (replay_win[h] && links[h])
           push_ready[i] = 1'b1;
       for (int j = 0; j < LANES; j++)
         if (queue_hit[j] && write[j] && (lane_next[j] == s2_slot[i]))
@@ -281,7 +286,9 @@ module enq_bank_arb
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [LANES-1:0] queue_hit;
+      logic [LANES-1:0] links;
       queue_hit          = same_queue[i];
+      links              = lane_link[i];
       push_link[i]       = 1'b0;
       push_link_lane[i]  = '0;
       push_link_place[i] = '0;
@@ -293,7 +300,7 @@ module enq_bank_arb
           push_link_lane[i]  = LANE_BITS'(g);
           push_link_place[i] = PLACE_BITS'(replay_count[g] - COUNT_BITS'(1) - COUNT_BITS'(replay_win[g]));
         end
-        if ((g != i) && lane_link[i][g]) begin
+        if ((g != i) && links[g]) begin
           push_link[i]       = 1'b1;
           push_link_lane[i]  = LANE_BITS'(g);
           push_link_place[i] = '0;
