@@ -6,7 +6,9 @@ The slice's replay path was repaired for two throughput faults that the bench ru
 head, and a new element that follows a replay head sure to be written, are written in the
 same cycle, and ``REPLAY_DEPTH`` went from 2 to 4 (the plan, Order and Sizes). This is the
 first layout of that RTL, built with ``make -f flow/slice.mk slice-place slice-cts
-slice-grt`` on 7 threads (run of 2026-12-24), in the third pass's floorplan and flow.
+slice-grt`` on 7 threads (run of 2026-12-24), in the third pass's floorplan and flow. It was
+synthesized from the RTL of commit 5a22a56; ``enq_bank_arb.sv`` was rewritten afterwards in
+form only, so that Icarus elaborates it, and this pass was not run again on that text.
 
 Synthesis
 ---------

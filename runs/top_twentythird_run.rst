@@ -7,7 +7,8 @@ the slices carry the repaired replay path at ``REPLAY_DEPTH`` 4. The flow is the
 twenty-second run's. The slice views were written by ``make -f flow/top.mk
 top-slice-view`` from the fourth-pass slice's tree-stage database, since its global route
 had not finished when the run started (``make -f flow/top.mk top-place top-cts top-grt``,
-8 threads, run of 2026-12-24).
+8 threads, run of 2026-12-24). Its RTL is that of commit 5a22a56 with the fabric-reset hold;
+``enq_bank_arb.sv`` was rewritten afterwards in form only.
 
 Figures
 -------
