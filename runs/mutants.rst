@@ -137,3 +137,38 @@ A mutant draw on this bench (``signoff run signoff/enq_top.toml --only mutants``
 now fails at the first point in test mode, because the write is performed after the reset::
 
     92: BENCH FAIL AHB read of 02c gave 00000b00, expected 0000ff00 (test reset_q, cycle 4057, 3691563)
+
+Replay path at REPLAY_DEPTH 4
+-----------------------------
+
+The repaired replay path (``enq_bank_arb``, ``enq_replay``) changed the draw at both levels.
+Run on it as first committed, with the bench of that time, the slice kept six survivors
+(1, 13, 16, 99, 107, 108) and the top five (17, 91, 93, 96, 101), all in the new chaining
+and link logic. Each is a write that should follow another in the same cycle and comes a
+cycle late, or not at all. Two groups of directed cases were added to ``replay_room``, once
+for every slice, with that slice's drain shut so that the bank writes follow from the
+replay rules alone. ``replay_chains`` checks how many elements of a queue its next
+notification covers after chained losers, a new element behind a sure head, a link that
+counts down with another lane's pops, and a push behind three entries. ``replay_links``
+adds a follower kept off its bank, links to losers of the line's own lanes, a chain in
+every queue of the slice followed by a drain of each half of the slice, and a link at
+slot 0. Each of the eleven survivors except the top's 17 and 93 was run alone on the
+mutated netlist and failed with the new cases (``queue N: 1 elements written in one cycle,
+expected 2`` or an element never written).
+
+``enq_bank_arb.sv`` was then rewritten in form only (rows of ``lane_link`` through a
+local), which moved part of the draw. The draws on the current RTL and bench
+(``--only mutants,coverage``, -j 3 and -j 4):
+
+=====  ==================  ==================  =====================================
+level  all                 control             survivors
+=====  ==================  ==================  =====================================
+slice  30 of 30 (100%)     19 of 20 (95%)      99 (``push_link_place`` after a tail link)
+top    29 of 30 (96.7%)    19 of 20 (95%)      18 (the former 17), 93
+=====  ==================  ==================  =====================================
+
+Coverage is 100% of lines and branches at both levels. The surviving mutants are not
+shown equivalent. The top's 18 (a ``head_next`` bit of the chained written pointer in slice
+0) survives the case that chains every queue of that slice and drains it afterwards, and
+why has not been found. The top's 93 and the slice's 99 both need a loser whose predecessor
+sits at the tail of another lane, in a case that the directed cases do not build yet.
