@@ -540,10 +540,10 @@ Known limits
 
 - The signed-off slice (SIGNOFF PASS, repair stage's second round) is the ``REPLAY_DEPTH`` 2
   RTL. Its hand-off views are written from that route, one session a corner, with no driving
-  cell on any port. The repaired slice at ``REPLAY_DEPTH`` 4 has been laid out only through
-  global route (runs/slice_fourth_pass.rst) and has no hand-off views yet.
-  The ninth and tenth top runs are placed on them (runs/slice_rail_spread.rst,
-  runs/top_grt_repair.rst).
+  cell on any port. The ninth and tenth top runs are placed on them
+  (runs/slice_rail_spread.rst, runs/top_grt_repair.rst). The delivered slice at
+  ``REPLAY_DEPTH`` 4 has been laid out only through global route (runs/slice_fifth_pass.rst)
+  and has no hand-off views yet.
 - The top was detailed-routed in a single round, which left 18,634 violations, so its
   timing, slew, shorts and rule checks are those of an unfinished route
   (runs/top_route.rst, runs/top_signoff.rst).

@@ -299,8 +299,8 @@ scan flops add 553 um2 over plain flops, taps about 90 um2, and the four
 two SRAMs of a column stand 168.24 um tall and the drain logic and east pins need rows
 above them, so the outline is 224.10 um tall and takes its width from the area: the core
 is 90.126 um wide and the outline 91.206 x 224.10 um. The outline is frozen at that size.
-At ``REPLAY_DEPTH`` 4 (see Sizes) the standard cells take 5,421 um2 at synthesis, and the
-core is 60.1% used after global placement and 60.9% after the placement repair, over the
+At ``REPLAY_DEPTH`` 4 (see Sizes) the standard cells take 5,464 um2 at synthesis, and the
+core is 60.3% used after global placement and 61.1% after the placement repair, over the
 54% of the requirements. The core starts 2.16 um above the
 die edge, so that the lower SRAMs, flush with it, have their M4 pins on the routing
 tracks; with the core at 1.08 um the detailed router found no access to 45 SRAM pins
@@ -966,7 +966,7 @@ every ``dr_ready`` high, are:
      - 1.000
 
 Only depth 4 meets one line per cycle, so the design uses it. At depth 4 the slice
-synthesizes to 35,828 cells and 5,421 um2 of standard cells, against 29,796 cells and
+synthesizes to 36,302 cells and 5,464 um2 of standard cells, against 29,796 cells and
 4,541 um2 at depth 2, since each replay entry holds about 145 bits. The top's own logic
 is planned at 45,000 cells, and sign-off allows 48,000 and 90,000. The top's growth over
 the first plan comes from the credit-based drain that the first review required (finding

@@ -559,3 +559,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 61,860 tree, 62,173 global route
      - top_twentythird_run.rst
+   * - slice, fifth pass (delivered RTL, REPLAY_DEPTH 4)
+     - global route
+     - +10.5 (placed +43.5, tree +15.8)
+     - 0
+     - +14.0 SS, +10.0 FF
+     - 0 (CUGR)
+     - not run
+     - 20,439 die
+     - 46,544
+     - slice_fifth_pass.rst

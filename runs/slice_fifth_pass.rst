@@ -1,0 +1,65 @@
+Slice, fifth pass: the delivered RTL through global route
+=========================================================
+
+The fifth pass builds the slice from synthesis on the RTL of commit 7a7d49e
+(``REPLAY_DEPTH`` 4, the repaired replay path in the form that Icarus elaborates), with the
+fourth pass's floorplan and flow: ``make -f flow/slice.mk slice-place slice-cts slice-grt``
+on 7 threads (run of 2026-12-25).
+
+Figures by stage
+----------------
+
+Each stage's report times both corners on the flow's parasitics (placement estimate, then
+global routes).
+
+=========================  ===========  ===========  ===========  ======================
+figure                      placed       tree         global       fourth pass, global
+                                                      route        route
+=========================  ===========  ===========  ===========  ======================
+setup at SS (ps)            +43.5        +15.8        +10.5        -24.1
+endpoints failing at SS     0            0            0            4
+hold at SS (ps)             +21.7        +11.7        +14.0        +12.5
+hold at FF (ps)             -16.7        +9.5         +10.0        +9.7
+clock mean at SS (ps)       ideal        293.8        301.3        not read
+register skew at SS (ps)    ideal        34.2         36.6         not read
+cells                       36,320       46,228       46,544       46,198
+SLVT share                  16.7%        17.0%        18.6%        17.2%
+=========================  ===========  ===========  ===========  ======================
+
+Synthesis gives 36,302 cells and 11,081.8 um2 with the SRAMs (fourth pass 35,828 and
+11,038.6 um2). The hold misses at FF after placement are those of ideal clocks, which the
+flow does not judge. The worst setup endpoints on the global route are again the input
+registers behind ``in_data`` and ``in_valid`` (``s0_data[166]`` +10.5 ps, ``s0_valid[0]``
++15.8 ps), and the reset register ``rst_n`` (+14.4 ps). The global route leaves no overflow
+on any layer (CUGR report: M2 41.0%, M3 53.0%, M4 21.6%, M5 27.7%, M6 1.0%).
+
+.. image:: pictures/slice_fifth_pass_placed.png
+
+Core use
+--------
+
+=================================  ==================  ==========================
+figure                              core use            line rate, spread traffic
+=================================  ==================  ==========================
+``REPLAY_DEPTH`` 2, global place    55.8%               0.769
+``REPLAY_DEPTH`` 3, global place    58.0%               0.996
+``REPLAY_DEPTH`` 4, global place    60.3%               1.000
+``REPLAY_DEPTH`` 4, placement       61.1%               1.000
+=================================  ==================  ==========================
+
+The depth-4 figures are this pass's (``make -f flow/slice.mk slice-check-floorplan`` on its
+global placement and on its placed database); CI's floorplan check measured the same 60.3%.
+Depths 2 and 3 were placed through global placement by ``make -f flow/slice.mk slice-ci``
+with ``VERILOG_TOP_PARAMS`` set to the depth, 4 threads. Line rates are the worst of the
+plan's table (Sizes). A trial synthesis with ``ABC_AREA = 1`` gave 11,130.7 um2, more than
+the delivered settings. Only depth 4 takes one line per cycle, and its core use exceeds the
+54% of the requirements by more than the 4 points allowed, in the outline sized for depth 2.
+The miss is listed in signoff/pending (``slice_utilization``), and the floorplan check
+reports it as a listed miss.
+
+Not run
+-------
+
+Detailed routing, the two repair rounds, the hand-off views and ``signoff run`` have not
+been run on this pass. The slice's recorded SIGNOFF PASS
+(runs/slice_rail_spread.rst) is of the depth-2 RTL.

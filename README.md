@@ -13,10 +13,10 @@ hardened slice `enq_slice`, each owning 32 queues and four `fakeram_256x128` ban
 The design is **not signed off**. The slice's third-pass layout (repaired on its
 routed database in two rounds) ended **SIGNOFF PASS** (runs/slice_rail_spread.rst), but it
 was built from the slice RTL before the repair of its replay path (`REPLAY_DEPTH` 2), so
-it is not the delivered slice. The repaired slice's first layout (fourth pass) reaches
-global route at -24.1 ps at SS on four input ports, with hold met at SS and FF and no
-overflow, but its core is 60.1% used against 54%; it has not been routed or signed off
-(runs/slice_fourth_pass.rst). The top has been detailed-routed once, in its third
+it is not the delivered slice. The delivered slice RTL (fifth pass) reaches global route
+with setup +10.5 ps at SS, hold met at SS and FF and no overflow, but its core is 61.1% used
+after placement against 54%; it has not been routed or signed off
+(runs/slice_fifth_pass.rst). The top has been detailed-routed once, in its third
 pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). Its global route is not yet
 fit for detailed routing: the twenty-third top run, on the repaired RTL and the fourth-pass
 slice's tree-stage views, hands on -143.4 ps at SS after the full reroute, with 118 units of
@@ -51,13 +51,13 @@ slice, the strips and the channels.
 | scan shift through every chain | every bit of every chain | slice netlist after the repair stage's second round (the signed-off route): one chain of 7,579 flops, PASS; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
 | skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Twenty-second run, on its global route at SS: the top's registers 580.5 to 648.5 ps, the slices' registers 614.5 to 627.6 ps (spread 68.0 ps, within 100 on this estimate; insertion 648.5 ps). Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS | runs/top_seventeenth_run.rst, runs/flat_timing.rst |
-| slice utilization | 54% | not met at `REPLAY_DEPTH` 4: 60.1% after global placement, 60.9% after the placement repair (core sized at 54% for depth 2) | `make -f flow/slice.mk slice-check-floorplan`, doc/plan.rst |
+| slice utilization | 54% | not met at `REPLAY_DEPTH` 4: 60.3% after global placement, 61.1% after the placement repair (fifth pass; core sized at 54% for depth 2); listed in signoff/pending | `make -f flow/slice.mk slice-check-floorplan`, runs/slice_fifth_pass.rst, doc/plan.rst |
 | SLVT share | at most 35% of instances | slice 18.8% (third pass, routed), top 0% (third pass, routed), 3.4% after the tree of the thirteenth run (its SLVT clock buffers), 14.3% over the chip (second-pass slice) | `make checks-slvt`, runs/slice_third_pass.rst |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
 | cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's second round: PASS (0 off the list, 0 clock-net misses); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
 | top global route | no overflow | not met: twenty-third run, after the repair and the full reroute, 6 units of CUGR overflow and 118 on 139 edges in the guide map (94 on M7 under the router's scaled M7 capacity), with setup -143.4 ps at SS on that route; twenty-second run 468 units (457 on M7) | runs/top_twentythird_run.rst, runs/top_seventeenth_run.rst, `make -f flow/checks.mk guide-map` |
-| planned size | slice 36,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 35,828 at synthesis (`REPLAY_DEPTH` 4; 29,796 at depth 2), 38,870 routed (third pass, depth 2); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
+| planned size | slice 36,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 36,302 at synthesis (`REPLAY_DEPTH` 4, fifth pass, 302 over the plan; 29,796 at depth 2), 38,870 routed (third pass, depth 2); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.478% worst (3.35 mV) in the recorded sign-off of the repair stage's second round, with each clock buffer on a rail segment of its own (the third pass had VSS 0.558%); top not met: third pass, from its bumps, 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes; the own sum of both levels is not run, since the top has no drop to add | runs/slice_rail_spread.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
 | stage setup margins | cover 95% of the 1,000 worst endpoints | met on the signed-off slice (repair stage's second round, its SPEF): 110, 105 and 70 ps cover 98.3%, 100% and 100%; 99, 76 and 47 ps would cover 95% | `make -f flow/checks.mk checks-margins`, runs/slice_rail_spread.rst |
@@ -97,9 +97,13 @@ Known weaknesses found so far and not yet settled:
 - While a queue fills and its drain port reads, the testbench accepts either outcome for an
   element that arrives with 32 or more undelivered: it checks delivery order and that every
   dropped element is counted, not which elements are dropped.
-- `REPLAY_DEPTH` 4 raises the slice's core use to 60.1% after global placement in the
-  frozen outline, against the 54% of the requirements (`make -f flow/slice.mk
-  slice-check-floorplan` fails on it, and so does CI's floorplan check).
+- `REPLAY_DEPTH` 4 raises the slice's core use to 60.3% after global placement in the
+  frozen outline, against the 54% of the requirements. Depths 2 and 3 fit (55.8% and
+  58.0%) but take fewer than one line per cycle on spread traffic, so the miss stands in
+  signoff/pending as `slice_utilization` with its figures. The floorplan check (`make -f
+  flow/slice.mk slice-check-floorplan`, and CI's) reports a utilization outside 54% plus or
+  minus 4 points as a listed miss when that row gives the measured figure, and fails on any
+  other figure; the utilization check of `make checks` fails on it.
 - The top's clock reaches the slices' registers at 628.0 to 654.3 ps on the fifteenth run's
   global route (limit 600), balanced there to the latest gate tap's group (624.3 ps on the tree
   stage's own route, 1,088 sinks). The tree stage's report still reads the placement estimate,
