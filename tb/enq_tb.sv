@@ -2313,6 +2313,8 @@ module enq_tb;
         found = qid;
     if (found < 0)
       fail($sformatf("test fault: no queue of slice %0d left for bank %0d", slice, bank));
+    if (next_slot(found) % BANKS == bank)
+      return;
     while (next_slot(found) % BANKS != bank) begin
       qids = '{found, -1, -1, -1};
       line_queue.push_back(lanes_to(qids));
@@ -2360,41 +2362,72 @@ module enq_tb;
     together_case(slice, $sformatf("lane 3 linked to lane %0d", l), lines);
   endtask
 
-  // Lanes j and 3 chain one queue behind lane 0, with the queue's pointer moved on so
-  // that bit 3 of the slot after the lane 3 element is clear. The drain reads each half
-  // of the slice before the other half is written, because a later write of a queue
-  // would hide a wrong written pointer.
-  task automatic chain_every_queue(int slice, int j);
+  function automatic bit chain_start(int slot, int bank);
+    return slot % BANKS == bank && ((slot + 2) & 8) == 0;
+  endfunction
+
+  // Every queue of the slice is written last by a chained replay head on lane 3 or on lane
+  // 0, with bit 3 clear in the pointer after it. On lane 3 the head follows the lane j loser
+  // of its own line, which an element of another queue on lane 0 beats to the bank. On lane
+  // 0 it follows a lane 3 head that an older lane j entry keeps from the bank for a cycle.
+  // The queues start on the banks in turn, so that the other queues of one case are on the
+  // bank of the next, and the cases run a few cycles apart. The drain reads each half of the
+  // slice before the other half is written, because a later write of a queue would hide a
+  // wrong written pointer.
+  task automatic chain_every_queue(int slice, int j, int lane);
     for (int half = 0; half < 2; half++) begin
       int low = SLICE_QUEUES*slice + half*SLICE_QUEUES/2;
       int this_half[$];
 
-      for (int qid = SLICE_QUEUES*slice; qid < SLICE_QUEUES*(slice+1); qid++)
-        if (qid >= low && qid < low + SLICE_QUEUES/2)
-          this_half.push_back(qid);
+      for (int qid = low; qid < low + SLICE_QUEUES/2; qid++)
+        this_half.push_back(qid);
       shut_drain(slice);
-      for (int qid = low; qid < low + SLICE_QUEUES/2; qid++) begin
-        int    qids[LANES];
-        int    other;
-        line_t lines[$];
 
-        if (!model.has_room(qid, 12))
+      foreach (this_half[k]) begin
+        int qid = this_half[k];
+        int qids[LANES];
+
+        if (!model.has_room(qid, 18))
           fail($sformatf("test fault: queue %0d too full to chain", qid));
-        while (((next_slot(qid) + 2) & 8) != 0) begin
+        while (!chain_start(next_slot(qid), k % BANKS)) begin
           qids = '{-1, -1, -1, -1};
-          for (int lane = 0; lane < LANES && ((next_slot(qid) + 2 + lane) & 8) != 0; lane++)
-            qids[lane] = qid;
+          for (int l = 0; l < LANES && !chain_start(next_slot(qid) + l, k % BANKS); l++)
+            qids[l] = qid;
           line_queue.push_back(lanes_to(qids));
           wait_sent();
         end
-        wait_q(20);
-        queue_on_bank(slice, next_slot(qid) % BANKS, 1, this_half, other);
-        qids = '{other, -1, -1, qid};
-        qids[j] = qid;
+      end
+      wait_q(20);
+
+      foreach (this_half[k]) begin
+        int    qid = this_half[k];
+        int    qids[LANES];
+        int    used[$];
+        int    others[$];
+        line_t lines[$];
+
+        used = this_half;
+        for (int n = 0; n < (lane == 0 ? 2 : 1); n++) begin
+          int other;
+          queue_on_bank(slice, k % BANKS, 1, used, other);
+          others.push_back(other);
+          used.push_back(other);
+        end
+        qids = '{others[0], -1, -1, qid};
+        if (lane == 0) begin
+          qids[j] = others[1];
+          lines.push_back(lanes_to(qids));
+          qids = '{qid, -1, -1, -1};
+        end else
+          qids[j] = qid;
         lines.push_back(lanes_to(qids));
         expected_together[qid] = 2;
-        together_case(slice, $sformatf("queue %0d chained on lanes %0d and 3", qid, j), lines);
+        back_to_back(lines);
+        wait_q(3);
       end
+      wait_q(30);
+      if (expected_together.size() != 0)
+        fail($sformatf("slice %0d, chains on lane %0d: %0d queues not written", slice, lane, expected_together.size()));
       drain_mode[slice] = DRAIN_OPEN;
       wait_quiet(600);
     end
@@ -2437,6 +2470,97 @@ module enq_tb;
     together_case(slice, "lane 0 linked at slot 1", lines);
   endtask
 
+  // a queue of the slice on the bank, other than those given, whose pointer two slots on
+  // has bit 3 clear, moved there a line at a time when no queue is
+  task automatic chain_target(int slice, int bank, int used[$], output int found);
+    int qids[LANES];
+
+    found = -1;
+    for (int qid = SLICE_QUEUES*slice; qid < SLICE_QUEUES*(slice+1); qid++)
+      if (found < 0 && next_slot(qid) % BANKS == bank && ((next_slot(qid) + 2) & 8) == 0 &&
+          model.has_room(qid, 2) && !(qid inside {used}))
+        found = qid;
+    if (found >= 0)
+      return;
+    queue_on_bank(slice, bank, 2 + 2*BANKS, used, found);
+    while (((next_slot(found) + 2) & 8) != 0) begin
+      qids = '{found, found, found, found};
+      line_queue.push_back(lanes_to(qids));
+      wait_sent();
+    end
+    wait_q(20);
+  endtask
+
+  // Two lines on the other lanes leave four older entries on one bank. Lane g then takes
+  // depth elements of other queues and slot s of queue q on that bank, and lane 2 brings slot
+  // s + 1 while lane g has not written, so that element waits linked to place depth of lane
+  // g. It must be written with slot s and not before. The pointer after it has bit 3 clear,
+  // and queue q is not written again before the drain reads it.
+  task automatic tail_link(int slice, int g, int depth, ref int targets[$]);
+    int    groups[BANKS][$];
+    int    bank = 0;
+    int    qid;
+    int    used[$];
+    int    older[$];
+    int    qids[LANES];
+    int    next = 0;
+    line_t lines[$];
+
+    for (int q = SLICE_QUEUES*slice; q < SLICE_QUEUES*(slice+1); q++)
+      if (model.has_room(q, 2) && !(q inside {targets}))
+        groups[next_slot(q) % BANKS].push_back(q);
+    for (int b = 1; b < BANKS; b++)
+      if (groups[b].size() > groups[bank].size())
+        bank = b;
+
+    chain_target(slice, bank, targets, qid);
+    targets.push_back(qid);
+    foreach (groups[bank][k])
+      if (groups[bank][k] != qid && older.size() < 2*(LANES-1) + depth)
+        older.push_back(groups[bank][k]);
+    used = {targets, older};
+    while (older.size() < 2*(LANES-1) + depth) begin
+      int extra;
+      queue_on_bank(slice, bank, 2, used, extra);
+      older.push_back(extra);
+      used.push_back(extra);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      qids = '{-1, -1, -1, -1};
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != g)
+          qids[lane] = older[next++];
+      lines.push_back(lanes_to(qids));
+    end
+    for (int k = 0; k < depth; k++) begin
+      qids = '{-1, -1, -1, -1};
+      qids[g] = older[next++];
+      lines.push_back(lanes_to(qids));
+    end
+    qids = '{-1, -1, -1, -1};
+    qids[g] = qid;
+    lines.push_back(lanes_to(qids));
+    qids = '{-1, -1, -1, -1};
+    qids[2] = qid;
+    lines.push_back(lanes_to(qids));
+    expected_together[qid] = 2;
+    together_case(slice, $sformatf("queue %0d on lane 2 linked to place %0d of lane %0d", qid, depth, g), lines);
+  endtask
+
+  // links to the tails of lanes 0, 1 and 3 at places 1 and 2
+  task automatic replay_tails(int slice);
+    int targets[$];
+
+    shut_drain(slice);
+    for (int g = 0; g < LANES; g++)
+      if (g != 2)
+        for (int depth = 1; depth <= 2; depth++)
+          tail_link(slice, g, depth, targets);
+    drain_mode[slice] = DRAIN_OPEN;
+    wait_quiet(600);
+  endtask
+
   // replay heads written in the same cycle as the heads that they follow, no drain reads
   task automatic replay_chains(int slice);
     shut_drain(slice);
@@ -2463,7 +2587,8 @@ module enq_tb;
     link_from_lane(slice, 1);
     drain_mode[slice] = DRAIN_OPEN;
     wait_quiet(600);
-    chain_every_queue(slice, 1 + slice % 2);
+    chain_every_queue(slice, 1 + slice % 2, 3);
+    chain_every_queue(slice, 1 + slice % 2, 0);
     link_at_slot_zero(slice);
     drain_mode[slice] = DRAIN_OPEN;
     wait_quiet(600);
@@ -2502,6 +2627,8 @@ module enq_tb;
       replay_chains(slice);
     for (int slice = 0; slice < SLICES; slice++)
       replay_links(slice);
+    for (int slice = 0; slice < SLICES; slice++)
+      replay_tails(slice);
     $display("%0d bank writes checked for age order, %0d for exact latency, %0d for chained writes, longest drain pause %0d cycles",
              age_checked, exact_checked, together_checked, longest_gap);
     finish_run(1'b1);
