@@ -172,3 +172,67 @@ shown equivalent. The top's 18 (a ``head_next`` bit of the chained written point
 0) survives the case that chains every queue of that slice and drains it afterwards, and
 why has not been found. The top's 93 and the slice's 99 both need a loser whose predecessor
 sits at the tail of another lane, in a case that the directed cases do not build yet.
+
+Tail links and lane 0 chains
+----------------------------
+
+The three survivors were located in the mutated netlists. Slice 99 and top 93 both sit in
+the first step of the place selection for lane 2, the one that tests the tail of lane 0.
+Slice 99 inverts bit 1 of the place whenever lane 2 is linked to that tail and no later
+step overrides it, and top 93 (slice 7) inverts the queue compare of the same step. No
+case linked lane 2 to the tail of lane 0, only to heads and to losers of its own line.
+Top 18 is bit 3 of the lane 0 head's next slot in the chained written pointer of local
+queue 25 of slice 0. The netlist name ``head_next[3]`` is bit 3 of the packed vector,
+which belongs to lane 0, not lane 3. ``chain_every_queue`` chained only lane 3, and the one
+lane 0 chain (``link_at_slot_zero``) uses queue 0 of each slice.
+
+Two groups of cases were added to ``replay_room``, in every slice and with that slice's
+drain shut:
+
+* ``tail_link``: two lines on three lanes leave four older entries on one bank, lane g
+  (0, 1 or 3) then takes one or two elements of other queues and slot s of queue q, and
+  lane 2 brings slot s + 1. That element waits linked to place 1 or 2 of lane g, so that
+  each place bit is wrong in one direction or the other for some case. It must be written
+  in the same cycle as slot s. The pointer after it has bit 3 clear, and q is not written
+  again before the drain reads it.
+* ``chain_every_queue`` also runs with the chained head on lane 0. There, slot s waits at
+  the lane 3 head behind an older lane j entry, and slot s + 1 arrives on lane 0 in the
+  next line, linked to that head. Each queue of the slice is chained this way once, with
+  bit 3 clear in the pointer after it, and each half of the slice is drained before the
+  other half is written.
+
+To keep the run short, ``chain_every_queue`` now moves every queue of a half to its start
+slot first, on the banks in turn, so that the other queues of one case lie on the bank of
+the next. Its cases then run three cycles apart instead of 30. ``queue_on_bank`` no longer
+waits when it moves nothing. ``replay_room`` now runs 44,660 cycles instead of 53,092, so
+the 60,000-cycle watchdog stays. The bench check reads 12 of 12 at both levels, in 59 s at
+the slice and 58 s at the top with ``-j 4`` (build included). The twelve runs take 5.3 s
+together at the slice and 7.9 s at the top, and ``replay_room`` takes 2.0 s and 3.6 s
+(2.5 s at the slice before). It counts 760 chained writes, against 456 before.
+
+The cases in the draws after the change::
+
+    99: BENCH FAIL queue 1: 1 elements written in one cycle, expected 2 (test replay_room, cycle 41366, 37642605)
+    18: BENCH FAIL drain 0 delivered queue 255 of another slice (test replay_room, cycle 25380, 23095345)
+    93: BENCH FAIL queue 225: 1 elements written in one cycle, expected 2 (test replay_room, cycle 43942, 39986765)
+
+Mutant 18 shows as an element of another slice because the drain reads eight slots past
+the written ones. The draw did not move, since no RTL changed. The "before" rows were
+drawn on the bench of the previous record (``--only mutants``, ``-j 4`` at the slice,
+``-j 3`` at the top). The "after" rows come from ``--only mutants,coverage`` with ``-j 4``
+on the bench with the new cases.
+
+=====  ======  ==================  ==================  ==========  =====
+level  bench   all                 control             survivors   time
+=====  ======  ==================  ==================  ==========  =====
+slice  before  30 of 30 (100%)     19 of 20 (95%)      99          193 s
+slice  after   30 of 30 (100%)     20 of 20 (100%)     none        206 s
+top    before  29 of 30 (96.7%)    19 of 20 (95%)      18, 93      782 s
+top    after   30 of 30 (100%)     20 of 20 (100%)     none        488 s
+=====  ======  ==================  ==================  ==========  =====
+
+One mutant was proved equivalent and replaced at each level. Coverage after the change is
+100% of lines and branches at both levels (slice 471 lines and 104 branches, top 705 and
+186). Not every queue is written last by a chained head on lane 1 or lane 2, so a stuck
+bit of those lanes' chained pointer can still survive in a queue that no case chains last
+before a drain.

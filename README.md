@@ -47,7 +47,7 @@ slice, the strips and the channels.
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
 | lines with several lanes to one queue | no stall | 1.000 lines per cycle with one, two, three and four lanes to one queue while its drain port reads (0.500, 0.333 and 0.250 before the repair of the replay path) | bench run `same_queue` |
-| bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs at both levels; slice 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 on the repaired replay path (survivors 99 at the slice, 18 and 93 at the top, not shown equivalent); 100% and 100% at both levels | runs/mutants.rst, CI |
+| bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs at both levels; slice 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 on the repaired replay path, no survivors; 100% and 100% at both levels | runs/mutants.rst, CI |
 | scan shift through every chain | every bit of every chain | slice netlist after the repair stage's second round (the signed-off route): one chain of 7,579 flops, PASS; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
 | skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Twenty-second run, on its global route at SS: the top's registers 580.5 to 648.5 ps, the slices' registers 614.5 to 627.6 ps (spread 68.0 ps, within 100 on this estimate; insertion 648.5 ps). Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS | runs/top_seventeenth_run.rst, runs/flat_timing.rst |
@@ -91,9 +91,6 @@ Known weaknesses found so far and not yet settled:
   only. The pipeline model has two lanes and depths up to 2, where the records are always
   exact, so the recorded lane and place are checked only by the testbench at four lanes
   and depth 4.
-- Three mutants of the new replay logic survive (slice 99, top 18 and 93): a link behind another
-  lane's tail and a bit of the chained written pointer are not yet reached by a directed case
-  (runs/mutants.rst).
 - While a queue fills and its drain port reads, the testbench accepts either outcome for an
   element that arrives with 32 or more undelivered: it checks delivery order and that every
   dropped element is counted, not which elements are dropped.
