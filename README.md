@@ -91,6 +91,9 @@ Known weaknesses found so far and not yet settled:
   only. The pipeline model has two lanes and depths up to 2, where the records are always
   exact, so the recorded lane and place are checked only by the testbench at four lanes
   and depth 4.
+- Not every queue is written last by a chained replay head on lane 1 or lane 2 before a
+  drain reads it, so a stuck bit of those lanes' chained written pointer could survive a
+  mutant draw other than the project's (runs/mutants.rst).
 - While a queue fills and its drain port reads, the testbench accepts either outcome for an
   element that arrives with 32 or more undelivered: it checks delivery order and that every
   dropped element is counted, not which elements are dropped.
