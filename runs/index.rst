@@ -569,3 +569,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 20,439 die
      - 46,544
      - slice_fifth_pass.rst
+   * - top, twenty-fourth run, the twenty-third's flow on the fifth-pass slice's global-route views
+     - global route (repair and full reroute)
+     - placed +0.9; tree -24.5 (placement estimate); -377.4 on the repair's incremental routes; -83.7 on the full reroute
+     - global route -1,489.4
+     - global route +18.8 SS, +3.0 FF
+     - 8 (CUGR, reroute); guide map 150 on 165 edges, 134 on M7
+     - not run
+     - 278,270 (L)
+     - 62,393 global route
+     - top_twentyfourth_run.rst

@@ -18,11 +18,11 @@ with setup +10.5 ps at SS, hold met at SS and FF and no overflow, but its core i
 after placement against 54%; it has not been routed or signed off
 (runs/slice_fifth_pass.rst). The top has been detailed-routed once, in its third
 pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). Its global route is not yet
-fit for detailed routing: the twenty-third top run, on the repaired RTL and the fourth-pass
-slice's tree-stage views, hands on -143.4 ps at SS after the full reroute, with 118 units of
-overflow in the guide map, 94 of them on M7 (runs/top_twentythird_run.rst); the
-twenty-second, on the signed-off slice's views, handed on -75.1 ps with 468 units
-(runs/top_seventeenth_run.rst). runs/index.rst lists every run with its record.
+fit for detailed routing: the twenty-fourth top run, on the fifth-pass slice's global-route
+views, hands on -83.7 ps at SS after the full reroute, with 150 units of overflow in the
+guide map, 134 of them on M7 (runs/top_twentyfourth_run.rst); the twenty-third, on the
+fourth-pass slice's tree-stage views, handed on -143.4 ps with 118 units
+(runs/top_twentythird_run.rst). runs/index.rst lists every run with its record.
 
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
@@ -42,7 +42,7 @@ slice, the strips and the channels.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | met at `REPLAY_DEPTH` 2 only: recorded sign-off of the repair stage's second round, setup +5.3 ps at SS, +48.5 ps at TT, +69.9 ps at FF; hold +4.3 ps at FF, +11.1 ps at TT, +21.8 ps at SS; electrical passes (flow report on OpenRCX: +4.6 ps setup, +4.3 ps hold at FF). Its first round alone missed hold by 16.8 ps at FF on 108 scan paths | runs/slice_rail_spread.rst, runs/signoff.csv |
-| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | not met. Third pass, routed after one detailed-routing round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF. Twenty-third run (global route, repaired RTL): -143.4 ps at SS and +158.5 ps at FF on the full reroute, hold +14.3 ps at SS and -4.0 ps at FF; twenty-second run (signed-off slice's views): -75.1 ps at SS. Every run's figures are in the run table | runs/index.rst, runs/top_signoff.rst, runs/top_twentythird_run.rst |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | not met. Third pass, routed after one detailed-routing round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF. Twenty-fourth run (global route, fifth-pass slice's views): -83.7 ps at SS and +175.4 ps at FF on the full reroute, hold +18.8 ps at SS and +3.0 ps at FF; twenty-third run (fourth-pass slice's tree views): -143.4 ps at SS. Every run's figures are in the run table | runs/index.rst, runs/top_signoff.rst, runs/top_twentyfourth_run.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 on random spread traffic; 1.000 on the fixed pattern of lane i to queue 64i + [0, 1, 3, 2][n mod 4] (0.769 at `REPLAY_DEPTH` 2) | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
@@ -56,7 +56,7 @@ slice, the strips and the channels.
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
 | cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's second round: PASS (0 off the list, 0 clock-net misses); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
-| top global route | no overflow | not met: twenty-third run, after the repair and the full reroute, 6 units of CUGR overflow and 118 on 139 edges in the guide map (94 on M7 under the router's scaled M7 capacity), with setup -143.4 ps at SS on that route; twenty-second run 468 units (457 on M7) | runs/top_twentythird_run.rst, runs/top_seventeenth_run.rst, `make -f flow/checks.mk guide-map` |
+| top global route | no overflow | not met: twenty-fourth run, after the repair and the full reroute, 8 units of CUGR overflow and 150 on 165 edges in the guide map (134 on M7 under the router's scaled M7 capacity, none over N0), with setup -83.7 ps at SS on that route; twenty-third run 118 units (94 on M7) | runs/top_twentyfourth_run.rst, runs/top_twentythird_run.rst, `make -f flow/checks.mk guide-map` |
 | planned size | slice 36,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 36,302 at synthesis (`REPLAY_DEPTH` 4, fifth pass, 302 over the plan; 29,796 at depth 2), 38,870 routed (third pass, depth 2); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.478% worst (3.35 mV) in the recorded sign-off of the repair stage's second round, with each clock buffer on a rail segment of its own (the third pass had VSS 0.558%); top not met: third pass, from its bumps, 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes; the own sum of both levels is not run, since the top has no drop to add | runs/slice_rail_spread.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
