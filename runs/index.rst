@@ -560,12 +560,12 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 61,860 tree, 62,173 global route
      - top_twentythird_run.rst
    * - slice, fifth pass (delivered RTL, REPLAY_DEPTH 4)
-     - global route
-     - +10.5 (placed +43.5, tree +15.8)
-     - 0
-     - +14.0 SS, +10.0 FF
+     - detailed route, sign-off before repair (SIGNOFF FAIL)
+     - -26.3 sign-off (placed +43.5, tree +15.8, global route +10.5)
+     - -126.2
+     - +12.8 SS, +2.8 FF
      - 0 (CUGR)
-     - not run
+     - 0
      - 20,439 die
      - 46,544
      - slice_fifth_pass.rst

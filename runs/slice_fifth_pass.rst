@@ -1,5 +1,5 @@
-Slice, fifth pass: the delivered RTL through global route
-=========================================================
+Slice, fifth pass: the delivered RTL, routed
+============================================
 
 The fifth pass builds the slice from synthesis on the RTL of commit 7a7d49e
 (``REPLAY_DEPTH`` 4, the repaired replay path in the form that Icarus elaborates), with the
@@ -57,9 +57,34 @@ the delivered settings. Only depth 4 takes one line per cycle, and its core use 
 The miss is listed in signoff/pending (``slice_utilization``), and the floorplan check
 reports it as a listed miss.
 
+Route
+-----
+
+``make -f flow/slice.mk slice-route slice-final`` (7 threads) routed the slice in 55 minutes
+with no violation left (peak memory 18.2 GB). On its extraction the flow's final report reads
+setup -26.3 ps at SS on 15 endpoints, all SRAM write-data registers
+(``u_bank_arb.ram_wdata[154]`` from a replay entry's head slot), hold +12.8 ps at SS and
++2.8 ps at FF, and a clock mean of 274.1 ps at SS with 43.7 ps of skew.
+
+``signoff run signoff/enq_slice.toml -D variant=base`` (4 threads) on this route, before the
+repair stage, ends SIGNOFF FAIL on slack, electrical and record alone. Setup misses by
+26.3 ps at SS, and 24 pins (SS, TT) and 72 pins (FF) exceed the 320 ps slew limit, worst
+381 ps. Every other check passes, drop and DRC among them:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 470 s
+   FAIL  slack        35 of 36 items passed, 471 s
+   PASS  routing      6 of 6 items passed, 906 s
+   PASS  ir           2 of 2 items passed, 1202 s
+   PASS  drc          3 of 3 items passed, 1382 s
+   SIGNOFF FAIL enq_slice (not signed off): 26 passed; failed: slack, electrical, record
+
+.. image:: pictures/slice_fifth_pass_routed.png
+
 Not run
 -------
 
-Detailed routing, the two repair rounds, the hand-off views and ``signoff run`` have not
-been run on this pass. The slice's recorded SIGNOFF PASS
+The two repair rounds, the hand-off views and ``signoff run`` on the repaired route have
+not been run on this pass. The slice's recorded SIGNOFF PASS
 (runs/slice_rail_spread.rst) is of the depth-2 RTL.
