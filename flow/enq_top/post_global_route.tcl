@@ -1,3 +1,5 @@
+remove_m7_screen
+
 # The router must have used M2 and no M1 for wires, or the layer range above did not act as
 # intended (a router with the off-by-one fixed would route on M1).
 set gcell 1.2

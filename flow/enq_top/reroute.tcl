@@ -24,6 +24,7 @@ source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
 estimate_parasitics -placement
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -critical_nets_percentage 30
+remove_m7_screen
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # This route is handed on as it is. A second setup repair here, with the stage's settings, took
