@@ -579,3 +579,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 62,393 global route
      - top_twentyfourth_run.rst
+   * - top, twenty-fourth run's tree, grt stage with M7 screened to its real tracks outside N0's column from the seam up
+     - global route (repair and full reroute)
+     - -125.0 on the repair's incremental routes; -520.3 on the full reroute
+     - global route -3,555.3
+     - global route +7.7 SS, -1.9 FF
+     - 5 (CUGR, reroute); guide map 10 on 21 edges, 0 on M7
+     - not run
+     - 278,270 (L)
+     - 62,754 global route
+     - top_m7_capacity.rst
