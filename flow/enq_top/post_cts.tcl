@@ -90,6 +90,7 @@ proc clock_estimate {} {
 }
 proc clock_estimate_end {} {
   global_route -end_incremental -allow_congestion
+  remove_m7_screen
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
