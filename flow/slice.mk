@@ -80,7 +80,9 @@ define eco_round
 endef
 
 # pinned at four threads, since the repair and the route repeat exactly only at a fixed count;
-# the second round's margins leave room for the hold that flat timing loses inside a block
+# the second round's hold margin leaves room for the hold that flat timing loses inside a block.
+# Its setup margin covers what the round's own reroute and extraction take back: at 5 ps the
+# fifth pass's SRAM write-data registers went from +5.3 ps on the repair's estimate to -11.1 ps.
 .PHONY: slice-rail slice-eco
 slice-rail: SLICE_CORES := 4
 slice-rail: $(PLATFORM_OUT)/platform.mk
@@ -88,7 +90,7 @@ slice-rail: $(PLATFORM_OUT)/platform.mk
 
 slice-eco: SLICE_CORES := 4
 slice-eco: $(PLATFORM_OUT)/platform.mk
-	$(call eco_round,eco,$(SLICE_RAIL),0,5,5)
+	$(call eco_round,eco,$(SLICE_RAIL),0,20,5)
 	cp $(SLICE_WORK)/enq_slice_eco.odb $(SLICE_WORK)/enq_slice_routed.odb
 
 # hand-off views of the routed slice, after its repair where there is one, one session for each corner
