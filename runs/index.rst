@@ -589,3 +589,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 62,754 global route
      - top_m7_capacity.rst
+   * - top, twenty-fifth run, the twenty-fourth's placement with the M7 screen outside N0's column
+     - global route (repair and full reroute)
+     - -105.2 on the repair's incremental routes; -462.8 on the full reroute
+     - global route -2,067.8
+     - global route -1.0 SS, -2.3 FF
+     - guide map 17 on 54 edges, 3 on M7
+     - not run
+     - 278,270 (L)
+     - 62,241 global route
+     - top_twentyfifth_run.rst

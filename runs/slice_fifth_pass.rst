@@ -82,6 +82,32 @@ repair stage, ends SIGNOFF FAIL on slack, electrical and record alone. Setup mis
 
 .. image:: pictures/slice_fifth_pass_routed.png
 
+Repair stage
+------------
+
+The repair stage runs on the routed database in two rounds (``make -f flow/slice.mk
+slice-rail slice-eco``, 4 threads), each repairing on the previous route's extraction and
+routing its changes again. The rail round's repair reached +1.2 ps on its own estimate with
+four Vt swaps, four pin swaps and five slew buffers, and moved 344 of 1,063 clock buffers to
+rail segments of their own; on its new route and extraction setup read -39.5 ps at SS and
+hold -12.9 ps at FF (112 endpoints). The second round, at a setup margin of 5 ps, reached
++5.3 ps on its estimate and inserted 395 hold buffers. Its detailed route took 39 minutes and
+left no violation, but on its extraction the SRAM write-data registers read -11.1 ps
+(``ram_wdata[156]``) and -5.7 ps (``ram_wdata[154]``) at SS. Their data arrive through an
+OAI21x1 that drives 15.6 fF of wire into the register, 142 ps with a 192 ps slew on the route
+before the repair stage. The second round's setup margin is now 20 ps.
+
+=========================  ===========  ===========  ====================
+flow report on OpenRCX      route        rail round   second round, 5 ps
+=========================  ===========  ===========  ====================
+setup at SS (ps)            -26.3        -39.5        -11.1
+endpoints failing at SS     15           2            2
+hold at SS (ps)             +12.8        +8.5         +11.1
+hold at FF (ps)             +2.8         -12.9        +4.4
+clock mean at SS (ps)       274.1        280.1        280.4
+cells                       46,544       46,549       46,945
+=========================  ===========  ===========  ====================
+
 Not run
 -------
 

@@ -56,7 +56,7 @@ slice, the strips and the channels.
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
 | cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's second round: PASS (0 off the list, 0 clock-net misses); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
-| top global route | no overflow | not met: twenty-fourth run, after the repair and the full reroute, 8 units of CUGR overflow and 150 on 165 edges in the guide map (134 on M7 under the router's scaled M7 capacity, none over N0), with setup -83.7 ps at SS on that route; twenty-third run 118 units (94 on M7). The flow now screens M7 to its real tracks outside N0's column for the router: reroutes of two repaired netlists put no wire or one edge over M7's tracks, at -47.4 and -527.7 ps (E2's drain detours); its full stage has not been run | runs/top_twentyfourth_run.rst, runs/top_m7_capacity.rst, runs/top_twentythird_run.rst, `make -f flow/checks.mk guide-map` |
+| top global route | no overflow | not met: twenty-fourth run, after the repair and the full reroute, 8 units of CUGR overflow and 150 on 165 edges in the guide map (134 on M7 under the router's scaled M7 capacity, none over N0), with setup -83.7 ps at SS on that route; twenty-third run 118 units (94 on M7). The flow now screens M7 to its real tracks outside N0's column for the router: reroutes of two repaired netlists put no wire or one edge over M7's tracks, at -47.4 and -527.7 ps (E2's drain detours); as a full stage (twenty-fifth run) it leaves 17 units, 3 on M7, with setup -462.8 ps at SS on three north-bus bits that the reroute detoured | runs/top_twentyfifth_run.rst, runs/top_twentyfourth_run.rst, runs/top_m7_capacity.rst, runs/top_twentythird_run.rst, `make -f flow/checks.mk guide-map` |
 | planned size | slice 36,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 36,302 at synthesis (`REPLAY_DEPTH` 4, fifth pass, 302 over the plan; 29,796 at depth 2), 38,870 routed (third pass, depth 2); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.478% worst (3.35 mV) in the recorded sign-off of the repair stage's second round, with each clock buffer on a rail segment of its own (the third pass had VSS 0.558%); top not met: third pass, from its bumps, 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes; the own sum of both levels is not run, since the top has no drop to add | runs/slice_rail_spread.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
