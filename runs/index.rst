@@ -560,14 +560,14 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 61,860 tree, 62,173 global route
      - top_twentythird_run.rst
    * - slice, fifth pass (delivered RTL, REPLAY_DEPTH 4)
-     - detailed route, sign-off before repair (SIGNOFF FAIL)
-     - -26.3 sign-off (placed +43.5, tree +15.8, global route +10.5)
-     - -126.2
-     - +12.8 SS, +2.8 FF
+     - repair stage, second round at 20 ps, sign-off (SIGNOFF FAIL on slack)
+     - -6.5 sign-off (placed +43.5, tree +15.8, global route +10.5, route -26.3)
+     - -8.1
+     - +10.7 SS, +4.3 FF
      - 0 (CUGR)
      - 0
      - 20,439 die
-     - 46,544
+     - 46,945
      - slice_fifth_pass.rst
    * - top, twenty-fourth run, the twenty-third's flow on the fifth-pass slice's global-route views
      - global route (repair and full reroute)

@@ -97,20 +97,51 @@ left no violation, but on its extraction the SRAM write-data registers read -11.
 OAI21x1 that drives 15.6 fF of wire into the register, 142 ps with a 192 ps slew on the route
 before the repair stage. The second round's setup margin is now 20 ps.
 
-=========================  ===========  ===========  ====================
-flow report on OpenRCX      route        rail round   second round, 5 ps
-=========================  ===========  ===========  ====================
-setup at SS (ps)            -26.3        -39.5        -11.1
-endpoints failing at SS     15           2            2
-hold at SS (ps)             +12.8        +8.5         +11.1
-hold at FF (ps)             +2.8         -12.9        +4.4
-clock mean at SS (ps)       274.1        280.1        280.4
-cells                       46,544       46,549       46,945
-=========================  ===========  ===========  ====================
+Run again from the rail round at that margin, its repair reached +20.0 ps on its estimate with 78 cells resized (72 Vt swaps), 19 pin swaps
+and 395 hold buffers, and its route left no violation. On the extraction the same two
+registers still miss, by 6.5 and 1.6 ps: the last stage (the OAI21x1 and its wire) takes
+150.1 ps on the extraction, and their capture clock arrives 45.2 ps before the
+launch.
+
+========================  =======  ===========  =============  ==============
+flow report on OpenRCX    route    rail round   second, 5 ps   second, 20 ps
+========================  =======  ===========  =============  ==============
+setup at SS (ps)          -26.3    -39.5        -11.1          -6.5
+endpoints failing at SS   15       2            2              2
+hold at SS (ps)           +12.8    +8.5         +11.1          +11.2
+hold at FF (ps)           +2.8     -12.9        +4.4           +4.3
+clock mean at SS (ps)     274.1    280.1        280.4          280.4
+cells                     46,544   46,549       46,945         46,945
+========================  =======  ===========  =============  ==============
+
+Sign-off
+--------
+
+``signoff run signoff/enq_slice.toml`` (6 threads) on the second round at 20 ps fails on
+slack alone, and on record, since runs/signoff.csv still holds the depth-2 slice's figures.
+Drop, DRC, LVS, electrical, the bench, the gate-level simulation and the mutants pass. Both
+failures are listed in signoff/pending. The hand-off views were written from this route
+(``make -f flow/slice.mk slice-views``).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 295 s
+   FAIL  slack        35 of 36 items passed, 296 s
+           fail setup/func/SS: -0.006505 ns (at least 0), ... to u_bank_arb.ram_wdata[156]$_DFF_P_/D; 2 of 18281 endpoints miss
+   PASS  ir           2 of 2 items passed, 999 s
+   PASS  drc          3 of 3 items passed, 1080 s
+   SIGNOFF FAIL enq_slice (not signed off): 27 passed; failed: slack, record
+
+=======================  ==========  ==========  ==========
+sign-off, func mode      SS          TT          FF
+=======================  ==========  ==========  ==========
+setup (ps)               -6.5        +53.0       +69.5
+hold (ps)                +10.7       +9.2        +4.3
+=======================  ==========  ==========  ==========
 
 Not run
 -------
 
-The two repair rounds, the hand-off views and ``signoff run`` on the repaired route have
-not been run on this pass. The slice's recorded SIGNOFF PASS
+A targeted repair of the two registers on the repaired route, and sign-off with
+``--record``, were not run. The top has not been built on this pass's hand-off views. The slice's recorded SIGNOFF PASS
 (runs/slice_rail_spread.rst) is of the depth-2 RTL.

@@ -13,10 +13,10 @@ hardened slice `enq_slice`, each owning 32 queues and four `fakeram_256x128` ban
 The design is **not signed off**. The slice's third-pass layout (repaired on its
 routed database in two rounds) ended **SIGNOFF PASS** (runs/slice_rail_spread.rst), but it
 was built from the slice RTL before the repair of its replay path (`REPLAY_DEPTH` 2), so
-it is not the delivered slice. The delivered slice RTL (fifth pass) reaches global route
-with setup +10.5 ps at SS, hold met at SS and FF and no overflow, but its core is 61.1% used
-after placement against 54%; it has not been routed or signed off
-(runs/slice_fifth_pass.rst). The top has been detailed-routed once, in its third
+it is not the delivered slice. The delivered slice RTL (fifth pass) is routed and repaired
+on its routed database, and its sign-off fails on setup alone, by 6.5 ps at SS on two SRAM
+write-data registers, with hold met at every corner; its core is 61.1% used after placement
+against 54% (runs/slice_fifth_pass.rst). The top has been detailed-routed once, in its third
 pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). Its global route is not yet
 fit for detailed routing: the twenty-fourth top run, on the fifth-pass slice's global-route
 views, hands on -83.7 ps at SS after the full reroute, with 150 units of overflow in the
@@ -41,7 +41,7 @@ slice, the strips and the channels.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | met at `REPLAY_DEPTH` 2 only: recorded sign-off of the repair stage's second round, setup +5.3 ps at SS, +48.5 ps at TT, +69.9 ps at FF; hold +4.3 ps at FF, +11.1 ps at TT, +21.8 ps at SS; electrical passes (flow report on OpenRCX: +4.6 ps setup, +4.3 ps hold at FF). Its first round alone missed hold by 16.8 ps at FF on 108 scan paths | runs/slice_rail_spread.rst, runs/signoff.csv |
+| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | not met at `REPLAY_DEPTH` 4: fifth pass after the repair stage, sign-off setup -6.5 ps at SS on two SRAM write-data registers, +53.0 ps at TT, +69.5 ps at FF; hold +10.7 ps at SS, +9.2 ps at TT, +4.3 ps at FF; electrical passes (runs/slice_fifth_pass.rst). Met at `REPLAY_DEPTH` 2 only: recorded sign-off of the repair stage's second round, setup +5.3 ps at SS, +48.5 ps at TT, +69.9 ps at FF; hold +4.3 ps at FF, +11.1 ps at TT, +21.8 ps at SS; electrical passes (flow report on OpenRCX: +4.6 ps setup, +4.3 ps hold at FF). Its first round alone missed hold by 16.8 ps at FF on 108 scan paths | runs/slice_rail_spread.rst, runs/signoff.csv |
 | queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | not met. Third pass, routed after one detailed-routing round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF. Twenty-fourth run (global route, fifth-pass slice's views): -83.7 ps at SS and +175.4 ps at FF on the full reroute, hold +18.8 ps at SS and +3.0 ps at FF; twenty-third run (fourth-pass slice's tree views): -143.4 ps at SS. Every run's figures are in the run table | runs/index.rst, runs/top_signoff.rst, runs/top_twentyfourth_run.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 on random spread traffic; 1.000 on the fixed pattern of lane i to queue 64i + [0, 1, 3, 2][n mod 4] (0.769 at `REPLAY_DEPTH` 2) | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
