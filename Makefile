@@ -55,7 +55,7 @@ ci:
 # when the slice's sign-off fails, every script runs even when an earlier one fails, and the
 # target fails if any of them does.
 signoff:
-	$(MAKE) -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-views
+	$(MAKE) -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-fix slice-views
 	status=0; \
 	signoff run signoff/enq_slice.toml --out $(BUILD)/signoff/enq_slice || status=1; \
 	$(MAKE) -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-final top-views || exit 1; \

@@ -58,18 +58,22 @@ slice-final: $(PLATFORM_OUT)/platform.mk
 	  $(SLICE_REPORT) > $(SLICE_WORK)/final_stage.rpt
 	grep -E '^(cells|slow|fast|clock|  )' $(SLICE_WORK)/final_stage.rpt | grep -v '^  *[0-9-]' | head -20
 
-# Repair on the routed slice against its extraction, in two rounds, each a variant of its own
+# Repair on the routed slice against its extraction, in three rounds, each a variant of its own
 # with its final report and GDS (flow/enq_slice/eco.tcl). The first, rail, repairs setup and
 # moves the clock buffers to rail segments of their own; the second, eco, repairs setup and
-# hold on the first round's route and extraction, where the moved tree is seen.
+# hold on the first round's route and extraction, where the moved tree is seen; the third, fix,
+# buffers the worst stage of each endpoint that the second leaves below zero and changes
+# nothing else (flow/enq_slice/path_buffers.tcl).
 SLICE_RAIL = $(SLICE_WORK)/results/asap7/enq_slice/rail
 SLICE_ECO  = $(SLICE_WORK)/results/asap7/enq_slice/eco
+SLICE_FIX  = $(SLICE_WORK)/results/asap7/enq_slice/fix
 
-# eco_round(variant, start folder, spread, setup margin, hold margin)
+# eco_round(variant, start folder, spread, setup margin, hold margin, mode)
 define eco_round
 	@mkdir -p $(SLICE_WORK)/results/asap7/enq_slice/$(1)
 	$(SLICE_ENV) ECO_START=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_DIR=$(SLICE_WORK)/results/asap7/enq_slice/$(1) \
-	  ECO_SPREAD=$(3) ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) SLICE_SDC=constraints/enq_slice.func.sdc \
+	  ECO_SPREAD=$(3) ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) ECO_MODE=$(6) ECO_BUFFER_CELL=BUFx6f_ASAP7_75t_SL \
+	  SLICE_SDC=constraints/enq_slice.func.sdc \
 	  $(SLICE_OPENROAD) flow/enq_slice/eco.tcl > $(SLICE_WORK)/$(1).log 2>&1
 	cp $(SLICE_WORK)/results/asap7/enq_slice/$(1)/6_1_fill.sdc $(SLICE_WORK)/results/asap7/enq_slice/$(1)/6_final.sdc
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) $(SLICE_FLOW) FLOW_VARIANT=$(1) do-6_report do-gds
@@ -83,19 +87,26 @@ endef
 # the second round's hold margin leaves room for the hold that flat timing loses inside a block.
 # Its setup margin covers what the round's own reroute and extraction take back: at 5 ps the
 # fifth pass's SRAM write-data registers went from +5.3 ps on the repair's estimate to -11.1 ps.
-.PHONY: slice-rail slice-eco
+# At 20 ps two of them still missed, by 6.5 and 1.6 ps, each behind an OAI21x1 driving a long
+# wire into the register; the third round buffers such stages alone.
+.PHONY: slice-rail slice-eco slice-fix
 slice-rail: SLICE_CORES := 4
 slice-rail: $(PLATFORM_OUT)/platform.mk
-	$(call eco_round,rail,$(SLICE_RESULTS),1,0,-1000)
+	$(call eco_round,rail,$(SLICE_RESULTS),1,0,-1000,repair)
 
 slice-eco: SLICE_CORES := 4
 slice-eco: $(PLATFORM_OUT)/platform.mk
-	$(call eco_round,eco,$(SLICE_RAIL),0,20,5)
+	$(call eco_round,eco,$(SLICE_RAIL),0,20,5,repair)
 	cp $(SLICE_WORK)/enq_slice_eco.odb $(SLICE_WORK)/enq_slice_routed.odb
+
+slice-fix: SLICE_CORES := 4
+slice-fix: $(PLATFORM_OUT)/platform.mk
+	$(call eco_round,fix,$(SLICE_ECO),0,0,5,paths)
+	cp $(SLICE_WORK)/enq_slice_fix.odb $(SLICE_WORK)/enq_slice_routed.odb
 
 # hand-off views of the routed slice, after its repair where there is one, one session for each corner
 SLICE_VIEWS   ?= $(SLICE_WORK)/views
-SLICE_VIEW_DB ?= $(firstword $(wildcard $(SLICE_ECO)/6_final.odb) $(SLICE_RESULTS)/6_final.odb)
+SLICE_VIEW_DB ?= $(firstword $(wildcard $(SLICE_FIX)/6_final.odb $(SLICE_ECO)/6_final.odb) $(SLICE_RESULTS)/6_final.odb)
 SLICE_VIEW_ENV = $(SLICE_ENV) SLICE_DB=$(SLICE_VIEW_DB) SLICE_SDC=constraints/enq_slice.func.sdc VIEW_DIR=$(SLICE_VIEWS)
 
 slice-views: $(PLATFORM_OUT)/platform.mk

@@ -33,27 +33,36 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-
-# The resizer takes the failing nets from the extraction but places repeaters by its own Steiner
-# estimate, which on the wide multiplexer selects was 2.6 times below the extraction (155 ps
-# against 399 ps at one pin). The signal wire resistance is tripled for this step only.
-set handle [open $::env(PLATFORM_BUILD)/layer_rc.tcl]
-set wire_rc [read $handle]
-close $handle
-if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $wire_rc -> resistance capacitance]} {
-  error "no signal wire RC in $::env(PLATFORM_BUILD)/layer_rc.tcl"
+# ECO_MODE repair runs the resizer's repair below; paths buffers the worst stage of each
+# endpoint still below the setup margin and changes nothing else (path_buffers.tcl).
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "repair"}]
+if {$mode eq "paths"} {
+  source [file join [file dirname [info script]] path_buffers.tcl]
+  buffer_worst_stages $::env(ECO_SETUP_MARGIN) $::env(ECO_BUFFER_CELL)
+} elseif {$mode eq "repair"} {
+  # The resizer takes the failing nets from the extraction but places repeaters by its own Steiner
+  # estimate, which on the wide multiplexer selects was 2.6 times below the extraction (155 ps
+  # against 399 ps at one pin). The signal wire resistance is tripled for this step only.
+  set handle [open $::env(PLATFORM_BUILD)/layer_rc.tcl]
+  set wire_rc [read $handle]
+  close $handle
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $wire_rc -> resistance capacitance]} {
+    error "no signal wire RC in $::env(PLATFORM_BUILD)/layer_rc.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {3 * $resistance}] -capacitance $capacitance
+  repair_design
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  # The stage runs in two rounds (flow/slice.mk). The first repairs setup and then moves the
+  # clock buffers below, with hold left alone (ECO_HOLD_MARGIN -1000): the routed slice's hold
+  # misses were input-port registers, where a buffer costs twice its FF gain in SS setup. The
+  # second round starts from the first round's route and extraction, so its setup and hold
+  # repair see the moved tree and its new wires, and it moves nothing (ECO_SPREAD 0).
+  source [file join [file dirname [info script]] repair.tcl]
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+  repair_stage $::env(ECO_SETUP_MARGIN)
+} else {
+  utl::error FLW 987 "ECO_MODE must be repair or paths, not $mode"
 }
-set_wire_rc -signal -resistance [expr {3 * $resistance}] -capacitance $capacitance
-repair_design
-set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-# The stage runs in two rounds (flow/slice.mk). The first repairs setup and then moves the
-# clock buffers below, with hold left alone (ECO_HOLD_MARGIN -1000): the routed slice's hold
-# misses were input-port registers, where a buffer costs twice its FF gain in SS setup. The
-# second round starts from the first round's route and extraction, so its setup and hold
-# repair see the moved tree and its new wires, and it moves nothing (ECO_SPREAD 0).
-source [file join [file dirname [info script]] repair.tcl]
-set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
-repair_stage $::env(ECO_SETUP_MARGIN)
 
 # Clock buffers draw the largest currents, and three leaf buffers of the input registers on one
 # rail between two M5 straps left 0.56% of VSS drop at sign-off against 0.5%. A buffer that

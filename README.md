@@ -195,7 +195,7 @@ Known weaknesses found so far and not yet settled:
 | `make ci` | what CI runs, in parallel lanes: bench, mutants and coverage at both levels, the four-state run, the cell-list self-test, the slice flow through global placement with its checks, the floorplan and scan-chain check, and the early checks at both levels; `.ci/run` calls it. The lanes' steps, timed one by one, add to about 1,070 s on 15 cores (the earlier serial lanes took 1,247 to 1,767 s in CI); a full run of the new script has not been timed yet |
 | `make bench`, `make coverage`, `make xcheck` | function checks, coverage, four-state reset run |
 | `make model` | both Murphi models (about five minutes, outside CI) |
-| `make -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-views` | the slice to GDS, a scripted repair on its routed database in two rounds, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) in build/enq_slice/views |
+| `make -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-fix slice-views` | the slice to GDS, a scripted repair on its routed database in three rounds (the last buffers the worst stage of each endpoint still below zero), and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) in build/enq_slice/views |
 | `make -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-final top-views` | the top on the slice's views, to GDS and its hand-off views in build/enq_top/views; every stage copies the slice's views first |
 | `make -f flow/top.mk top-bumps` | the bumps' feed points for sign-off's drop analysis, written to signoff/enq_top.bumps.toml from the top's grid |
 | `make signoff` | both levels from a clean checkout to GDS and views, sign-off of each, then `make checks`, `make scan-shift-slice`, `make scan-shift-top` and `make xcheck`; it fails when a sign-off or any of these fails (hours) |
