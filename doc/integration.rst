@@ -423,8 +423,8 @@ their drops add. Every 256x128 macro is counted at 5 mW.
    * - ``enq_slice``
      - 0.5%
      - its M6 supply pins
-     - 0.478%, 47.87 mW (repair stage's second round, recorded sign-off)
-     - runs/slice_rail_spread.rst
+     - 0.381% VDD, 0.362% VSS, 49.2 mW (fifth pass, repair stage's third round, recorded sign-off)
+     - runs/slice_fifth_pass.rst
    * - ``enq_top``
      - 2.0%
      - the bumps, to the slice pins and the top's own cells
@@ -457,8 +457,8 @@ synchronizers. Chains stay within one clock domain, so no lock-up latch is neede
    * - 0 to 7
      - ``scan_in[k]``, ``scan_out[k]``, through slice ``k``
      - ``clk_q``
-     - 7,579 each
-     - runs/slice_route.rst
+     - 8,853 each (``REPLAY_DEPTH`` 4; 7,579 at depth 2)
+     - runs/slice_fifth_pass.rst
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_q``
@@ -538,12 +538,11 @@ corner at a time, and ``make -f flow/slice.mk slice-views`` writes the slice's.
 Known limits
 ------------
 
-- The signed-off slice (SIGNOFF PASS, repair stage's second round) is the ``REPLAY_DEPTH`` 2
-  RTL. Its hand-off views are written from that route, one session a corner, with no driving
-  cell on any port. The ninth and tenth top runs are placed on them
-  (runs/slice_rail_spread.rst, runs/top_grt_repair.rst). The delivered slice at
-  ``REPLAY_DEPTH`` 4 has been laid out only through global route (runs/slice_fifth_pass.rst)
-  and has no hand-off views yet.
+- The signed-off slice (SIGNOFF PASS, recorded) is the delivered ``REPLAY_DEPTH`` 4 RTL after
+  the repair stage's third round, with setup +0.3 ps at SS. Its hand-off views are written
+  from that route, one session a corner, with no driving cell on any port
+  (runs/slice_fifth_pass.rst). The top runs recorded so far were placed on earlier views of
+  the slice.
 - The top was detailed-routed in a single round, which left 18,634 violations, so its
   timing, slew, shorts and rule checks are those of an unfinished route
   (runs/top_route.rst, runs/top_signoff.rst).

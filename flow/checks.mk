@@ -4,8 +4,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 CHECKS             := build/checks
 CHECKS_THREADS     := 2
 CHECKS_SLICE_BASE  := build/enq_slice/results/asap7/enq_slice/base
-# the signed-off slice: its database after the repair stage where there is one
-CHECKS_SLICE_FINAL ?= $(firstword $(wildcard build/enq_slice/results/asap7/enq_slice/eco/6_final.odb) $(CHECKS_SLICE_BASE)/6_final.odb)
+# the signed-off slice: its database after the repair stage's last round where there is one
+CHECKS_SLICE_FINAL ?= $(firstword $(wildcard build/enq_slice/results/asap7/enq_slice/fix/6_final.odb build/enq_slice/results/asap7/enq_slice/eco/6_final.odb) $(CHECKS_SLICE_BASE)/6_final.odb)
 CHECKS_TOP_BASE    := build/enq_top/results/asap7/enq_top/base
 CHECKS_SLICE_VARS  := build/enq_slice/objects/asap7/enq_slice/base/vars.tcl
 CHECKS_TOP_VARS    := build/enq_top/objects/asap7/enq_top/base/vars.tcl
@@ -93,7 +93,7 @@ checks-margins:
 # cells against the production list, and only clock cells between the clock ports and the
 # register and macro clock pins, on the synthesized and routed netlists of both levels
 CELLS_LISTS        ?= $(PLATFORM_OUT)
-CELLS_SLICE_ROUTED ?= $(firstword $(wildcard build/enq_slice/results/asap7/enq_slice/eco/6_final.v) $(CHECKS_SLICE_BASE)/6_final.v)
+CELLS_SLICE_ROUTED ?= $(firstword $(wildcard build/enq_slice/results/asap7/enq_slice/fix/6_final.v build/enq_slice/results/asap7/enq_slice/eco/6_final.v) $(CHECKS_SLICE_BASE)/6_final.v)
 CELLS_NETLISTS     ?= $(CHECKS_SLICE_BASE)/1_2_yosys.v $(CELLS_SLICE_ROUTED) $(CHECKS_TOP_BASE)/1_2_yosys.v $(CHECKS_TOP_BASE)/6_final.v
 CELLS_CHECK         = $(PYTHON) scripts/check_cells.py --production $(CELLS_LISTS)/production.txt \
   --clock-cells $(CELLS_LISTS)/clock_cells.txt --dont-use $(CELLS_LISTS)/dont_use.txt

@@ -599,3 +599,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 62,241 global route
      - top_twentyfifth_run.rst
+   * - slice, fifth pass, repair stage's third round (fix: a buffer after the worst stage of each endpoint below zero)
+     - repair on the second round's route, GDS, hand-off views, sign-off (SIGNOFF PASS, recorded)
+     - +0.3 sign-off (flow report on OpenRCX +0.3)
+     - 0
+     - +11.5 SS, +9.3 TT, +4.4 FF (sign-off)
+     - 0 (CUGR)
+     - 0 (router); sign-off drc passes
+     - 20,439 die
+     - 46,947
+     - slice_fifth_pass.rst

@@ -1,22 +1,24 @@
 name,figure,value
 enq_slice,bench_cycles,2901
+enq_slice,bench_one_queue_lines_per_cycle,1
 enq_slice,bench_random_lines_per_cycle,1
 enq_slice,bench_spread_lines_per_cycle,1
+enq_slice,bench_spread_pattern_lines_per_cycle,1
 enq_slice,bench_workload_end_ns,2590.3
 enq_slice,bench_workload_start_ns,33.4
 enq_slice,bench_write_latency_cycles,7
-enq_slice,cell_area_um2,6467.29
+enq_slice,cell_area_um2,7714.26
 enq_slice,core_area_um2,19905.2
 enq_slice,die_area_um2,20439.3
 enq_slice,excepted_endpoints,0
 enq_slice,exceptions,2
-enq_slice,hold_slack_ns,0.004284
+enq_slice,hold_slack_ns,0.004439
 enq_slice,period_ns,0.909
-enq_slice,power_mw,47.8697
-enq_slice,setup_slack_ns,0.005269
-enq_slice,synth_cells,29792
-enq_slice,timed_endpoints,31840
-enq_slice,wire_length_um,324012
+enq_slice,power_mw,49.1995
+enq_slice,setup_slack_ns,0.000267
+enq_slice,synth_cells,36298
+enq_slice,timed_endpoints,36952
+enq_slice,wire_length_um,361308
 enq_top,bench_cycles,2901
 enq_top,bench_random_lines_per_cycle,1
 enq_top,bench_spread_lines_per_cycle,1

@@ -85,8 +85,8 @@ repair stage, ends SIGNOFF FAIL on slack, electrical and record alone. Setup mis
 Repair stage
 ------------
 
-The repair stage runs on the routed database in two rounds (``make -f flow/slice.mk
-slice-rail slice-eco``, 4 threads), each repairing on the previous route's extraction and
+The repair stage runs on the routed database in three rounds (``make -f flow/slice.mk
+slice-rail slice-eco slice-fix``, 4 threads), each repairing on the previous route's extraction and
 routing its changes again. The rail round's repair reached +1.2 ps on its own estimate with
 four Vt swaps, four pin swaps and five slew buffers, and moved 344 of 1,063 clock buffers to
 rail segments of their own; on its new route and extraction setup read -39.5 ps at SS and
@@ -103,45 +103,81 @@ registers still miss, by 6.5 and 1.6 ps: the last stage (the OAI21x1 and its wir
 150.1 ps on the extraction, and their capture clock arrives 45.2 ps before the
 launch.
 
-========================  =======  ===========  =============  ==============
-flow report on OpenRCX    route    rail round   second, 5 ps   second, 20 ps
-========================  =======  ===========  =============  ==============
-setup at SS (ps)          -26.3    -39.5        -11.1          -6.5
-endpoints failing at SS   15       2            2              2
-hold at SS (ps)           +12.8    +8.5         +11.1          +11.2
-hold at FF (ps)           +2.8     -12.9        +4.4           +4.3
-clock mean at SS (ps)     274.1    280.1        280.4          280.4
-cells                     46,544   46,549       46,945         46,945
-========================  =======  ===========  =============  ==============
+The third round, fix, starts from the second round at 20 ps and changes only the worst stage
+of each endpoint below zero on its extraction (``flow/enq_slice/path_buffers.tcl``). On each
+of the two paths the load pin with the highest slew is the register's D pin (193.0 and
+196.4 ps), behind an OAI21x1 with that one load. A BUFx6f is placed next to each OAI21x1 and
+drives the wire to the register. The round legalized the two buffers and routed again the
+four nets at their pins and 49 nets whose wires met a pin on a gcell line. The detailed route
+took 45 minutes and left no violation (408 after its first iteration).
+
+========================  =======  ===========  =============  ==============  ==========
+flow report on OpenRCX    route    rail round   second, 5 ps   second, 20 ps   third, fix
+========================  =======  ===========  =============  ==============  ==========
+setup at SS (ps)          -26.3    -39.5        -11.1          -6.5            +0.3
+endpoints failing at SS   15       2            2              2               0
+hold at SS (ps)           +12.8    +8.5         +11.1          +11.2           +11.2
+hold at FF (ps)           +2.8     -12.9        +4.4           +4.3            +4.4
+clock mean at SS (ps)     274.1    280.1        280.4          280.4           280.6
+cells                     46,544   46,549       46,945         46,945          46,947
+========================  =======  ===========  =============  ==============  ==========
+
+After the third round the worst endpoints at SS are ``ram_wdata[31]`` (+0.3 ps, from the same
+replay head slot), a replay entry's clock-gate enable (+2.0 ps) and ``ram_wdata[151]``
+(+8.4 ps). ``ram_wdata[156]`` and ``[154]`` are no longer among the worst 20.
 
 Sign-off
 --------
 
-``signoff run signoff/enq_slice.toml`` (6 threads) on the second round at 20 ps fails on
-slack alone, and on record, since runs/signoff.csv still holds the depth-2 slice's figures.
-Drop, DRC, LVS, electrical, the bench, the gate-level simulation and the mutants pass. Both
-failures are listed in signoff/pending. The hand-off views were written from this route
-(``make -f flow/slice.mk slice-views``).
+``signoff run signoff/enq_slice.toml --record`` (6 threads) on the third round ends
+**SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
+had nothing to judge (record wrote 20 figures to runs/signoff.csv). The run took 15 minutes.
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 295 s
-   FAIL  slack        35 of 36 items passed, 296 s
-           fail setup/func/SS: -0.006505 ns (at least 0), ... to u_bank_arb.ram_wdata[156]$_DFF_P_/D; 2 of 18281 endpoints miss
-   PASS  ir           2 of 2 items passed, 999 s
-   PASS  drc          3 of 3 items passed, 1080 s
-   SIGNOFF FAIL enq_slice (not signed off): 27 passed; failed: slack, record
+   PASS  electrical   13 of 13 items passed, 160 s
+   PASS  slack        36 of 36 items passed, 161 s
+   PASS  ir           2 of 2 items passed, 811 s
+   PASS  drc          3 of 3 items passed, 818 s
+   PASS  mutants      2 of 2 items passed, 889 s
+   SIGNOFF PASS enq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 =======================  ==========  ==========  ==========
 sign-off, func mode      SS          TT          FF
 =======================  ==========  ==========  ==========
-setup (ps)               -6.5        +53.0       +69.5
-hold (ps)                +10.7       +9.2        +4.3
+setup (ps)               +0.3        +53.3       +69.8
+hold (ps)                +11.5       +9.3        +4.4
+output setup (ps)        +41.3       +73.0       +89.3
+output hold (ps)         +64.3       +43.6       +31.1
+worst slew (ps)          315.1       310.4       319.6
 =======================  ==========  ==========  ==========
+
+The setup slack at SS is 0.3 ps, on ``ram_wdata[31]``: the slice meets 909 ps with almost no
+margin on that one path. Drop is 0.381% on VDD and 0.362% on VSS against 0.5% (a clock leaf
+buffer in each case), and power 49.2 mW. Mutants: 30 of 30 and 20 of 20 in control logic.
+Coverage: 100% of 471 lines and 104 branches. Gate-level simulation passes all twelve bench
+runs on the synthesized and the final netlist. The hand-off views were written from this
+route (``make -f flow/slice.mk slice-views``).
+
+The second round at 20 ps had failed sign-off on slack alone (-6.5 ps at SS on
+``ram_wdata[156]``, -1.6 ps on ``[154]``, 2 of 18,281 endpoints), with TT +53.0 ps and FF
++69.5 ps, and hold +10.7, +9.2 and +4.3 ps.
+
+Checks of the project's own on this route
+-----------------------------------------
+
+- ``make scan-shift-slice`` on the third round's netlist: one chain of 8,853 flops (6,971
+  buffers on it), 26,575 shift cycles, every bit shifts as traced (SCAN PASS); the chain
+  list written by the stitch equals the traced chain.
+- ``make -f flow/checks.mk checks-margins`` on the third round's database and the views' SPEF:
+  PASS. The place, tree and global-route margins (110, 105 and 70 ps) cover 99.0%, 100% and
+  100% of the 1,000 worst endpoints; 88, 55 and 32 ps would cover 95%.
+- ``make -f flow/checks.mk checks-cells`` with ``CELLS_NETLISTS`` set to the slice's
+  synthesized and third-round netlists, since the top has no routed netlist at present: PASS,
+  0 cells off the production list and 0 clock-net misses (clk_q reaches 8,853 registers and
+  4 SRAMs through 1,827 buffers and 23 clock gates).
 
 Not run
 -------
 
-A targeted repair of the two registers on the repaired route, and sign-off with
-``--record``, were not run. The top has not been built on this pass's hand-off views. The slice's recorded SIGNOFF PASS
-(runs/slice_rail_spread.rst) is of the depth-2 RTL.
+The top has not been routed on this pass's hand-off views.

@@ -1,9 +1,9 @@
 include = "signoff/enq_slice.limits.toml"
 design = "designs/enq_slice.json"
 
-# the routed slice after its repair stage; -D variant=base judges the route before it
+# the routed slice after its repair stage (its third round, fix); -D variant=base judges the route before it
 [vars]
-variant = "eco"
+variant = "fix"
 
 [files]
 synth = "build/enq_slice/results/asap7/enq_slice/base/1_2_yosys.v"

@@ -1,7 +1,8 @@
 VERIFY_OUT := $(BUILD)/verify
 
-# the slice after its repair stage where there is one
-SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/enq_slice/results/asap7/enq_slice/eco/6_final.v) \
+# the slice after its repair stage's last round where there is one
+SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/enq_slice/results/asap7/enq_slice/fix/6_final.v \
+  $(BUILD)/enq_slice/results/asap7/enq_slice/eco/6_final.v) \
   $(BUILD)/enq_slice/results/asap7/enq_slice/base/6_final.v)
 TOP_NETLIST   ?= $(BUILD)/enq_top/results/asap7/enq_top/base/6_final.v
 

@@ -10,13 +10,11 @@ hardened slice `enq_slice`, each owning 32 queues and four `fakeram_256x128` ban
 
 ![Routed slice](runs/pictures/enq_slice_routed.png)
 
-The design is **not signed off**. The slice's third-pass layout (repaired on its
-routed database in two rounds) ended **SIGNOFF PASS** (runs/slice_rail_spread.rst), but it
-was built from the slice RTL before the repair of its replay path (`REPLAY_DEPTH` 2), so
-it is not the delivered slice. The delivered slice RTL (fifth pass) is routed and repaired
-on its routed database, and its sign-off fails on setup alone, by 6.5 ps at SS on two SRAM
-write-data registers, with hold met at every corner; its core is 61.1% used after placement
-against 54% (runs/slice_fifth_pass.rst). The top has been detailed-routed once, in its third
+The design is **not signed off**: the slice is, the top is not. The delivered slice RTL
+(fifth pass, `REPLAY_DEPTH` 4), routed and repaired on its routed database in three rounds,
+ends **SIGNOFF PASS** in the recorded sign-off (runs/slice_fifth_pass.rst,
+runs/signoff.csv), with setup +0.3 ps at SS and hold met at every corner; its core is 61.1%
+used after placement against 54%, a listed miss. The top has been detailed-routed once, in its third
 pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). Its global route is not yet
 fit for detailed routing: the twenty-fourth top run, on the fifth-pass slice's global-route
 views, hands on -83.7 ps at SS after the full reroute, with 150 units of overflow in the
@@ -41,26 +39,26 @@ slice, the strips and the channels.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | not met at `REPLAY_DEPTH` 4: fifth pass after the repair stage, sign-off setup -6.5 ps at SS on two SRAM write-data registers, +53.0 ps at TT, +69.5 ps at FF; hold +10.7 ps at SS, +9.2 ps at TT, +4.3 ps at FF; electrical passes (runs/slice_fifth_pass.rst). Met at `REPLAY_DEPTH` 2 only: recorded sign-off of the repair stage's second round, setup +5.3 ps at SS, +48.5 ps at TT, +69.9 ps at FF; hold +4.3 ps at FF, +11.1 ps at TT, +21.8 ps at SS; electrical passes (flow report on OpenRCX: +4.6 ps setup, +4.3 ps hold at FF). Its first round alone missed hold by 16.8 ps at FF on 108 scan paths | runs/slice_rail_spread.rst, runs/signoff.csv |
+| queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | met, with 0.3 ps to spare at SS: recorded sign-off of the fifth pass after the repair stage's third round, setup +0.3 ps at SS (`ram_wdata[31]`), +53.3 ps at TT, +69.8 ps at FF; hold +11.5 ps at SS, +9.3 ps at TT, +4.4 ps at FF; electrical passes, worst slew 319.6 ps at FF. The second round alone missed setup by 6.5 ps at SS on two SRAM write-data registers | runs/slice_fifth_pass.rst, runs/signoff.csv |
 | queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | not met. Third pass, routed after one detailed-routing round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF. Twenty-fourth run (global route, fifth-pass slice's views): -83.7 ps at SS and +175.4 ps at FF on the full reroute, hold +18.8 ps at SS and +3.0 ps at FF; twenty-third run (fourth-pass slice's tree views): -143.4 ps at SS. Every run's figures are in the run table | runs/index.rst, runs/top_signoff.rst, runs/top_twentyfourth_run.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 on random spread traffic; 1.000 on the fixed pattern of lane i to queue 64i + [0, 1, 3, 2][n mod 4] (0.769 at `REPLAY_DEPTH` 2) | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
 | lines with several lanes to one queue | no stall | 1.000 lines per cycle with one, two, three and four lanes to one queue while its drain port reads (0.500, 0.333 and 0.250 before the repair of the replay path) | bench run `same_queue` |
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs at both levels; slice 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 on the repaired replay path, no survivors; 100% and 100% at both levels | runs/mutants.rst, CI |
-| scan shift through every chain | every bit of every chain | slice netlist after the repair stage's second round (the signed-off route): one chain of 7,579 flops, PASS; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
+| scan shift through every chain | every bit of every chain | slice netlist after the repair stage's third round (the signed-off route): one chain of 8,853 flops, PASS; at `REPLAY_DEPTH` 2 the chain had 7,579; routed top (third pass) with the slices' final netlists: ten chains (8 x 7,579, 15,762, 49), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top` |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
 | skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Twenty-second run, on its global route at SS: the top's registers 580.5 to 648.5 ps, the slices' registers 614.5 to 627.6 ps (spread 68.0 ps, within 100 on this estimate; insertion 648.5 ps). Flat timing of the routed top (third pass): insertion 578.2 to 1,090.2 ps and skew 512.0 ps at SS | runs/top_seventeenth_run.rst, runs/flat_timing.rst |
 | slice utilization | 54% | not met at `REPLAY_DEPTH` 4: 60.3% after global placement, 61.1% after the placement repair (fifth pass; core sized at 54% for depth 2); listed in signoff/pending | `make -f flow/slice.mk slice-check-floorplan`, runs/slice_fifth_pass.rst, doc/plan.rst |
 | SLVT share | at most 35% of instances | slice 18.8% (third pass, routed), top 0% (third pass, routed), 3.4% after the tree of the thirteenth run (its SLVT clock buffers), 14.3% over the chip (second-pass slice) | `make checks-slvt`, runs/slice_third_pass.rst |
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
-| cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's second round: PASS (0 off the list, 0 clock-net misses); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
+| cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's third round: PASS (0 off the list, 0 clock-net misses; run on the two slice netlists alone, since the top has no routed netlist at present); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
 | top global route | no overflow | not met: twenty-fourth run, after the repair and the full reroute, 8 units of CUGR overflow and 150 on 165 edges in the guide map (134 on M7 under the router's scaled M7 capacity, none over N0), with setup -83.7 ps at SS on that route; twenty-third run 118 units (94 on M7). The flow now screens M7 to its real tracks outside N0's column for the router: reroutes of two repaired netlists put no wire or one edge over M7's tracks, at -47.4 and -527.7 ps (E2's drain detours); as a full stage (twenty-fifth run) it leaves 17 units, 3 on M7, with setup -462.8 ps at SS on three north-bus bits that the reroute detoured | runs/top_twentyfifth_run.rst, runs/top_twentyfourth_run.rst, runs/top_m7_capacity.rst, runs/top_twentythird_run.rst, `make -f flow/checks.mk guide-map` |
 | planned size | slice 36,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 36,302 at synthesis (`REPLAY_DEPTH` 4, fifth pass, 302 over the plan; 29,796 at depth 2), 38,870 routed (third pass, depth 2); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
-| static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.478% worst (3.35 mV) in the recorded sign-off of the repair stage's second round, with each clock buffer on a rail segment of its own (the third pass had VSS 0.558%); top not met: third pass, from its bumps, 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes; the own sum of both levels is not run, since the top has no drop to add | runs/slice_rail_spread.rst, runs/top_signoff.rst |
+| static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.381% on VDD and 0.362% on VSS in the recorded sign-off of the fifth pass (repair stage's third round), with each clock buffer on a rail segment of its own; top not met: third pass, from its bumps, 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes; the own sum of both levels is not run, since the top has no drop to add | runs/slice_fifth_pass.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
-| stage setup margins | cover 95% of the 1,000 worst endpoints | met on the signed-off slice (repair stage's second round, its SPEF): 110, 105 and 70 ps cover 98.3%, 100% and 100%; 99, 76 and 47 ps would cover 95% | `make -f flow/checks.mk checks-margins`, runs/slice_rail_spread.rst |
+| stage setup margins | cover 95% of the 1,000 worst endpoints | met on the signed-off slice (fifth pass, repair stage's third round, its SPEF): 110, 105 and 70 ps cover 99.0%, 100% and 100%; 88, 55 and 32 ps would cover 95% | `make -f flow/checks.mk checks-margins`, runs/slice_fifth_pass.rst |
 
 ## Sign-off
 
@@ -104,6 +102,11 @@ Known weaknesses found so far and not yet settled:
   flow/slice.mk slice-check-floorplan`, and CI's) reports a utilization outside 54% plus or
   minus 4 points as a listed miss when that row gives the measured figure, and fails on any
   other figure; the utilization check of `make checks` fails on it.
+- The signed-off slice meets setup at SS by 0.3 ps, on `ram_wdata[31]`, from the same replay
+  head slot as the two registers that its repair stage's third round buffered; a replay
+  entry's clock-gate enable follows at +2.0 ps (flow report on OpenRCX). Any change to its
+  route can take that back, and the third round buffers only stages that drive a single load
+  (runs/slice_fifth_pass.rst).
 - The top's clock reaches the slices' registers at 628.0 to 654.3 ps on the fifteenth run's
   global route (limit 600), balanced there to the latest gate tap's group (624.3 ps on the tree
   stage's own route, 1,088 sinks). The tree stage's report still reads the placement estimate,
