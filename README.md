@@ -8,7 +8,7 @@ each element against its producer port's configuration, and stores the valid one
 scheduler. The top level `enq_top` is an L-shaped block with eight copies of the
 hardened slice `enq_slice`, each owning 32 queues and four `fakeram_256x128` banks.
 
-![Routed slice](runs/pictures/enq_slice_routed.png)
+![Routed slice, fifth pass after its repair stage (make -f flow/slice.mk slice-image-routed)](runs/pictures/enq_slice_routed.png)
 
 The design is **not signed off**: the slice is, the top is not. The delivered slice RTL
 (fifth pass, `REPLAY_DEPTH` 4), routed and repaired on its routed database in three rounds,
