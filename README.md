@@ -15,12 +15,11 @@ The design is **not signed off**: the slice is, the top is not. The delivered sl
 ends **SIGNOFF PASS** in the recorded sign-off (runs/slice_fifth_pass.rst,
 runs/signoff.csv), with setup +0.3 ps at SS and hold met at every corner; its core is 61.1%
 used after placement against 54%, a listed miss. The top has been detailed-routed once, in its third
-pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). Its global route is not yet
-fit for detailed routing: the twenty-fourth top run, on the fifth-pass slice's global-route
-views, hands on -83.7 ps at SS after the full reroute, with 150 units of overflow in the
-guide map, 134 of them on M7 (runs/top_twentyfourth_run.rst); the twenty-third, on the
-fourth-pass slice's tree-stage views, handed on -143.4 ps with 118 units
-(runs/top_twentythird_run.rst). runs/index.rst lists every run with its record.
+pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). The twenty-sixth top run,
+rebuilt from synthesis on the signed-off slice's hand-off views, hands on -237.7 ps at SS
+after the full reroute of its global route, on one north-bus bit that the reroute detoured
+(the next endpoints -74.5 ps or less), with 25 units of overflow in the guide map and none on
+M7 (runs/top_twentysixth_run.rst). runs/index.rst lists every run with its record.
 
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
@@ -40,7 +39,7 @@ slice, the strips and the channels.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | queue clock, slice | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C | met, with 0.3 ps to spare at SS: recorded sign-off of the fifth pass after the repair stage's third round, setup +0.3 ps at SS (`ram_wdata[31]`), +53.3 ps at TT, +69.8 ps at FF; hold +11.5 ps at SS, +9.3 ps at TT, +4.4 ps at FF; electrical passes, worst slew 319.6 ps at FF. The second round alone missed setup by 6.5 ps at SS on two SRAM write-data registers | runs/slice_fifth_pass.rst, runs/signoff.csv |
-| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | not met. Third pass, routed after one detailed-routing round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF. Twenty-fourth run (global route, fifth-pass slice's views): -83.7 ps at SS and +175.4 ps at FF on the full reroute, hold +18.8 ps at SS and +3.0 ps at FF; twenty-third run (fourth-pass slice's tree views): -143.4 ps at SS. Every run's figures are in the run table | runs/index.rst, runs/top_signoff.rst, runs/top_twentyfourth_run.rst |
+| queue and fabric clocks, top | 1.1 GHz and 800 MHz at SS | not met. Third pass, routed after one detailed-routing round (18,634 router violations), sign-off: setup -3,607 ps at SS, hold -394.6 ps at SS and -361.5 ps at FF. Twenty-sixth run (global route, the signed-off slice's hand-off views): -237.7 ps at SS on one detoured north-bus bit and +15.4 ps at FF on the full reroute, hold +9.0 ps at SS and -3.1 ps at FF (15 endpoints); twenty-fourth run (fifth-pass slice's global-route views, before the M7 screen): -83.7 ps at SS. Every run's figures are in the run table | runs/index.rst, runs/top_signoff.rst, runs/top_twentysixth_run.rst |
 | throughput, lines to different slices | 1 line per cycle | 1.000 on random spread traffic; 1.000 on the fixed pattern of lane i to queue 64i + [0, 1, 3, 2][n mod 4] (0.769 at `REPLAY_DEPTH` 2) | bench run `spread` |
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
@@ -54,7 +53,7 @@ slice, the strips and the channels.
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
 | cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's third round: PASS (0 off the list, 0 clock-net misses; run on the two slice netlists alone, since the top has no routed netlist at present); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
-| top global route | no overflow | not met: twenty-fourth run, after the repair and the full reroute, 8 units of CUGR overflow and 150 on 165 edges in the guide map (134 on M7 under the router's scaled M7 capacity, none over N0), with setup -83.7 ps at SS on that route; twenty-third run 118 units (94 on M7). The flow now screens M7 to its real tracks outside N0's column for the router: reroutes of two repaired netlists put no wire or one edge over M7's tracks, at -47.4 and -527.7 ps (E2's drain detours); as a full stage (twenty-fifth run) it leaves 17 units, 3 on M7, with setup -462.8 ps at SS on three north-bus bits that the reroute detoured | runs/top_twentyfifth_run.rst, runs/top_twentyfourth_run.rst, runs/top_m7_capacity.rst, runs/top_twentythird_run.rst, `make -f flow/checks.mk guide-map` |
+| top global route | no overflow | not met: twenty-sixth run, on the signed-off slice's hand-off views, after the repair and the full reroute, 8 units of CUGR overflow and 25 on 55 edges in the guide map (22 on M2, 2 on M4 at the slices' pins, none on M7), with setup -237.7 ps at SS on that route. The flow screens M7 to its real tracks outside N0's column for the router; before the screen the twenty-fourth run left 150 units, 134 on M7, and the twenty-fifth, with it, 17 units, 3 on M7 | runs/top_twentysixth_run.rst, runs/top_twentyfifth_run.rst, runs/top_twentyfourth_run.rst, runs/top_m7_capacity.rst, `make -f flow/checks.mk guide-map` |
 | planned size | slice 36,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 36,302 at synthesis (`REPLAY_DEPTH` 4, fifth pass, 302 over the plan; 29,796 at depth 2), 38,870 routed (third pass, depth 2); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.381% on VDD and 0.362% on VSS in the recorded sign-off of the fifth pass (repair stage's third round), with each clock buffer on a rail segment of its own; top not met: third pass, from its bumps, 31.0% on VDD and 2.68% on VSS, on the rails of the row below the south slices, whose straps ended one rail short at the slice grid's halo (halo now 1 um, not yet rerun); top power 431.8 mW, which passes; the own sum of both levels is not run, since the top has no drop to add | runs/slice_fifth_pass.rst, runs/top_signoff.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
