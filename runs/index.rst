@@ -610,12 +610,12 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 46,947
      - slice_fifth_pass.rst
    * - top, twenty-sixth run, the twenty-fifth's flow from synthesis on the signed-off slice's hand-off views
-     - global route (repair and full reroute)
+     - global route (repair and full reroute); detailed route stopped in its tenth round
      - placed -3.8; tree -21.1 (placement estimate); -135.1 on the repair's incremental routes; -237.7 on the full reroute
      - global route -1,413.8
      - global route +9.0 SS, -3.1 FF (15)
      - 8 (CUGR, reroute); guide map 25 on 55 edges, 0 on M7
-     - not run
+     - 497 (router, after round 8; 24,959 after round 0)
      - 278,270 (L)
      - 63,835 global route
      - top_twentysixth_run.rst

@@ -19,7 +19,10 @@ pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). The twenty-sixth
 rebuilt from synthesis on the signed-off slice's hand-off views, hands on -237.7 ps at SS
 after the full reroute of its global route, on one north-bus bit that the reroute detoured
 (the next endpoints -74.5 ps or less), with 25 units of overflow in the guide map and none on
-M7 (runs/top_twentysixth_run.rst). runs/index.rst lists every run with its record.
+M7 (runs/top_twentysixth_run.rst). Its detailed route was stopped in its tenth round at
+497 violations, most of them fixed geometry: wide clock-trunk wires that break the kit's
+rect-only rule, and west-edge `wr_data` pins that meet the M4 shapes of the first supply
+straps' via stacks. runs/index.rst lists every run with its record.
 
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
@@ -170,6 +173,13 @@ Known weaknesses found so far and not yet settled:
 - The strips' density caps act on the global placer only; legalization and repair may
   fill the seam again, and 6,342 repair buffers over the slices had to be moved to their
   edges before legalization in the fourth pass.
+- The top cannot yet be detailed-routed clean. On the twenty-sixth run's route the router
+  levelled off near 500 violations: about 300 `Rect Only` markers on nets with the
+  `clock_trunk` wide-wire rule (the trunk and the delay chains between BUFx4 cells), about
+  180 at the die's west edge where `wr_data` pins on M4 tracks at a rail's height meet the
+  M4 shapes of the via stacks of the first M5 straps (x 0.24 and 0.43 um), and about 85
+  shorts at `u_slice7`'s pins (runs/top_twentysixth_run.rst). Neither the wide-wire rule's
+  nets nor the pins or straps have been changed yet.
 - The global router's use of M2 rests on naming M1 as the lowest signal layer, a
   workaround for a router fault; the stage stops if M1 carries wires or M2 none.
 - The M6 capacitance of the layer table is not settled by the slice, which has under 1% of
