@@ -7,6 +7,8 @@ CHECKS_SLICE_BASE  := build/enq_slice/results/asap7/enq_slice/base
 # the signed-off slice: its database after the repair stage's last round where there is one
 CHECKS_SLICE_FINAL ?= $(firstword $(wildcard build/enq_slice/results/asap7/enq_slice/fix/6_final.odb build/enq_slice/results/asap7/enq_slice/eco/6_final.odb) $(CHECKS_SLICE_BASE)/6_final.odb)
 CHECKS_TOP_BASE    := build/enq_top/results/asap7/enq_top/base
+# the routed top: after its repair stage where there is one
+CHECKS_TOP_FINAL   ?= $(firstword $(patsubst %/6_final.odb,%,$(wildcard build/enq_top/results/asap7/enq_top/eco/6_final.odb)) $(CHECKS_TOP_BASE))
 CHECKS_SLICE_VARS  := build/enq_slice/objects/asap7/enq_slice/base/vars.tcl
 CHECKS_TOP_VARS    := build/enq_top/objects/asap7/enq_top/base/vars.tcl
 
@@ -33,10 +35,10 @@ checks:
 # flat timing across the hierarchy, one sta run for each corner
 FLAT_TOP         ?= enq_top
 FLAT_BLOCK       ?= enq_slice
-FLAT_NETLISTS    ?= $(CHECKS_TOP_BASE)/6_final.v build/enq_slice/views/enq_slice.v
+FLAT_NETLISTS    ?= $(CHECKS_TOP_FINAL)/6_final.v build/enq_slice/views/enq_slice.v
 FLAT_SDC         ?= constraints/enq_top.func.sdc
-FLAT_SPEF_slow   ?= $(CHECKS_TOP_BASE)/6_final.spef
-FLAT_SPEF_fast   ?= $(CHECKS_TOP_BASE)/6_final.spef
+FLAT_SPEF_slow   ?= $(CHECKS_TOP_FINAL)/6_final.spef
+FLAT_SPEF_fast   ?= $(CHECKS_TOP_FINAL)/6_final.spef
 FLAT_BLOCK_SPEF_slow ?= build/enq_slice/views/enq_slice_slow.spef
 FLAT_BLOCK_SPEF_fast ?= build/enq_slice/views/enq_slice_fast.spef
 
@@ -60,7 +62,7 @@ checks-utilization:
 
 # SLVT share at each level and over the chip
 SLVT_SLICE_DB ?= $(firstword $(wildcard $(CHECKS_SLICE_FINAL)) $(UTILIZATION_SLICE_DB))
-SLVT_TOP_DB   ?= $(firstword $(wildcard $(CHECKS_TOP_BASE)/6_final.odb) $(UTILIZATION_TOP_DB))
+SLVT_TOP_DB   ?= $(firstword $(wildcard $(CHECKS_TOP_FINAL)/6_final.odb) $(UTILIZATION_TOP_DB))
 
 checks-slvt:
 	$(call check_run,SLVT share,$(CHECKS)/slvt/slvt_share.log,\
@@ -94,7 +96,7 @@ checks-margins:
 # register and macro clock pins, on the synthesized and routed netlists of both levels
 CELLS_LISTS        ?= $(PLATFORM_OUT)
 CELLS_SLICE_ROUTED ?= $(firstword $(wildcard build/enq_slice/results/asap7/enq_slice/fix/6_final.v build/enq_slice/results/asap7/enq_slice/eco/6_final.v) $(CHECKS_SLICE_BASE)/6_final.v)
-CELLS_NETLISTS     ?= $(CHECKS_SLICE_BASE)/1_2_yosys.v $(CELLS_SLICE_ROUTED) $(CHECKS_TOP_BASE)/1_2_yosys.v $(CHECKS_TOP_BASE)/6_final.v
+CELLS_NETLISTS     ?= $(CHECKS_SLICE_BASE)/1_2_yosys.v $(CELLS_SLICE_ROUTED) $(CHECKS_TOP_BASE)/1_2_yosys.v $(CHECKS_TOP_FINAL)/6_final.v
 CELLS_CHECK         = $(PYTHON) scripts/check_cells.py --production $(CELLS_LISTS)/production.txt \
   --clock-cells $(CELLS_LISTS)/clock_cells.txt --dont-use $(CELLS_LISTS)/dont_use.txt
 
@@ -137,7 +139,7 @@ guide-map:
 	  openroad -python -no_init -no_splash -threads $(CHECKS_THREADS) flow/common/guide_map.py
 
 # n-well regions of the flattened layout against n taps, with the slice placements counted apart
-WELLS_GDS   ?= $(CHECKS_TOP_BASE)/6_final.gds
+WELLS_GDS   ?= $(CHECKS_TOP_FINAL)/6_final.gds
 WELLS_TOP   ?= enq_top
 WELLS_MACRO ?= enq_slice
 WELLS_CHECK  = $(PYTHON) scripts/check_well_taps.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -93,13 +93,15 @@ top-route-report: $(PLATFORM_OUT)/platform.mk
 	  $(TOP_REPORT) > $(TOP_WORK)/route_stage.rpt
 	grep -E '^(cells|slow|fast|clock)' $(TOP_WORK)/route_stage.rpt
 
-# Repair on the routed top (flow/enq_top/eco.tcl) on that extraction, then the flow's final
-# report and GDS on the repaired database as the variant eco, and its timing on OpenRCX.
+# Repair on the routed top (flow/enq_top/eco.tcl) on that extraction, with the nets at the
+# detailed router's remaining markers taken up and routed again, then the flow's final report
+# and GDS on the repaired database as the variant eco, and its timing on OpenRCX.
 TOP_ECO := $(TOP_WORK)/results/asap7/enq_top/eco
 top-eco: top-route-report
 	@mkdir -p $(TOP_ECO)
 	$(TOP_ENV) PROJECT_ROOT=$(CURDIR) ECO_START=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/5_route.spef \
 	  ECO_DIR=$(TOP_ECO) ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 TOP_SDC=constraints/enq_top.func.sdc \
+	  ECO_ROUTE_DRC=$(TOP_WORK)/reports/asap7/enq_top/base/5_route_drc.rpt ECO_MARKER_REACH=2 \
 	  $(TOP_OPENROAD) flow/enq_top/eco.tcl > $(TOP_WORK)/eco.log 2>&1
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
@@ -107,9 +109,11 @@ top-eco: top-route-report
 	  $(TOP_REPORT) > $(TOP_WORK)/eco_stage.rpt
 	grep -E '^(cells|slow|fast|clock)' $(TOP_WORK)/eco_stage.rpt
 
-# hand-off views of the routed top, one session for each corner
+# hand-off views of the routed top, after its repair stage where there is one, one session for
+# each corner
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_VIEW_ENV = $(TOP_ENV) TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SDC=constraints/enq_top.func.sdc \
+TOP_FINAL ?= $(firstword $(patsubst %/6_final.odb,%,$(wildcard $(TOP_ECO)/6_final.odb)) $(TOP_RESULTS))
+TOP_VIEW_ENV = $(TOP_ENV) TOP_DB=$(TOP_FINAL)/6_final.odb TOP_SDC=constraints/enq_top.func.sdc \
   VIEW_DIR=$(TOP_VIEWS) SLICE_VIEW_DIR=$(SLICE_VIEW)
 
 .PHONY: top-cts top-route top-final top-views
@@ -118,8 +122,8 @@ top-views: $(PLATFORM_OUT)/platform.mk
 	for corner in none shift slow typical fast; do \
 	  $(TOP_VIEW_ENV) VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/enq_top/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/enq_top.v
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/enq_top.gds
+	cp $(TOP_FINAL)/6_final.v $(TOP_VIEWS)/enq_top.v
+	cp $(TOP_FINAL)/6_final.gds $(TOP_VIEWS)/enq_top.gds
 	cp $(TOP_RESULTS)/3_scan_chains.txt $(TOP_VIEWS)/enq_top_scan_chains.txt
 
 top-image:
@@ -131,7 +135,7 @@ TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_VIEW)/enq_slice.lef
 
 top-image-routed:
-	$(PYTHON) flow/common/layout_image.py $(TOP_RESULTS)/6_final.def $(TOP_WORK)/enq_top_routed.png $(TOP_LEFS)
+	$(PYTHON) flow/common/layout_image.py $(TOP_FINAL)/6_final.def $(TOP_WORK)/enq_top_routed.png $(TOP_LEFS)
 
 # feed points of the bumps for sign-off's drop analysis, from the top's grid
 .PHONY: top-bumps

@@ -2,15 +2,17 @@ include = ["signoff/enq_top.limits.toml", "signoff/enq_top.bumps.toml"]
 design = "designs/enq_top.json"
 patience = 4
 
-# -D top_work=build/NAME judges a top built in another work folder (make -f flow/top.mk TOP_WORK=...)
+# -D top_work=build/NAME judges a top built in another work folder (make -f flow/top.mk TOP_WORK=...);
+# the routed top after its repair stage (variant eco), and -D variant=base the route before it
 [vars]
 slice_views = "build/enq_slice/views"
 top_work = "build/enq_top"
+variant = "eco"
 
 [files]
 synth = "$top_work/results/asap7/enq_top/base/1_2_yosys.v"
-odb = "$top_work/results/asap7/enq_top/base/6_final.odb"
-gds = "$top_work/results/asap7/enq_top/base/6_final.gds"
+odb = "$top_work/results/asap7/enq_top/$variant/6_final.odb"
+gds = "$top_work/results/asap7/enq_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

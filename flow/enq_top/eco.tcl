@@ -70,15 +70,107 @@ proc detoured_nets {} {
 }
 set detoured [detoured_nets]
 
+# Nets named in the detailed router's last report (ECO_ROUTE_DRC), and every net on a pin of the
+# same slice within ECO_MARKER_REACH um of a marker, are taken up too, so that the router meets
+# each marker with the pins beside it free to move.
+proc marker_nets {report reach} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set fh [open $report]
+  set markers {}
+  set srcs {}
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> list]} {
+      set srcs [regexp -all -inline {\S+} $list]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [list $srcs $x0 $y0 $x1 $y1]
+    } elseif {[string trim $line] ne "" && ![regexp {^violation type:} $line]} {
+      utl::error FLW 957 "unread line in $report: $line"
+    }
+  }
+  close $fh
+  set taken {}
+  foreach marker $markers {
+    lassign $marker srcs x0 y0 x1 y1
+    foreach src $srcs {
+      lassign [split $src :] kind name
+      set name [join [lrange [split $src :] 1 end] :]
+      if {$kind eq "net"} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set name [string map {\\ {}} $name]
+          set net [$block findNet $name]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 958 "marker net $name not found"
+        }
+        dict set taken $name $net
+      } elseif {$kind eq "inst"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst eq "NULL"} {
+          utl::error FLW 959 "marker instance $name not found"
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+          set box [$iterm getBBox]
+          set dx [expr {max(0.0, max($x0 * $dbu - [$box xMax], [$box xMin] - $x1 * $dbu)) / $dbu}]
+          set dy [expr {max(0.0, max($y0 * $dbu - [$box yMax], [$box yMin] - $y1 * $dbu)) / $dbu}]
+          if {$dx <= $reach && $dy <= $reach} {
+            dict set taken [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 956 "[llength $markers] markers in $report, [dict size $taken] nets taken up at them"
+  return $taken
+}
+if {[info exists ::env(ECO_ROUTE_DRC)] && $::env(ECO_ROUTE_DRC) ne ""} {
+  set detoured [dict merge $detoured [marker_nets $::env(ECO_ROUTE_DRC) $::env(ECO_MARKER_REACH)]]
+}
+
 remove_fillers
 set before [eco_snapshot]
 
-# The repair's moves are priced on an incremental global route of the whole block, with the
-# layers and capacities that the database keeps from the global-route stage.
+# The nets taken up above lose their wires now, and each is disconnected from one pin and
+# connected again, so that the incremental global route started here marks it and routes it
+# afresh instead of handing the detailed router its old guides.
 global_route -start_incremental -allow_congestion
+dict for {name net} $detoured {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# On a routed database the resizer rebuilds each net it changes from the global router's
+# routes, and the guides kept in the database are CUGR's, from which it could not rebuild every
+# net (RSZ-0074, twice in the first nine minutes on the twenty-seventh run's route). With the
+# nets above unrouted the block no longer counts as routed, and the nets that the repair changes
+# are priced on the placement estimate; every other net keeps its extraction, which is read
+# again after the estimate. Should the block still count as routed (no net taken up), a net
+# that cannot be rebuilt is held and the repair run again, as after the global-route stage
+# (grt_repair.tcl).
+utl::info FLW 954 "block counts as routed: [design_is_routed]"
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 source $::env(PROJECT_ROOT)/flow/enq_slice/repair.tcl
+source $::env(TOP_FLOW_DIR)/grt_repair.tcl
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
-repair_stage $::env(ECO_SETUP_MARGIN)
+set held [repair_holding_unbuilt_nets [list repair_stage $::env(ECO_SETUP_MARGIN)]]
+foreach name $held {
+  [held_net $name] setDoNotTouch 0
+}
+utl::info FLW 972 "repair on the routed top: [llength $held] nets held out ([join $held {, }])"
 
 # new cells off the slices and out of the notch, as after the global-route stage's repair
 source $::env(TOP_FLOW_DIR)/off_slices.tcl
