@@ -620,7 +620,7 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 63,835 global route
      - top_twentysixth_run.rst
    * - top, twenty-seventh run, from its floorplan with the west pins off the rails, the trunk's wide wire on M7 alone and plain delay-chain nets
-     - detailed route (64 rounds); no repair, final stage or sign-off yet
+     - detailed route (64 rounds); repaired in the row below
      - placed -2.6; tree +0.7 (placement estimate); -103.4 on the repair's incremental routes; -506.6 on the full reroute
      - global route -3,164.0
      - global route +10.2 SS, -5.1 FF (3)
@@ -628,4 +628,14 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 15 (router, after the last round; 22,874 after round 0)
      - 278,270 (L)
      - 66,176 global route
+     - top_twentyseventh_run.rst
+   * - top, twenty-seventh run, repair on its routed database (variant eco)
+     - repair, incremental route of 2,256 nets (64 rounds), final report and GDS
+     - -547.9 routed (OpenRCX); -553.6 after the repair (OpenRCX)
+     - after the repair -5,159.3
+     - after the repair +12.9 SS, -3.3 FF (67)
+     - (incremental)
+     - 16 (router, after the last round; 9,526 after round 0)
+     - 278,270 (L)
+     - 66,965 after the repair
      - top_twentyseventh_run.rst

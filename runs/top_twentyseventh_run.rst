@@ -74,7 +74,7 @@ Detailed route
 
 The global route was detailed-routed as handed on (``make -f flow/top.mk top-route``, 8
 threads): its overflow was small, and its setup misses come from seven detoured nets, which
-a repair on the routed database is to take up (Not run, below). The router's count of violations
+a repair on the routed database is to take up (Repair stage on the routed database, below). The router's count of violations
 after each round:
 
 ==============  ====================  ====================
@@ -98,18 +98,103 @@ with ``u_slice`` blockages on M5 and M6 at the slices' drain-port pins, 7 shorts
 supply straps, and 7 others. None is a ``Rect Only`` marker and none lies at the west edge:
 both causes removed above are gone. The 15 markers left at the end (``5_route_drc.rpt``) are
 all shorts with the slices' blockages on M5 and M6 (10 at ``u_slice7``, 3 at ``u_slice4``, 2
-at ``u_slice2``), where nets into the drain blocks of ports 2, 4 and 7
-(``in_data``, ``in_qid``) meet the slices' M4 pins at their east edges and the router left a
-pin by a via up inside the slice's outline. The slice's abstract spreads its blockage over
-every layer it uses; written without the spread, it shows the slice's own M5 wires within
-0.03 to 0.5 um of its east edge at the heights of its drain-port pins, so such a via lands on
-the slice's metal and these pins can only be left on M4. The remedy (a keep-out for the
-slice's M5 and M6 along its pins, or planar access alone at the top) is open.
+at ``u_slice2``), on nets into the drain blocks of ports 2, 4 and 7 (``in_data``,
+``in_qid``) and two hold-buffer nets beside them. Read from the routed database
+(``odb::dbWireDecoder`` on five of the nets), each such net leaves the slice's east-edge M4
+pin eastward and rises to M5 outside the slice, but runs its long vertical leg on an M7 track
+at or just inside the slice's outline (0.01 to 0.44 um west of its east edge), since the
+slice's abstract leaves M7 free. The via from that track down to M6 then lands inside the
+slice's M6 blockage, which covers the whole slice. The nets run 30 to 35 um north to hold
+buffers in the seam above the south row (ports 2 and 4), or about 150 um north to port 7's
+drain registers in the notch-west strip. Beside slice 7 these are the gcell columns along the
+notch's west edge (x 295 to 304 um), where the twenty-fourth run's guide map found M7 beyond
+its tracks. The likely cause is thus the demand for vertical tracks beside the slices' east
+edges rather than the pins themselves; the other columns' use was not read. A cure in the flow
+(such drain registers and hold buffers placed beside their slice's pins, or a screen of the
+M7 tracks over the slices' outer 0.5 um) is open; the repair stage below takes these nets up
+and routes them again.
+
+Routed timing on the extraction
+-------------------------------
+
+``make -f flow/top.mk top-route-report`` (OpenRCX on ``5_route.odb``, 8 threads):
+
+======================================  ========================================
+figure                                  twenty-seventh run, routed
+======================================  ========================================
+setup SS                                -547.9 ps (114 endpoints, total -6,540.6 ps)
+setup FF                                -208.1 ps (5)
+hold SS                                 +2.3 ps
+hold FF                                 -20.1 ps (201, total -1,082.4 ps)
+clk_q at the top's registers, SS        mean 632.7 ps, 397.4 to 691.8 ps with the
+                                        slices' clock pins
+cells                                   66,176
+======================================  ========================================
+
+The three worst endpoints are port 7's ``out_data[107]``, ``[106]`` and ``[120]`` registers,
+behind the detoured nets ``net16924``, ``net16925`` and ``net16938`` (539.5, 502.7 and 473.7 ps
+on the last wire). Next come ``arrival_word[131]`` of port 7 (-378.8 ps) and
+``u_front.u_ovf.event_valid`` bits (-243.0 ps and less).
+
+Repair stage on the routed database
+-----------------------------------
+
+``make -f flow/top.mk top-eco`` (``flow/enq_top/eco.tcl``, 8 threads) ran on ``5_route.odb``
+and its extraction, with the detailed router's last report (15 markers) as ``ECO_ROUTE_DRC``
+and a reach of 2 um. It took up 162 nets before the repair: the two nets that the detour
+test found (port 4's ``in_data[13]`` and ``[10]``, wires spanning 330 um on pins 56 to 59 um
+apart) and 160 nets at the markers (the marker nets and every net on a pin of the same slice
+within 2 um of a marker).
+
+Three tries came before the stage ran through:
+
+- With the block still counted as routed, the resizer rebuilt each net it changed from the
+  global router's routes, which on a routed database are the CUGR guides kept in it, and
+  stopped with RSZ-0074 on ``_02984_`` (port 7's ``head[5]``) after 20 moves.
+- Holding such a net and running the repair again (as after the global-route stage) stopped on
+  the next one, ``net20598``, a second time, since its driver was still resized.
+- A full FastRoute route before the repair routed no net: the global router skips nets that
+  have wires.
+
+The stage now destroys the wires of the taken-up nets first and disconnects and reconnects one
+pin of each, so that the incremental global route routes them afresh. The block then no
+longer counts as routed (``design_is_routed`` 0), and the resizer prices the nets it changes
+on the placement estimate, with every other net on the extraction (read again after the
+estimate). The repair resized 149 cells, inserted 34 buffers and cloned 2 for setup, and
+inserted 116 hold buffers; on its own estimate setup ended at -378.8 ps
+(``arrival_word[131]`` of port 7). 915 cells changed and 2,256 nets were routed again (222 of
+them ended on a gcell line at a pin). The detailed router went from 9,526 violations after
+round 0 to 1,676, 1,536, 71, then 50 by round 6, 37 by round 21, 19 by round 43, and ended
+at 16 after round 64 (3 h 48 min, peak 36.0 GB). The flow's final report and GDS followed as
+the variant ``eco``.
+
+======================================  ======================  ======================
+figure, OpenRCX                         routed (base)           after the repair (eco)
+======================================  ======================  ======================
+setup SS                                -547.9 ps (114)         -553.6 ps (74)
+setup SS, total                         -6,540.6 ps             -5,159.3 ps
+setup FF                                -208.1 ps (5)           -205.5 ps (6)
+hold SS                                 +2.3 ps                 +12.9 ps
+hold FF                                 -20.1 ps (201)          -3.3 ps (67)
+clk_q at the top's registers, SS mean   632.7 ps                632.5 ps
+detailed-route violations               15                      16
+cells                                   66,176                  66,965
+======================================  ======================  ======================
+
+Hold at FF and the two port 4 nets improved (``arrival_word[13]`` from -167.8 to -88.0 ps,
+``arrival_word[10]`` from -100.0 to -27.6 ps). The worst setup paths did not. The
+three port 7 nets were not taken up, since the detour test measures a wire's bounding box
+and not its length: ``net16925`` runs from ``place16926`` at y 497 um to ``out_data[107]`` at
+y 328 um, 169 um apart on the same column, on 517 um of wire, 259 um of it on M3 (read from
+the repaired database), and reads 536.6 ps on that wire. The buffer stands at the far end of
+the net from its register. The 16 markers are the same kind as before the repair: M6
+shorts with the slices' blockages at the east edges of slices 7 (12), 4 (2) and 2 (2), on
+the same nets, so routing them again with their neighbours did not remove the cause
+described above.
 
 Not run
 -------
 
-The stage was run to its end (filler cells and the routed database). The routed top's
-timing on its extraction (``make -f flow/top.mk top-route-report``), the repair on the routed
-database for the seven detoured nets (``top-eco``, ``flow/enq_top/eco.tcl``, written for this
-run), the final stage, the hand-off views, flat timing and sign-off were not run on it.
+The hand-off views of the repaired top, flat timing (``make checks``) and the scan shift
+through the top's chains were not run on it. Sign-off of the repaired top is in its own
+section below where it was run.

@@ -14,15 +14,16 @@ The design is **not signed off**: the slice is, the top is not. The delivered sl
 (fifth pass, `REPLAY_DEPTH` 4), routed and repaired on its routed database in three rounds,
 ends **SIGNOFF PASS** in the recorded sign-off (runs/slice_fifth_pass.rst,
 runs/signoff.csv), with setup +0.3 ps at SS and hold met at every corner; its core is 61.1%
-used after placement against 54%, a listed miss. The top has been detailed-routed once, in its third
-pass, whose sign-off ended SIGNOFF FAIL (runs/top_signoff.rst). The twenty-seventh top run,
-rebuilt from its floorplan on the signed-off slice's hand-off views with the pin and
-clock-trunk causes of the twenty-sixth run's markers removed, was detailed-routed to
-15 violations (497 when the twenty-sixth run's route was stopped), all of them shorts
-where top nets leave a slice's east-edge pin by a via into the slice's own M5 and M6
-(runs/top_twentyseventh_run.rst). Its global route handed on -506.6 ps at SS, on seven
-detoured nets, and the clock's mean at the top's registers rose to 680.6 ps with the trunk at
-the default width below M7. runs/index.rst lists every run with its record.
+used after placement against 54%, a listed miss. The top's one recorded sign-off is the third
+pass's, which ended SIGNOFF FAIL (runs/top_signoff.rst). The twenty-seventh top run,
+rebuilt from its floorplan on the signed-off slice's hand-off views, was detailed-routed to
+15 violations and then repaired on its routed database (make -f flow/top.mk top-eco), which
+ended with 16 violations, -553.6 ps of setup at SS and -3.3 ps of hold at FF on its OpenRCX
+extraction (runs/top_twentyseventh_run.rst). Every violation left is a short where a top net
+drops from an M7 track at a slice's east edge to M6 inside the slice's blockage. The worst
+setup paths end at port 7's output registers; the worst of them, net16925, runs 517 um of
+wire between a buffer and its register 169 um apart. The clock's mean at the top's registers is 632.5 ps at SS on that
+extraction. runs/index.rst lists every run with its record.
 
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
@@ -174,11 +175,14 @@ Known weaknesses found so far and not yet settled:
   fill the seam again, and 6,342 repair buffers over the slices had to be moved to their
   edges before legalization in the fourth pass.
 - The top cannot yet be detailed-routed clean. The twenty-seventh run's route ends with
-  15 shorts where nets into the drain blocks of ports 2, 4 and 7 leave a slice's M4
-  pin at its east edge by a via up into the slice's blockage on M5 and M6; the slice has
-  its own M5 wires within 0.5 um of that edge beside its drain-port pins
-  (runs/top_twentyseventh_run.rst). Neither the slice's edge nor the top's pin access has
-  been changed yet.
+  15 shorts, and its repair on the routed database with 16, all on nets into the drain blocks
+  of ports 2, 4 and 7 (and two hold-buffer nets beside them) that run north along a slice's
+  east edge on an M7 track at or just inside its outline and drop to M6 inside the slice's
+  blockage (runs/top_twentyseventh_run.rst). Routing those nets again with their neighbours
+  did not remove them; the placement of their registers and hold buffers, 30 to 150 um north
+  of the slices' pins, has not been changed.
+- The repair stage's detour test measures a wire's bounding box, not its length, so three
+  nets into port 7's output registers (517 um of wire on a 169 um span) were not taken up.
 - The top's clock trunk is twice as wide as the default on M7 alone, since M2 to M6 allow
   rectangles only; on the twenty-seventh run's global route the clock's mean at the top's
   registers is 680.6 ps at SS (566.7 ps in the twenty-sixth run, with the trunk twice as wide
@@ -211,8 +215,8 @@ Known weaknesses found so far and not yet settled:
 | `make bench`, `make coverage`, `make xcheck` | function checks, coverage, four-state reset run |
 | `make model` | both Murphi models (about five minutes, outside CI) |
 | `make -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-fix slice-views` | the slice to GDS, a scripted repair on its routed database in three rounds (the last buffers the worst stage of each endpoint still below zero), and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) in build/enq_slice/views |
-| `make -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-final top-views` | the top on the slice's views, to GDS and its hand-off views in build/enq_top/views; every stage copies the slice's views first |
-| `make -f flow/top.mk top-route-report top-eco` | the routed top's timing on its OpenRCX extraction, then a scripted repair on the routed database (setup and hold with the clock network held, new cells legalized in place, their nets and every detoured net routed again; flow/enq_top/eco.tcl) with the final report and GDS as the variant eco. Neither has yet run on a routed top, and the signoff target does not call them |
+| `make -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-eco top-views` | the top on the slice's views, to GDS after the repair on its routed database, and its hand-off views in build/enq_top/views; every stage copies the slice's views first (`top-final` gives the route's own final stage, variant base) |
+| `make -f flow/top.mk top-route-report top-eco` | the routed top's timing on its OpenRCX extraction, then a scripted repair on the routed database (setup and hold with the clock network held, new cells legalized in place, their nets, every detoured net and the nets at the detailed router's remaining markers routed again; flow/enq_top/eco.tcl) with the final report and GDS as the variant eco, which the views, the checks, the scan shift and sign-off then read. Run once, on the twenty-seventh run (runs/top_twentyseventh_run.rst) |
 | `make -f flow/top.mk top-bumps` | the bumps' feed points for sign-off's drop analysis, written to signoff/enq_top.bumps.toml from the top's grid |
 | `make signoff` | both levels from a clean checkout to GDS and views, sign-off of each, then `make checks`, `make scan-shift-slice`, `make scan-shift-top` and `make xcheck`; it fails when a sign-off or any of these fails (hours) |
 | `make checks`, `make scan-shift-slice`, `make scan-shift-top` | the project's own layout checks (flat timing, utilization and channels, SLVT, RC and margin correlation, cell lists, well taps) and the scan shift simulation |
