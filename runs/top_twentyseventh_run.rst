@@ -192,6 +192,13 @@ shorts with the slices' blockages at the east edges of slices 7 (12), 4 (2) and 
 the same nets, so routing them again with their neighbours did not remove the cause
 described above.
 
+The detour test now also counts a wire's length. Run alone on the routed database
+(``5_route.odb``), it finds all seven nets that the global route had detoured: port 7's
+``net16924``, ``net16925`` and ``net16938`` (511 to 521 um of wire on pins 163 to 170 um
+apart), port 7's ``in_qid[3]`` (523.0 um on 155.7 um), port 0's ``in_qid[2]`` (611.1 um on
+214.5 um) and port 4's ``in_data[10]`` and ``[13]``. The repair stage has not been run again
+with it.
+
 Not run
 -------
 

@@ -30,8 +30,8 @@ report_worst_slack -min -digits 1
 source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 set block [ord::get_db_block]
 
-# A net of at most four pins whose routed wire spans more than twice its pins' half-perimeter
-# plus 40 um went round a congested strip or channel on the stage's full reroute, and the
+# A net of at most four pins whose routed wire spans or runs more than twice its pins'
+# half-perimeter plus 40 um went round a congested strip or channel on the stage's full reroute, and the
 # detailed router kept to its guides. Such nets are taken up and routed again from new guides.
 proc detoured_nets {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -48,21 +48,34 @@ proc detoured_nets {} {
       set y1 [expr {max($y1, [$box yMax])}]
     }
     set span [expr {($x1 - $x0 + $y1 - $y0) / double($dbu)}]
+    # the wire's bounding box, and its length (segments within each path; the first segment
+    # after a branch point is not counted, so the length errs short)
     set wx0 1e18; set wy0 1e18; set wx1 -1e18; set wy1 -1e18
+    set length 0
+    set last {}
     $decoder begin [$net getWire]
     for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
-      if {$op == 4 || $op == 5} {
+      if {$op <= 2} {
+        set last {}
+      } elseif {$op == 4 || $op == 5} {
         lassign [$decoder getPoint] x y
         set wx0 [expr {min($wx0, $x)}]
         set wy0 [expr {min($wy0, $y)}]
         set wx1 [expr {max($wx1, $x)}]
         set wy1 [expr {max($wy1, $y)}]
+        if {[llength $last]} {
+          set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        }
+        set last [list $x $y]
       }
     }
     if {$wx1 < $wx0} continue
     set reach [expr {($wx1 - $wx0 + $wy1 - $wy0) / double($dbu)}]
-    if {$reach > 2.0 * $span + 40.0} {
-      utl::info FLW 955 [format "%s detoured: its wire spans %.1f um, its pins %.1f um" [$net getName] $reach $span]
+    set length [expr {$length / double($dbu)}]
+    # A wire may also go back and forth inside its pins' box: the twenty-seventh run's net16925
+    # ran 517 um of wire on pins 169 um apart on one column, and its box measured no detour.
+    if {$reach > 2.0 * $span + 40.0 || $length > 2.0 * $span + 40.0} {
+      utl::info FLW 955 [format "%s detoured: its wire spans %.1f um and runs %.1f um, its pins %.1f um" [$net getName] $reach $length $span]
       dict set detoured [$net getName] $net
     }
   }

@@ -181,8 +181,10 @@ Known weaknesses found so far and not yet settled:
   blockage (runs/top_twentyseventh_run.rst). Routing those nets again with their neighbours
   did not remove them; the placement of their registers and hold buffers, 30 to 150 um north
   of the slices' pins, has not been changed.
-- The repair stage's detour test measures a wire's bounding box, not its length, so three
-  nets into port 7's output registers (517 um of wire on a 169 um span) were not taken up.
+- The repair stage's detour test measured a wire's bounding box alone when it ran, so three
+  nets into port 7's output registers (517 um of wire on a 169 um span) were not taken up. It
+  now counts the wire's length too and finds them on the routed database, but the stage has
+  not been run again with it.
 - The top's clock trunk is twice as wide as the default on M7 alone, since M2 to M6 allow
   rectangles only; on the twenty-seventh run's global route the clock's mean at the top's
   registers is 680.6 ps at SS (566.7 ps in the twenty-sixth run, with the trunk twice as wide
