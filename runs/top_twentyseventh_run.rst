@@ -199,9 +199,82 @@ apart), port 7's ``in_qid[3]`` (523.0 um on 155.7 um), port 0's ``in_qid[2]`` (6
 214.5 um) and port 4's ``in_data[10]`` and ``[13]``. The repair stage has not been run again
 with it.
 
+The repaired top's final layout (``make -f flow/top.mk top-image-routed``, from the variant
+``eco``'s ``6_final.def``, scaled down), the notch at the upper right:
+
+.. image:: pictures/top_twentyseventh_repaired.png
+   :width: 600
+
+Checks on the repaired top
+--------------------------
+
+Sign-off's checks ran on the repaired top (``signoff/enq_top.toml``, variant ``eco``) with
+``--only`` and an output folder of their own, so they are no sign-off and were not recorded:
+the layout, logic and timing groups on 7 cores (32 minutes; the command ended ``SIGNOFF
+FAIL`` for them), and ``drc`` beside them on 7 more. The function groups (lock, design,
+bench, coverage, mutants) passed on the same RTL in a run of the day before and were not
+repeated, nor was ``gatesim``.
+
+=============  ========  ============================================================
+check          result    what failed, as the check gave it
+=============  ========  ============================================================
+size           PASS
+structure      PASS
+crossings      PASS
+placement      PASS
+equiv          PASS
+rtl            PASS
+grid           PASS
+macros         PASS
+corners        PASS
+power          PASS      446.6 mW; each slice counts with the 49.2 mW of its own run
+exceptions     PASS
+constrained    PASS
+sdc            PASS
+frozen         N/A       nothing frozen
+antenna        N/A       the kit has no antenna rules
+parasitics     FAIL      1 of 67,780 loaded nets without full parasitics: ``net21991``
+lvs            OPEN      ``net21991`` open: ``clk_q_trunk21992/Y`` does not reach
+                         ``clk_q_delay22007/A``; 3,272 n-wells without a tap (the
+                         slices' own wells, as listed); no short
+slack          OPEN      setup -553.6 ps SS (73 endpoints), -345.4 ps TT (11), -205.5 ps
+                         FF (6), all worst at port 7's ``out_data[107]``; hold -3.0 ps
+                         at FF (67, ``u_rep_south`` into ``u_slice1``); removal in the
+                         shift mode -97.1 ps at SS from ``rst_q_n`` to its synchronizer's
+                         first stage
+electrical     OPEN      slew over 320 ps on 3,087 pins at SS (2,674 TT, 2,836 FF), worst
+                         2.216 ns at port 7's ``arrival_word[131]``
+clocks         OPEN      clk_q port-register skew 52.1 ps at SS against 45.45 ps (282 of
+                         2,570 port registers)
+ir             OPEN      drop 2.54% on VDD and 2.75% on VSS against 2.0%, worst at
+                         ``u_slice5`` and ``u_slice7``
+routing        OPEN      16 M6 shorts with the slices' blockages (the router's 16
+                         markers), the open ``net21991`` and 2 M7 minimum-area markers
+                         on it; 4 of 7 items pass
+levels         FAIL      the slice's whole runs are on the GDS that the top carries;
+                         what failed is the stale pending row that said otherwise
+goals          ERROR     the goals read figures of the bench, which this run left out
+=============  ========  ============================================================
+
+The open clock net ``net21991`` is a trunk net to two delay-chain cells. The repair stage did
+not touch it (it is not in the stage's log), so it is the route's own; why the router left it
+open was not read. The slew misses were not repaired: the top's repair stage repairs setup and
+hold only, while the slice's also runs ``repair_design`` on the routed database. Of the 3,087
+pins at SS, 2,214 are inputs of unnamed logic cells, 377 are ``u_rep_south`` and
+``u_rep_north`` output registers and 143 port arrival registers. The drop, 31.0% on VDD in the
+third pass when the straps ended one rail short of the slices' halo, is now 2.5 to 2.8%.
+
+Flat timing (``make -f flow/checks.mk checks-flat-timing``) on the repaired top and the slice's
+hand-off netlist and extraction, at SS: setup -553.6 ps over 182 endpoints, clk_q insertion
+580.4 ps (the top's ``skid_head[476]``) to 717.8 ps (inside ``u_slice3``) against 600 ps,
+skew 137.4 ps against 100 ps; at FF, setup -262.0 ps over 6 endpoints, hold -2.5 ps over 30
+and skew 100.0 ps, at the limit, which the check counts as a miss. At both corners it reports
+the one net without parasitics. The scan
+shift through the top's ten chains (``make scan-shift-top``) passed: 86,646 flops shift every
+bit as traced; the 74 flops on no chain are the top's crossing receivers in ``u_cfg``, as before.
+
 Not run
 -------
 
-The hand-off views of the repaired top, flat timing (``make checks``) and the scan shift
-through the top's chains were not run on it. Sign-off of the repaired top is in its own
-section below where it was run.
+Sign-off as a whole run, and a second repair round for the three port 7 nets, the slew misses
+and the open clock net.
