@@ -254,15 +254,24 @@ routing        OPEN      16 M6 shorts with the slices' blockages (the router's 1
 levels         FAIL      the slice's whole runs are on the GDS that the top carries;
                          what failed is the stale pending row that said otherwise
 goals          ERROR     the goals read figures of the bench, which this run left out
+drc            OPEN      2 markers of M7.W.3 (a horizontal M7 width that is an even
+                         multiple of the minimum) at x 300.88 um, y 43.82 and 44.02 um,
+                         on the 745 windows the deck drew (57 minutes); 3 of 4 items
+                         pass (the third pass had 1,722 markers in 20 rules)
 =============  ========  ============================================================
 
-The open clock net ``net21991`` is a trunk net to two delay-chain cells. The repair stage did
+The two M7.W.3 markers lie where a wire jogs horizontally on M7, at the width that
+``clock_trunk`` doubles there; which net they are on was not read. The open clock net
+``net21991`` is a trunk net to two delay-chain cells. The repair stage did
 not touch it (it is not in the stage's log), so it is the route's own; why the router left it
 open was not read. The slew misses were not repaired: the top's repair stage repairs setup and
 hold only, while the slice's also runs ``repair_design`` on the routed database. Of the 3,087
 pins at SS, 2,214 are inputs of unnamed logic cells, 377 are ``u_rep_south`` and
 ``u_rep_north`` output registers and 143 port arrival registers. The drop, 31.0% on VDD in the
 third pass when the straps ended one rail short of the slices' halo, is now 2.5 to 2.8%.
+The project's well-tap check (``make -f flow/checks.mk checks-wells``), which stands in for
+the part of lvs that does not see the slices' taps, passed on the repaired top's GDS: 4,823
+n-well regions, each with an n tap.
 
 Flat timing (``make -f flow/checks.mk checks-flat-timing``) on the repaired top and the slice's
 hand-off netlist and extraction, at SS: setup -553.6 ps over 182 endpoints, clk_q insertion

@@ -187,6 +187,9 @@ Known weaknesses found so far and not yet settled:
   not been run again with it.
 - The top's repair stage on the routed database repairs setup and hold but not slew (the
   slice's runs `repair_design` there too): after it, 3,087 pins are over the 320 ps limit at SS.
+- Sign-off's drc on the repaired twenty-seventh run finds 2 markers of M7.W.3 (a horizontal M7
+  width that is an even multiple of the minimum) near x 300.88 um, y 44 um, likely a jog at the
+  clock_trunk rule's doubled M7 width; the net was not read.
 - The twenty-seventh run's route leaves one clock trunk net, `net21991`, open between
   `clk_q_trunk21992/Y` and `clk_q_delay22007/A`, seen by sign-off's lvs and parasitics checks
   and by flat timing; the router reported no violation on it, and the cause was not read.
