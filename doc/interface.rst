@@ -34,7 +34,8 @@ Clocks and resets
      - in
      - fabric-domain reset, active low. Asserted asynchronously, released synchronously inside.
 
-Either clock may run below its rated frequency. The AHB wait figures and the 16 cycles of
+Either clock may run below its rated frequency, but a domain may be reset alone only while
+both clocks run at their rated frequencies. The AHB wait figures and the 16 cycles of
 ``clk_f`` in which the fabric side sees the end of a queue reset hold at the rated
 frequencies. ``clk_f`` may stop while no AHB transfer is in progress, and the queue side and
 its ports keep running.
