@@ -95,24 +95,41 @@ top-route-report: $(PLATFORM_OUT)/platform.mk
 
 # Repair on the routed top (flow/enq_top/eco.tcl) on that extraction, with the nets at the
 # detailed router's remaining markers taken up and routed again, then the flow's final report
-# and GDS on the repaired database as the variant eco, and its timing on OpenRCX.
+# and GDS on the repaired database as the variant eco, and its timing on OpenRCX (which writes
+# the extraction beside it).
 TOP_ECO := $(TOP_WORK)/results/asap7/enq_top/eco
+TOP_ECO_ENV = $(TOP_ENV) PROJECT_ROOT=$(CURDIR) ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+  TOP_SDC=constraints/enq_top.func.sdc ECO_MARKER_REACH=2 ECO_EDGE_SCREEN_LAYER=M7 ECO_EDGE_SCREEN=1.0
+
+# $(1) variant, $(2) routed database, $(3) its extraction, $(4) its router markers, $(5) the
+# router's last round, $(6) the OpenROAD command line
+define top_eco_round
+	@mkdir -p $(TOP_WORK)/results/asap7/enq_top/$(1)
+	$(TOP_ECO_ENV) ECO_START=$(2) ECO_SPEF=$(3) ECO_DIR=$(TOP_WORK)/results/asap7/enq_top/$(1) \
+	  ECO_ROUTE_DRC=$(4) ECO_ROUTE_ITERS=$(5) $(6) flow/enq_top/eco.tcl > $(TOP_WORK)/$(1).log 2>&1
+	cp $(TOP_WORK)/results/asap7/enq_top/$(1)/6_1_fill.sdc $(TOP_WORK)/results/asap7/enq_top/$(1)/6_final.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_FLOW) FLOW_VARIANT=$(1) do-6_report do-gds
+	DESIGN_DB=$(TOP_WORK)/results/asap7/enq_top/$(1)/6_final.odb PARASITICS=rcx ENDPOINTS_FILE=$(TOP_WORK)/$(1)_endpoints.txt \
+	  $(TOP_REPORT) > $(TOP_WORK)/$(1)_stage.rpt
+	grep -E '^(cells|slow|fast|clock)' $(TOP_WORK)/$(1)_stage.rpt
+endef
+
 top-eco: top-route-report
-	@mkdir -p $(TOP_ECO)
-	$(TOP_ENV) PROJECT_ROOT=$(CURDIR) ECO_START=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(TOP_RESULTS)/5_route.spef \
-	  ECO_DIR=$(TOP_ECO) ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 TOP_SDC=constraints/enq_top.func.sdc \
-	  ECO_ROUTE_DRC=$(TOP_WORK)/reports/asap7/enq_top/base/5_route_drc.rpt ECO_MARKER_REACH=2 \
-	  $(TOP_OPENROAD) flow/enq_top/eco.tcl > $(TOP_WORK)/eco.log 2>&1
-	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	DESIGN_DB=$(TOP_ECO)/6_final.odb PARASITICS=rcx ENDPOINTS_FILE=$(TOP_WORK)/eco_endpoints.txt \
-	  $(TOP_REPORT) > $(TOP_WORK)/eco_stage.rpt
-	grep -E '^(cells|slow|fast|clock)' $(TOP_WORK)/eco_stage.rpt
+	$(call top_eco_round,eco,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.spef,$(TOP_WORK)/reports/asap7/enq_top/base/5_route_drc.rpt,64,$(TOP_OPENROAD))
+
+# A second round of the same repair on the first round's database, extraction and router
+# markers, as the variant eco2. In the first round the router's count fell from 37 to 16
+# between its rounds 20 and 64 (two hours at 8 threads), all of them M6 jogs of the kind that
+# the edge screens now keep out, so this round stops after 40. It runs at 12 threads.
+TOP_ECO2 := $(TOP_WORK)/results/asap7/enq_top/eco2
+.PHONY: top-eco2
+top-eco2: $(PLATFORM_OUT)/platform.mk
+	$(call top_eco_round,eco2,$(TOP_ECO)/6_final.odb,$(TOP_ECO)/6_final.spef,$(TOP_ECO)/eco_route_drc.rpt,40,openroad -no_init -no_splash -threads 12 -exit)
 
 # hand-off views of the routed top, after its repair stage where there is one, one session for
 # each corner
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_FINAL ?= $(firstword $(patsubst %/6_final.odb,%,$(wildcard $(TOP_ECO)/6_final.odb)) $(TOP_RESULTS))
+TOP_FINAL ?= $(firstword $(patsubst %/6_final.odb,%,$(wildcard $(TOP_ECO2)/6_final.odb $(TOP_ECO)/6_final.odb)) $(TOP_RESULTS))
 TOP_VIEW_ENV = $(TOP_ENV) TOP_DB=$(TOP_FINAL)/6_final.odb TOP_SDC=constraints/enq_top.func.sdc \
   VIEW_DIR=$(TOP_VIEWS) SLICE_VIEW_DIR=$(SLICE_VIEW)
 

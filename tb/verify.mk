@@ -4,8 +4,9 @@ VERIFY_OUT := $(BUILD)/verify
 SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/enq_slice/results/asap7/enq_slice/fix/6_final.v \
   $(BUILD)/enq_slice/results/asap7/enq_slice/eco/6_final.v) \
   $(BUILD)/enq_slice/results/asap7/enq_slice/base/6_final.v)
-# the top after its repair stage where there is one
-TOP_NETLIST   ?= $(firstword $(wildcard $(BUILD)/enq_top/results/asap7/enq_top/eco/6_final.v) \
+# the top after its repair stage's last round where there is one
+TOP_NETLIST   ?= $(firstword $(wildcard $(BUILD)/enq_top/results/asap7/enq_top/eco2/6_final.v \
+  $(BUILD)/enq_top/results/asap7/enq_top/eco/6_final.v) \
   $(BUILD)/enq_top/results/asap7/enq_top/base/6_final.v)
 
 # chain lists that the stitch writes beside each database, compared with the traced chains

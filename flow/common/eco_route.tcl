@@ -23,7 +23,25 @@ proc eco_legalize {before} {
     }
   }
   set_placement_padding -global -left 0 -right 0
-  detailed_placement
+  # A cell with no free site within the placer's default reach (500 sites, 100 rows) is named,
+  # with where it stood, and the legalization is run again with a reach over the whole die
+  # (in um), which still takes the nearest free site: on the top's second repair round one
+  # slew buffer of 1,492, in the full 10 um strip between slices 6 and 7, found none.
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $log]
+    if {![llength $names]} {
+      error $message
+    }
+    foreach {match name} $names {
+      set inst [[ord::get_db_block] findInst $name]
+      lassign [$inst getLocation] x y
+      utl::warn FLW 939 [format "%s (%s) found no site near (%.3f, %.3f) um" $name [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    detailed_placement -max_displacement {2000 400}
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -33,8 +51,8 @@ proc eco_legalize {before} {
 # Wires taken up: the nets at the pins of every cell that is new, moved or resized, the nets
 # named in extra (a dict of name -> dbNet), and the nets stranded on a gcell line (below). The
 # incremental global route started before the repair is ended here (with end_args), and the
-# detailed router routes what has no wire.
-proc eco_reroute {before extra drc_report {end_args {}}} {
+# detailed router routes what has no wire, in at most end_iter rounds.
+proc eco_reroute {before extra drc_report {end_args {}} {end_iter 64}} {
   set block [ord::get_db_block]
   set changed {}
   set taken $extra
@@ -100,5 +118,5 @@ proc eco_reroute {before extra drc_report {end_args {}}} {
   utl::info FLW 950 "[llength $changed] cells changed, [dict size $taken] nets rerouted ($stranded on a gcell line)"
   global_route -end_incremental {*}$end_args
 
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
 }

@@ -1,8 +1,10 @@
-# Repair on the routed top (make -f flow/top.mk top-eco). It reads the routed database and its
-# OpenRCX extraction, repairs setup to ECO_SETUP_MARGIN and hold to ECO_HOLD_MARGIN at both
-# corners with the clock network held, legalizes the new and resized cells with every other cell
-# held, and routes again, incrementally, the nets at their pins and every detoured net
-# (flow/common/eco_route.tcl). Writes ECO_DIR/6_1_fill.odb and .sdc for the flow's final report.
+# Repair on the routed top (make -f flow/top.mk top-eco, and top-eco2 for a second round on the
+# first round's result). It reads a routed database and its OpenRCX extraction, repairs slew
+# and capacitance, setup to ECO_SETUP_MARGIN and hold to ECO_HOLD_MARGIN at both corners with
+# the clock network held, legalizes the new and resized cells with every other cell held, and
+# routes again, incrementally, the nets at their pins, every detoured or open net and the nets
+# at the detailed router's remaining markers (flow/common/eco_route.tcl). Writes
+# ECO_DIR/6_1_fill.odb and .sdc for the flow's final report.
 source $::env(FLOW_VARS)
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -26,6 +28,37 @@ foreach corner $::env(CORNERS) {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# A driver whose net the extraction leaves partly unannotated has a route that does not reach
+# every pin: the twenty-seventh run's clock trunk net net21991 was left open by the detailed
+# router, which reported no marker on it. Such nets are taken up and routed again.
+proc open_nets {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) partially unannotated drivers\.\n((?: .*\n?)*)} $text -> count list]} {
+    utl::error FLW 943 "no count of partially unannotated drivers in report_parasitic_annotation"
+  }
+  set nets {}
+  foreach line [split $list "\n"] {
+    # a driver is indented by one space, its unannotated loads by two
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 944 "partially unannotated driver $name not found"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+    utl::info FLW 945 "[$net getName] open: its extraction does not reach every load of $name"
+  }
+  if {[dict size $nets] != $count} {
+    utl::error FLW 946 "$count partially unannotated drivers reported, [dict size $nets] read"
+  }
+  return $nets
+}
+set open [open_nets]
 
 source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 set block [ord::get_db_block]
@@ -142,9 +175,94 @@ proc marker_nets {report reach} {
 if {[info exists ::env(ECO_ROUTE_DRC)] && $::env(ECO_ROUTE_DRC) ne ""} {
   set detoured [dict merge $detoured [marker_nets $::env(ECO_ROUTE_DRC) $::env(ECO_MARKER_REACH)]]
 }
+set detoured [dict merge $detoured $open]
+
+# A slice's blockage covers M1 to M6 to its edges, and its pins are M4 stubs on the edge. A top
+# net run north or south on an M7 track over a slice's pin edge leaves it by an M6 jog inside
+# that blockage: all 16 shorts left by the twenty-seventh run's first repair were such jogs,
+# 0.03 to 0.47 um inside the east edges of slices 2, 4 and 7, where port 7's drain block fills
+# the 11 um strip beside slice 7. M7 is screened over the outer ECO_EDGE_SCREEN um of each edge
+# that carries pins and runs along M7 while the nets are routed again, and the nets with M7 wire or vias under a
+# screen are taken up. The screens are removed before the database is written.
+proc edge_screens {layer_name width} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set w [ord::microns_to_dbu $width]
+  set screens {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set b [$inst getBBox]
+    set sides {}
+    # only the edges along the layer's direction: a wire across an edge leaves the slice there
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+      set p [$iterm getBBox]
+      if {$vertical && [$p xMax] >= [$b xMax]} { dict set sides east [list [expr {[$b xMax] - $w}] [$b yMin] [$b xMax] [$b yMax]] }
+      if {$vertical && [$p xMin] <= [$b xMin]} { dict set sides west [list [$b xMin] [$b yMin] [expr {[$b xMin] + $w}] [$b yMax]] }
+      if {!$vertical && [$p yMax] >= [$b yMax]} { dict set sides north [list [$b xMin] [expr {[$b yMax] - $w}] [$b xMax] [$b yMax]] }
+      if {!$vertical && [$p yMin] <= [$b yMin]} { dict set sides south [list [$b xMin] [$b yMin] [$b xMax] [expr {[$b yMin] + $w}]] }
+    }
+    dict for {side box} $sides {
+      lappend screens [odb::dbObstruction_create $block $layer {*}$box]
+      utl::info FLW 947 "[$inst getName]: $layer_name screened over its $side edge ([join [lmap c $box {format %.3f [expr {$c / 1000.0}]}] { }])"
+    }
+  }
+  return $screens
+}
+
+# nets with wire or vias on the layer of a screen inside it
+proc screened_nets {screens} {
+  set decoder [odb::dbWireDecoder]
+  set boxes {}
+  foreach screen $screens {
+    set b [$screen getBBox]
+    lappend boxes [list [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set taken {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    set last {}
+    for {set op [$decoder next]} {$op != 12 && ![dict exists $taken [$net getName]]} {set op [$decoder next]} {
+      if {$op <= 2} {
+        set last {}
+        continue
+      }
+      if {$op != 4 && $op != 5 && $op != 6 && $op != 7} continue
+      lassign [$decoder getPoint] x y
+      if {$op == 6 || $op == 7} {
+        set layers [list [[[$decoder getVia] getTopLayer] getName] [[[$decoder getVia] getBottomLayer] getName]]
+        set last {}
+      } else {
+        set layers [list [[$decoder getLayer] getName]]
+      }
+      set x0 $x; set y0 $y; set x1 $x; set y1 $y
+      if {[llength $last]} {
+        lassign $last lx ly
+        set x0 [expr {min($x, $lx)}]; set x1 [expr {max($x, $lx)}]
+        set y0 [expr {min($y, $ly)}]; set y1 [expr {max($y, $ly)}]
+      }
+      if {$op == 4 || $op == 5} {
+        set last [list $x $y]
+      }
+      foreach box $boxes {
+        lassign $box name bx0 by0 bx1 by1
+        if {$name in $layers && $x1 > $bx0 - 40 && $x0 < $bx1 + 40 && $y1 > $by0 - 40 && $y0 < $by1 + 40} {
+          dict set taken [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 948 "[dict size $taken] nets with wire under the screens taken up"
+  return $taken
+}
 
 remove_fillers
 set before [eco_snapshot]
+set screens [edge_screens $::env(ECO_EDGE_SCREEN_LAYER) $::env(ECO_EDGE_SCREEN)]
+set detoured [dict merge $detoured [screened_nets $screens]]
 
 # The nets taken up above lose their wires now, and each is disconnected from one pin and
 # connected again, so that the incremental global route started here marks it and routes it
@@ -176,6 +294,31 @@ foreach corner $::env(CORNERS) {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Slew and capacitance: the resizer takes the failing nets from the extraction but places its
+# repeaters by its own Steiner estimate, which on the slice's routed nets was 2.6 times below
+# the extraction (flow/enq_slice/eco.tcl). The signal wire resistance is tripled for this step
+# only, as there.
+set handle [open $::env(PLATFORM_BUILD)/layer_rc.tcl]
+set wire_rc [read $handle]
+close $handle
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $wire_rc -> resistance capacitance]} {
+  utl::error FLW 949 "no signal wire RC in $::env(PLATFORM_BUILD)/layer_rc.tcl"
+}
+set_wire_rc -signal -resistance [expr {3 * $resistance}] -capacitance $capacitance
+repair_design -verbose
+set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+
+# The setup repair's buffer removal joins the global routes of the two nets it merges. After the
+# slew repair above, its second removal on the twenty-seventh run's repaired route stopped with
+# GRT-0703 (no route segment at a pin of the merged net). The stage's repair (repair_stage,
+# shared with the slice) therefore runs here with buffer removal off in its setup repair.
+rename repair_timing repair_timing_with_removal
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -skip_buffer_removal
+  }
+  uplevel 1 [list repair_timing_with_removal {*}$args]
+}
 source $::env(PROJECT_ROOT)/flow/enq_slice/repair.tcl
 source $::env(TOP_FLOW_DIR)/grt_repair.tcl
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
@@ -188,7 +331,10 @@ utl::info FLW 972 "repair on the routed top: [llength $held] nets held out ([joi
 # new cells off the slices and out of the notch, as after the global-route stage's repair
 source $::env(TOP_FLOW_DIR)/off_slices.tcl
 eco_legalize $before
-eco_reroute $before $detoured $::env(ECO_DIR)/eco_route_drc.rpt -allow_congestion
+eco_reroute $before $detoured $::env(ECO_DIR)/eco_route_drc.rpt -allow_congestion $::env(ECO_ROUTE_ITERS)
+foreach screen $screens {
+  odb::dbObstruction_destroy $screen
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
