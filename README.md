@@ -225,8 +225,8 @@ Known weaknesses found so far and not yet settled:
 | `make bench`, `make coverage`, `make xcheck` | function checks, coverage, four-state reset run |
 | `make model` | both Murphi models (about five minutes, outside CI) |
 | `make -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-fix slice-views` | the slice to GDS, a scripted repair on its routed database in three rounds (the last buffers the worst stage of each endpoint still below zero), and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) in build/enq_slice/views |
-| `make -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-eco top-views` | the top on the slice's views, to GDS after the repair on its routed database, and its hand-off views in build/enq_top/views; every stage copies the slice's views first (`top-final` gives the route's own final stage, variant base) |
-| `make -f flow/top.mk top-route-report top-eco` | the routed top's timing on its OpenRCX extraction, then a scripted repair on the routed database (setup and hold with the clock network held, new cells legalized in place, their nets, every detoured net and the nets at the detailed router's remaining markers routed again; flow/enq_top/eco.tcl) with the final report and GDS as the variant eco, which the views, the checks, the scan shift and sign-off then read. Run once, on the twenty-seventh run (runs/top_twentyseventh_run.rst) |
+| `make -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-eco top-eco2 top-views` | the top on the slice's views, to GDS after two rounds of repair on its routed database, and its hand-off views in build/enq_top/views; every stage copies the slice's views first (`top-final` gives the route's own final stage, variant base) |
+| `make -f flow/top.mk top-route-report top-eco top-eco2` | the routed top's timing on its OpenRCX extraction, then a scripted repair on the routed database in two rounds, the second on the first's result (flow/enq_top/eco.tcl): slew and capacitance, then setup and hold with the clock network held; new cells legalized in place; their nets, every detoured or open net, the nets at the detailed router's remaining markers and those under M7 screens over the slices' pin edges routed again. Each round writes the final report and GDS as the variant eco and eco2; the views, the checks, the scan shift and sign-off read the last. The first round ran on the twenty-seventh run before the slew repair, the open-net test and the screens were added; the second ran with them (runs/top_twentyseventh_run.rst) |
 | `make -f flow/top.mk top-bumps` | the bumps' feed points for sign-off's drop analysis, written to signoff/enq_top.bumps.toml from the top's grid |
 | `make signoff` | both levels from a clean checkout to GDS and views, sign-off of each, then `make checks`, `make scan-shift-slice`, `make scan-shift-top` and `make xcheck`; it fails when a sign-off or any of these fails (hours) |
 | `make checks`, `make scan-shift-slice`, `make scan-shift-top` | the project's own layout checks (flat timing, utilization and channels, SLVT, RC and margin correlation, cell lists, well taps) and the scan shift simulation |
