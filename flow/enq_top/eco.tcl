@@ -328,58 +328,13 @@ foreach name $held {
 }
 utl::info FLW 972 "repair on the routed top: [llength $held] nets held out ([join $held {, }])"
 
-# The slew repair puts repeaters along a net's estimated route, which for a net that runs beside
-# a slice's east or west edge lies over the slice. off_slices.tcl (below, shared with the
-# global-route stage) moves a cell more than 20 um inside a slice past the nearer of its north
-# and south edges: on the second round it moved 542 cells, and the repeaters of nets that run
-# north beside slice 5's east edge ended at both ends of their 230 um spans, 292 to 427 um of
-# wire each (setup -674.6 ps at SS). A new cell over a slice that lies nearer the slice's east
-# or west edge than its north and south edges is therefore first moved just past that edge, into
-# the channel or strip beside it, where that lies inside the core.
-proc off_slices_sideways {before} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set margin [ord::microns_to_dbu 2.5]
-  set slices {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "enq_slice"} {
-      lappend slices [$inst getBBox]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    foreach box $slices {
-      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
-      set west [expr {$x - [$box xMin]}]
-      set east [expr {[$box xMax] - $x}]
-      if {min($west, $east) >= min($y - [$box yMin], [$box yMax] - $y)} break
-      set to_east [expr {[$box xMax] + $margin}]
-      set to_west [expr {[$box xMin] - $margin - $width}]
-      set east_ok [expr {$to_east + $width <= [$core xMax]}]
-      set west_ok [expr {$to_west >= [$core xMin]}]
-      if {$east_ok && ($east <= $west || !$west_ok)} {
-        $inst setLocation $to_east $y
-        incr moved
-      } elseif {$west_ok} {
-        $inst setLocation $to_west $y
-        incr moved
-      }
-      break
-    }
-  }
-  return $moved
-}
-utl::info FLW 903 "[off_slices_sideways $before] new cells moved off a slice's east or west edge"
-
 # new cells off the slices and out of the notch, as after the global-route stage's repair
 source $::env(TOP_FLOW_DIR)/off_slices.tcl
 eco_legalize $before
 
 # ECO_TRIAL stops here with the legalized repair priced on the placement estimate, to judge a
-# change to the stage before it is routed.
+# change to the stage before it is routed. That estimate does not see the second round's worst
+# paths: its routed placement reads -3.4 ps of setup on it and -674.6 ps on its extraction.
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
