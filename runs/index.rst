@@ -639,3 +639,13 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 66,965 after the repair
      - top_twentyseventh_run.rst
+   * - top, twenty-seventh run, second repair round on the first's result (variant eco2), with the slew repair, the open-net test and M7 screens over the slices' pin edges
+     - repair, incremental route of 4,994 nets (40 rounds, 12 threads), final report and GDS
+     - -674.6 after the repair (OpenRCX); trial of a sideways move for buffers over slices, placement estimate -208.3
+     - after the repair -23,412.4
+     - after the repair +20.8 SS, -16.8 FF (6)
+     - (incremental)
+     - 2 (router, after the last round; 46,902 after round 0)
+     - 278,270 (L)
+     - 69,389 after the repair
+     - top_twentyseventh_run.rst

@@ -282,8 +282,143 @@ the one net without parasitics. The scan
 shift through the top's ten chains (``make scan-shift-top``) passed: 86,646 flops shift every
 bit as traced; the 74 flops on no chain are the top's crossing receivers in ``u_cfg``, as before.
 
+Second repair round (variant eco2)
+----------------------------------
+
+``make -f flow/top.mk top-eco2`` ran the repair stage again on the first round's result
+(``eco/6_final.odb``, its extraction and its router's 16 markers; 12 threads, the router
+stopped after round 40), with the stage as at commit aa0475e. Before this run the stage
+gained a slew and capacitance repair (``repair_design`` with the signal wire resistance
+tripled, as in the slice's stage), a test for open nets (a driver whose net the extraction
+leaves partly unannotated), M7 screens over the outer 1 um of each slice's east edge while it
+routes, the setup repair without buffer removal, and a second legalization with a reach over
+the die for a cell that finds no site.
+
+Two tries came before the stage ran through. The first screened all three pin edges of each
+slice and took up 573 nets with M7 under the north and south screens, which run across M7;
+the screens now keep to the edges along M7. The same try stopped in the setup repair with
+GRT-0703 at its second buffer removal, after the slew repair. The second try stopped in
+legalization on ``wire34361``, a slew buffer at x 192.5 um, y 399.0 um in the full strip
+between slices 6 and 7.
+
+Before the repair the stage took up the seven detoured nets (the length test now finds port
+7's three output-register nets), 150 nets at the 16 markers, the open clock trunk net
+``net21991`` and 10 nets with M7 wire under the screens. The slew repair found 980
+nets over the limit and inserted 1,492 buffers in 952 of them. The setup repair inserted 16
+buffers, resized 207 cells and cloned one. The hold repair found 945 endpoints below its
+10 ps margin and inserted 906 buffers. 542 new cells were moved off the slices, 2,600 cells
+changed and 4,994 nets were routed again. The router went from 46,902 violations after round
+0 to 1,979, 1,326 and 23, then 10 by round 6, 4 by round 15 and 2 from round 22 to round 40
+(1 h 57 min, peak 35.6 GB, 1,600,194 um of wire and 818,532 vias).
+
+======================================  ======================  ======================
+figure, OpenRCX                         first round (eco)       second round (eco2)
+======================================  ======================  ======================
+setup SS                                -553.6 ps (74)          -674.6 ps (215)
+setup SS, total                         -5,159.3 ps             -23,412.4 ps
+setup FF                                -205.5 ps (6)           -369.2 ps (24)
+hold SS                                 +12.9 ps                +20.8 ps
+hold FF                                 -3.3 ps (67)            -16.8 ps (6)
+pins over the slew limit, SS            3,138                   652
+clk_q at the top's registers, SS mean   632.5 ps                633.7 ps
+detailed-route violations               16                      2
+cells                                   66,965                  69,389
+======================================  ======================  ======================
+
+The screens removed the M6 shorts: the two markers left are M2 spacing markers where port 7's
+``in_data[127]`` meets ``u_slice7``'s east edge (x 293.526 um, y 310.45 and 321.29 um). The
+open net was routed. The slew misses fell from 3,138 to 652 pins, but setup got worse, and
+the worst paths show why. They run from ``front_rst_n`` to ``u_front.u_ovf.event_valid``
+bits through pairs of new slew buffers that stand at both ends of a 230 um span beside slice
+5's east edge: ``wire33083`` at y 277.6 um drives 292.7 um of wire to ``wire33082`` at y
+508.7 um (318.6 ps on that stage), and ``wire33070`` drives 424.8 um to ``wire33069`` (671.5
+ps). The resizer placed such buffers along each net's estimated route, which runs over the
+slice, and the stage then moves a new cell more than 20 um inside a slice past the nearer of
+its north and south edges (``off_slices.tcl``). The worst slews are port 5's drain nets, such
+as ``in_data[25]``, 475.3 um of wire from ``u_slice5/dr_data[25]`` at y 313 um to a slew
+buffer moved to y 510.6 um (2.18 ns at ``wire34499/A``). Of the 1,443 buffers named ``wire`` that the round
+added, 14 drive a wire longer than twice their pins' half-perimeter plus 40 um.
+
+A trial moved such cells sideways instead, past the nearer of a slice's east and west edges
+when that edge was nearer, and stopped the stage after legalization with the repair priced
+on the placement estimate (``ECO_TRIAL=1``, commit 300bc58, 4 threads, on the first round's
+result). It moved 534 cells into the channels, 17 of them found no site near x 193 um, y 399
+um, and the estimate read setup -208.3 ps, hold -28.9 ps and 834 new cells on nets whose
+pins span more than 100 um. The second round's routed placement, priced the same way, reads
+-3.4 ps, -59.7 ps and 738. The move was therefore not kept. That estimate does not see the
+second round's worst paths either (-3.4 ps on it, -674.6 ps on the extraction), so the
+trial does not show whether the move would help on the route.
+
+The layout of the second round (``make -f flow/top.mk top-image-routed``, from the variant
+``eco2``'s ``6_final.def``, scaled down):
+
+.. image:: pictures/top_twentyseventh_second_repair.png
+   :width: 600
+
+Checks on the second round
+--------------------------
+
+Sign-off's checks ran on the variant ``eco2`` with ``--only`` and output folders of their own,
+so they are no sign-off and were not recorded: the layout, logic and timing groups on 7 cores
+(32 minutes) and ``drc`` beside them on 7 more. The function groups and ``gatesim`` were not run.
+
+=============  ========  ============================================================
+check          result    what failed, as the check gave it
+=============  ========  ============================================================
+size           PASS
+structure      PASS
+crossings      PASS
+placement      PASS
+equiv          PASS
+rtl            PASS
+grid           PASS
+macros         PASS
+corners        PASS
+power          PASS      449.6 mW
+exceptions     PASS
+constrained    PASS
+sdc            PASS
+levels         PASS
+frozen         N/A       nothing frozen
+antenna        N/A       the kit has no antenna rules
+clocks         FAIL      only on the stale pending row: clk_q port-register skew is
+                         38.8 ps at SS against 45.45 ps (52.1 ps after the first round)
+parasitics     FAIL      only on the stale pending row: every loaded net has full
+                         parasitics
+lvs            OPEN      3,272 n-wells without a tap (the slices' own wells, as listed);
+                         no open, no short
+slack          OPEN      setup -674.6 ps SS (215 endpoints), -490.0 ps TT (48), -369.2
+                         ps FF (24), all worst at ``u_front.u_ovf.event_valid[26]``;
+                         hold -12.0 ps at FF (6, ``scan_in[2]`` into ``u_slice2``) and
+                         -0.8 ps at TT (1); removal in the shift mode -105.4 ps at SS
+                         from ``rst_q_n`` to its synchronizer's first stage
+electrical     OPEN      slew over 320 ps on 638 pins at SS (550 TT, 561 FF), worst
+                         2.184 ns at ``wire34499/A``
+ir             OPEN      drop 2.55% on VDD and 2.75% on VSS against 2.0%, worst at
+                         ``u_slice5`` and ``u_slice7``
+routing        OPEN      2 M2 spacing markers (port 7's ``in_data[127]`` at
+                         ``u_slice7``'s east edge); 5 of 6 items pass
+drc            FAIL      only on the stale pending row: no marker on the 745 windows the
+                         deck drew (58 minutes); the first round's 2 M7.W.3 markers
+                         were on a 128 nm M7 segment of the clock_trunk net
+                         ``net21967`` at x 300.88 um, read from its database
+=============  ========  ============================================================
+
+The command ended SIGNOFF FAIL for these groups, on the three stale pending rows, which are
+now removed. The project's well-tap check (``make -f flow/checks.mk checks-wells``) passed on
+the second round's GDS: 4,823 n-well regions, each with an n tap. Flat timing (``make -f
+flow/checks.mk checks-flat-timing``) at SS: setup -674.7 ps over 321 endpoints, clk_q
+insertion 594.6 ps (the top's ``u_ovf.part_q[178]``) to 722.4 ps (inside ``u_slice3``),
+skew 127.8 ps; at FF, setup -369.2 ps over 27 endpoints, hold -1.4 ps over 24, skew 105.5 ps.
+The scan shift through the top's ten chains (``make scan-shift-top``) passed, with the 74
+crossing receivers of ``u_cfg`` on no chain as before. The hand-off views were written from
+the second round (``make -f flow/top.mk top-views``).
+
 Not run
 -------
 
-Sign-off as a whole run, and a second repair round for the three port 7 nets, the slew misses
-and the open clock net.
+Sign-off as a whole run. A repair of the slew misses on nets that run over a slice, where the
+slew buffers cannot stand on the net's route: such nets want an upper-layer route or their
+drain registers beside their slice's pins. The shift mode's removal check on ``rst_q_n`` at
+its synchronizer's first stage, which the stage's hold repair, run in the functional mode
+only, does not see.
