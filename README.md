@@ -188,8 +188,9 @@ Known weaknesses found so far and not yet settled:
   edge. In the second round this put buffer pairs at both ends of 230 um spans beside slice
   5 and left port 5's drain nets with up to 475 um of wire on one buffer: setup fell from
   -553.6 to -674.6 ps at SS, and 638 pins at SS stay over the 320 ps slew limit (3,087 before).
-  A trial that moved such buffers into the channel beside the slice instead was not better on
-  the placement estimate, which does not see these paths either.
+  A trial that moved such buffers into the channel beside the slice instead (commit 300bc58,
+  `ECO_TRIAL=1`, which stops the stage after legalization) was not better on the placement
+  estimate, which does not see these paths either.
 - The top's repair stage runs its setup repair without buffer removal: after the slew repair,
   the second removal stopped with GRT-0703 when the global router joined the two nets' routes.
 - The top's repair stage repairs hold in the functional mode only. The shift mode's removal
