@@ -337,7 +337,11 @@ slice, and the stage then moves a new cell more than 20 um inside a slice past t
 its north and south edges (``off_slices.tcl``). The worst slews are port 5's drain nets, such
 as ``in_data[25]``, 475.3 um of wire from ``u_slice5/dr_data[25]`` at y 313 um to a slew
 buffer moved to y 510.6 um (2.18 ns at ``wire34499/A``). Of the 1,443 buffers named ``wire`` that the round
-added, 14 drive a wire longer than twice their pins' half-perimeter plus 40 um.
+added, 14 drive a wire longer than twice their pins' half-perimeter plus 40 um. Read with
+``report_checks`` on the variant ``eco2`` and its extraction at SS, 149 of the 215 failing
+endpoints have a path through a buffer that the slew repair added, and 205 a stage of over
+150 ps; the endpoints are ``u_rep_north.out_data`` (76), ``u_front.u_ovf.part_q`` (56),
+drain-port registers (46) and others.
 
 A trial moved such cells sideways instead, past the nearer of a slice's east and west edges
 when that edge was nearer, and stopped the stage after legalization with the repair priced
