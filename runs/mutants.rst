@@ -236,3 +236,82 @@ One mutant was proved equivalent and replaced at each level. Coverage after the 
 186). Not every queue is written last by a chained head on lane 1 or lane 2, so a stuck
 bit of those lanes' chained pointer can still survive in a queue that no case chains last
 before a drain.
+
+AHB reads against the clock ratio and the counters' carry
+---------------------------------------------------------
+
+A read's data crosses to the fabric side in a register of the configuration unit's queue
+side. That register loads from the addressed register in each cycle of the access there,
+and the access stays there while a counter's carry is in flight, so its last load is an
+exact value. The fabric side takes it once the acknowledge has crossed. Two cases of the
+``ahb`` run check what a read returns where the timing of that load matters. They follow
+the interface's register map and its Clocks and resets paragraph, by which either clock
+may run below its rated frequency.
+
+=================  =================================================================
+case               check
+=================  =================================================================
+carry sweep        Port 8 drops every element. ``DROP_COUNT[8]`` is written 2 to 160
+                   counts below the carry into its upper half, in steps of 2, and
+                   read in the next transfer, 80 times. Each read must lie between
+                   the written value and the written value plus the elements of the
+                   lines accepted from 10 cycles before the write on. At least one
+                   read must come before the carry and one after it, or the run fails
+                   as a test fault.
+slow queue clock   ``clk_q`` runs at a tenth of its rated frequency (9.09 ns), and
+                   every register is written with a value of its own and read back,
+                   each read after an access to another register. ``clk_q`` then
+                   returns to 0.909 ns for the rest of the run.
+=================  =================================================================
+
+In the ``ahb`` run on the RTL, 20 of the 80 reads of the sweep come after the carry, and
+2,000 lines are accepted in 2,249 cycles. The run now takes 6,963 cycles of ``clk_q`` and
+14 us simulated (3,815 cycles and 3 us before), 0.73 s of wall time against 0.34 s.
+``make bench-top`` and ``make bench-slice`` pass 12 of 12 runs.
+
+Both cases were run against a copy of the RTL with the load enable of that register
+inverted (``if (!(busy_q))``, so that it loads only while no access is on the queue side).
+The bench was built with Verilator as the bench check builds it and run with
+``+test=ahb``::
+
+    BENCH FAIL DROP_COUNT[8] written 0000ffd2 and read during drops gave 00000002, expected 0000ffd2 to 00010056 (test ahb, cycle 4011, 3650313)
+
+The sweep sees that fault only when the carry falls in the one ``clk_q`` cycle before the
+fabric side takes the data. With its failure printed instead of stopping the run, 3 of
+its 80 reads gave a value that the counter never held (00000002, 00000002 and 00000000).
+With the sweep left out of a copy of the bench, the slow queue clock case fails on its
+own, at its first read, with the value of the access before it::
+
+    BENCH FAIL AHB read of 000 gave 03000f00, expected 00008000 (test ahb, cycle 4291, 11217813)
+
+At the rated clocks and with no carry, the inverted enable returns a later value of the
+same register, which the interface does not rule out for a counter and which is the same value for
+every other register. ``clk_f`` below its rated frequency is not run.
+
+Draws on the current testbench
+------------------------------
+
+``signoff run CONFIG --only mutants,coverage`` with the two cases above, the top with
+``-j 6`` and the slice with ``-j 4`` side by side; the slice's draw was run once more alone
+(``--only mutants``, ``-j 4``, 272 s) with the same outcome.
+
+=====  ==================  ==================  =========  =====  ==================
+level  all                 control             survivors  time   coverage
+=====  ==================  ==================  =========  =====  ==================
+slice  30 of 30 (100%)     19 of 20 (95%)      105        338 s  471 of 471 lines,
+                                                                 104 of 104 branches
+top    30 of 30 (100%)     20 of 20 (100%)     none       480 s  705 of 705 lines,
+                                                                 186 of 186 branches
+=====  ==================  ==================  =========  =====  ==================
+
+At the top, one mutant was proved equivalent and replaced. The slice's survivor::
+
+    note: survivor 105 (control): rtl/enq_bank_arb.sv:244: '|same_queue[i]' stuck at 0 in '~(|same_queue[i])', in the logic of u_bank_arb.follow_head
+
+Its proof stops with ``No output failed in 4 frames`` and ``Reached local conflict limit
+(500)``. The mutant is equivalent to the design, so no output can show it.
+``follow_head[i]`` is read only in ``candidate[i]``, through the term ``in_order[i] |
+follow_head[i] | (|same_queue[i])``. The mutant drops the factor ``~(|same_queue[i])`` from
+``follow_head[i]``, which changes it only while ``|same_queue[i]`` is high, and the term is
+then high through its third operand in both. Run alone on the draw's mutated netlist with
+the testbench as it was before the two cases above, mutant 105 passes all twelve runs too.

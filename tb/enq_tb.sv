@@ -1342,6 +1342,10 @@ module enq_tb;
     longint    done_cycle;
     int        counted_low = 0;
     int        counted_high = 0;
+    bit        sweep_done;
+    longint    sweep_cycle;
+    int        carried_reads = 0;
+    real       rated_q;
     bit [11:0] unmapped[10] = '{12'h040, 12'h0FC, 12'h140, 12'h1FC, 12'h240, 12'h2FC, 12'h340, 12'h400, 12'h800, 12'hFFC};
 
     // reset values
@@ -1502,6 +1506,82 @@ module enq_tb;
           fail("configuration write during traffic refused");
       end
     join
+
+    // Counters read while their carry is in flight. Port 8 drops every element, and before
+    // each read its counter is written 2 to 160 counts below a carry into its upper half, in
+    // steps of 2, so that the carry moves through the reads' data phases by half a clk_q
+    // cycle a step while a line is accepted every cycle. Each read must give a value that the
+    // counter held: from the written value to the written value plus the elements of the
+    // lines accepted from 10 cycles before the write on.
+    sweep_done = 1'b0;
+    first_line = accepted_lines;
+    sweep_cycle = cycle;
+    fork
+      begin
+        while (!sweep_done) begin
+          for (int i = 0; i < 8; i++)
+            line_queue.push_back(line_to(8, 8'h20 + i, 8'h40 + i, 8'h60 + i, 8'h80 + i));
+          wait_sent();
+        end
+      end
+      begin
+        wait_q(20);
+        for (int distance = 2; distance <= 160; distance += 2) begin
+          bit [31:0] written = 32'h0001_0000 - 32'(distance);
+          int        bound = 0;
+          ahb_list.delete();
+          ahb_list.push_back(transfer(1'b1, 12'h220, written));
+          ahb_list.push_back(transfer(1'b0, 12'h220, 32'h0));
+          write_cycle = cycle;
+          ahb_execute();
+          for (int i = first_line; i < accepted_lines; i++)
+            if (accept_cycles[i] > write_cycle - 10)
+              bound += LANES;
+          if (!ahb_list[0].done || ahb_list[0].error || !ahb_list[1].done || ahb_list[1].error)
+            fail($sformatf("DROP_COUNT[8] written %h and read during drops: done %b %b error %b %b", written,
+                           ahb_list[0].done, ahb_list[1].done, ahb_list[0].error, ahb_list[1].error));
+          value = ahb_list[1].rdata;
+          if (value < written || value > written + 32'(bound))
+            fail($sformatf("DROP_COUNT[8] written %h and read during drops gave %h, expected %h to %h",
+                           written, value, written, written + 32'(bound)));
+          if (value >= 32'h0001_0000)
+            carried_reads++;
+        end
+        sweep_done = 1'b1;
+      end
+    join
+    $display("DROP_COUNT[8] read during drops next to its carry: %0d of 80 reads after the carry, %0d lines accepted in %0d cycles",
+             carried_reads, accepted_lines - first_line, cycle - sweep_cycle);
+    if (carried_reads == 0 || carried_reads == 80)
+      fail("test fault: every read of the carry sweep fell on one side of the carry");
+    wait_quiet(200);
+    reg_value(12'h220, value);
+    model.drop_count[8] = value;
+
+    // With clk_q at a tenth of its rated frequency, the acknowledge reaches the fabric side
+    // several clk_f cycles before the next clk_q edge. Every register is written with a
+    // value of its own and read back, each read after an access to another register.
+    wait_quiet(200);
+    @(posedge clk_q);
+    rated_q = period_q;
+    period_q = 10.0 * rated_q;
+    items.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      items.push_back(transfer(1'b1, 12'(4*p), {16'h0, 8'(8'h80 + p), 8'(p)}));
+      items.push_back(transfer(1'b1, 12'(12'h100 + 4*p), {8'(p), 8'(8'h80 + p), 16'h5A5A}));
+      items.push_back(transfer(1'b1, 12'(12'h200 + 4*p), {16'h0200, 8'(p), 8'h00}));
+      items.push_back(transfer(1'b1, 12'(12'h300 + 4*p), {16'h0300, 8'(p), 8'h00}));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      items.push_back(transfer(1'b0, 12'(4*p), 32'h0));
+      items.push_back(transfer(1'b0, 12'(12'h100 + 4*p), 32'h0));
+      items.push_back(transfer(1'b0, 12'(12'h200 + 4*p), 32'h0));
+      items.push_back(transfer(1'b0, 12'(12'h300 + 4*p), 32'h0));
+    end
+    ahb_burst(items);
+    @(posedge clk_q);
+    period_q = rated_q;
+    $display("registers written and read back with clk_q at %0.3f ns", 10.0 * rated_q);
     finish_run(1'b1);
   endtask
 

@@ -14,7 +14,10 @@ The design is **not signed off**: the slice is, the top is not. The delivered sl
 (fifth pass, `REPLAY_DEPTH` 4), routed and repaired on its routed database in three rounds,
 ends **SIGNOFF PASS** in the recorded sign-off (runs/slice_fifth_pass.rst,
 runs/signoff.csv), with setup +0.3 ps at SS and hold met at every corner; its core is 61.1%
-used after placement against 54%, a listed miss. The top's latest recorded sign-off, on the
+used after placement against 54%, a listed miss. That sign-off ran the testbench as it was
+before the AHB carry-sweep and slow-queue-clock cases (runs/mutants.rst). On the current
+testbench the bench, coverage and mutant groups pass at both levels (signoff run --only);
+gate-level simulation of the current testbench has not been run. The top's latest recorded sign-off, on the
 twenty-seventh run after the third round of its repair, ends SIGNOFF OPEN: 25 groups pass
 and routing, lvs, slack and electrical stay open on their pending rows
 (runs/top_twentyseventh_run.rst, runs/signoff.csv). The twenty-seventh top run, rebuilt from
@@ -52,7 +55,7 @@ slice, the strips and the channels.
 | throughput, uniform random traffic | at least 0.8 lines per cycle | 1.000 | bench run `random_workload` |
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
 | lines with several lanes to one queue | no stall | 1.000 lines per cycle with one, two, three and four lanes to one queue while its drain port reads | bench run `same_queue` |
-| bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs at both levels; slice 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 on the repaired replay path, no survivors; 100% and 100% at both levels | runs/mutants.rst, CI |
+| bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs at both levels; slice 30 of 30 and 19 of 20, with survivor 105 equivalent to the design by the argument in runs/mutants.rst (the tool's proof stops undecided); top 30 of 30 and 20 of 20, no survivors; 100% and 100% at both levels (`--only mutants,coverage` on the current testbench) | runs/mutants.rst, CI |
 | scan shift through every chain | every bit of every chain | slice netlist after the repair stage's third round (the signed-off route): one chain of 8,853 flops, PASS; at `REPLAY_DEPTH` 2 the chain had 7,579; routed top (twenty-seventh run after the third round of its repair) with the slices' final netlists: ten chains (8 x 8,853, 15,762, 60), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top`, runs/top_twentyseventh_run.rst |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
 | skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Flat timing of the twenty-seventh run after the third round of its repair at SS: insertion 600.6 ps (the top's registers) to 722.6 ps (inside `u_slice3`), skew 122.0 ps; the slices' registers 643.9 to 722.6 ps; at FF skew 100.3 ps. Twenty-second run, on its global route: spread 68.0 ps, insertion 648.5 ps | runs/top_seventeenth_run.rst, runs/flat_timing.rst, runs/top_twentyseventh_run.rst |
@@ -99,6 +102,10 @@ Known weaknesses found so far and not yet settled:
 - Not every queue is written last by a chained replay head on lane 1 or lane 2 before a
   drain reads it, so a stuck bit of those lanes' chained written pointer could survive a
   mutant draw other than the project's (runs/mutants.rst).
+- The testbench runs AHB accesses with both clocks at their rated frequencies and with
+  `clk_q` at a tenth of its rated frequency. `clk_f` below its rated frequency and other
+  ratios are not run, and the simulation has no metastability at the configuration unit's
+  crossings.
 - While a queue fills and its drain port reads, the testbench accepts either outcome for an
   element that arrives with 32 or more undelivered: it checks delivery order and that every
   dropped element is counted, not which elements are dropped.
