@@ -489,7 +489,8 @@ take SI and opens every clock gate, since the gates' test enable is tied to it.
 ``test_mode`` passes the reset pins through the synchronizers. Both must be low in
 functional operation, where sign-off holds them at 0. The scan shift simulation
 (``make scan-shift-slice``, ``make scan-shift-top``) shifts through every chain of the
-netlists. No run record holds its results yet.
+netlists of the round that sign-off judges. It passes on the slice's hand-off netlist. The
+top's hand-off netlist has not been shifted; the netlist of the round before it passes.
 
 SRAM model
 ----------

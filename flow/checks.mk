@@ -1,16 +1,15 @@
 include flow/common/orfs.mk
+include flow/common/final_round.mk
 export FLOW_HOME ?= /opt/orfs/flow
 
 CHECKS             := build/checks
 CHECKS_THREADS     := 2
 CHECKS_SLICE_BASE  := build/enq_slice/results/asap7/enq_slice/base
-# the signed-off slice: its database after the repair stage's last round where there is one
-CHECKS_SLICE_FINAL ?= $(firstword $(wildcard build/enq_slice/results/asap7/enq_slice/fix/6_final.odb build/enq_slice/results/asap7/enq_slice/eco/6_final.odb) $(CHECKS_SLICE_BASE)/6_final.odb)
+# each level's database (slice) and result folder (top) of the round of its repair that sign-off
+# judges (flow/common/final_round.mk)
+CHECKS_SLICE_FINAL ?= build/enq_slice/results/asap7/enq_slice/$(SLICE_VARIANT)/6_final.odb
 CHECKS_TOP_BASE    := build/enq_top/results/asap7/enq_top/base
-# the routed top: after its repair stage's last round where there is one
-CHECKS_TOP_FINAL   ?= $(firstword $(patsubst %/6_final.odb,%,$(wildcard build/enq_top/results/asap7/enq_top/eco3/6_final.odb \
-  build/enq_top/results/asap7/enq_top/eco2/6_final.odb \
-  build/enq_top/results/asap7/enq_top/eco/6_final.odb)) $(CHECKS_TOP_BASE))
+CHECKS_TOP_FINAL   ?= build/enq_top/results/asap7/enq_top/$(TOP_VARIANT)
 CHECKS_SLICE_VARS  := build/enq_slice/objects/asap7/enq_slice/base/vars.tcl
 CHECKS_TOP_VARS    := build/enq_top/objects/asap7/enq_top/base/vars.tcl
 
@@ -63,8 +62,8 @@ checks-utilization:
 	  CHECK_SLICE_VARS=$(CHECKS_SLICE_VARS) openroad -no_init -no_splash -exit scripts/check_utilization.tcl)
 
 # SLVT share at each level and over the chip
-SLVT_SLICE_DB ?= $(firstword $(wildcard $(CHECKS_SLICE_FINAL)) $(UTILIZATION_SLICE_DB))
-SLVT_TOP_DB   ?= $(firstword $(wildcard $(CHECKS_TOP_FINAL)/6_final.odb) $(UTILIZATION_TOP_DB))
+SLVT_SLICE_DB ?= $(CHECKS_SLICE_FINAL)
+SLVT_TOP_DB   ?= $(CHECKS_TOP_FINAL)/6_final.odb
 
 checks-slvt:
 	$(call check_run,SLVT share,$(CHECKS)/slvt/slvt_share.log,\
@@ -97,7 +96,7 @@ checks-margins:
 # cells against the production list, and only clock cells between the clock ports and the
 # register and macro clock pins, on the synthesized and routed netlists of both levels
 CELLS_LISTS        ?= $(PLATFORM_OUT)
-CELLS_SLICE_ROUTED ?= $(firstword $(wildcard build/enq_slice/results/asap7/enq_slice/fix/6_final.v build/enq_slice/results/asap7/enq_slice/eco/6_final.v) $(CHECKS_SLICE_BASE)/6_final.v)
+CELLS_SLICE_ROUTED ?= $(CHECKS_SLICE_FINAL:.odb=.v)
 CELLS_NETLISTS     ?= $(CHECKS_SLICE_BASE)/1_2_yosys.v $(CELLS_SLICE_ROUTED) $(CHECKS_TOP_BASE)/1_2_yosys.v $(CHECKS_TOP_FINAL)/6_final.v
 CELLS_CHECK         = $(PYTHON) scripts/check_cells.py --production $(CELLS_LISTS)/production.txt \
   --clock-cells $(CELLS_LISTS)/clock_cells.txt --dont-use $(CELLS_LISTS)/dont_use.txt

@@ -1,4 +1,5 @@
 include flow/common/orfs.mk
+include flow/common/final_round.mk
 
 SLICE_WORK    := build/enq_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/enq_slice/base
@@ -97,16 +98,16 @@ slice-rail: $(PLATFORM_OUT)/platform.mk
 slice-eco: SLICE_CORES := 4
 slice-eco: $(PLATFORM_OUT)/platform.mk
 	$(call eco_round,eco,$(SLICE_RAIL),0,20,5,repair)
-	cp $(SLICE_WORK)/enq_slice_eco.odb $(SLICE_WORK)/enq_slice_routed.odb
 
 slice-fix: SLICE_CORES := 4
 slice-fix: $(PLATFORM_OUT)/platform.mk
 	$(call eco_round,fix,$(SLICE_ECO),0,0,5,paths)
-	cp $(SLICE_WORK)/enq_slice_fix.odb $(SLICE_WORK)/enq_slice_routed.odb
 
-# hand-off views of the routed slice, after its repair where there is one, one session for each corner
+# hand-off views of the routed slice, from the round of its repair that sign-off judges
+# (flow/common/final_round.mk), one session for each corner
 SLICE_VIEWS   ?= $(SLICE_WORK)/views
-SLICE_VIEW_DB ?= $(firstword $(wildcard $(SLICE_FIX)/6_final.odb $(SLICE_ECO)/6_final.odb) $(SLICE_RESULTS)/6_final.odb)
+SLICE_FINAL    = $(SLICE_WORK)/results/asap7/enq_slice/$(SLICE_VARIANT)
+SLICE_VIEW_DB ?= $(SLICE_FINAL)/6_final.odb
 SLICE_VIEW_ENV = $(SLICE_ENV) SLICE_DB=$(SLICE_VIEW_DB) SLICE_SDC=constraints/enq_slice.func.sdc VIEW_DIR=$(SLICE_VIEWS)
 
 slice-views: $(PLATFORM_OUT)/platform.mk
@@ -114,7 +115,7 @@ slice-views: $(PLATFORM_OUT)/platform.mk
 	for corner in none shift slow typical fast; do \
 	  $(SLICE_VIEW_ENV) VIEW_CORNER=$$corner $(SLICE_OPENROAD) flow/enq_slice/views.tcl > $(SLICE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
-	$(if $(filter %6_final.odb,$(SLICE_VIEW_DB)),cp $(SLICE_VIEW_DB:.odb=.gds) $(SLICE_VIEWS)/enq_slice.gds)
+	cp $(SLICE_VIEW_DB:.odb=.gds) $(SLICE_VIEWS)/enq_slice.gds
 	cp $(SLICE_RESULTS)/3_scan_chains.txt $(SLICE_VIEWS)/enq_slice_scan_chains.txt
 
 # CI: through global placement, then the constraint and layout checks and the floorplan targets
@@ -133,7 +134,7 @@ slice-check:
 slice-check-floorplan:
 	$(SLICE_ENV) DESIGN_DB=$(SLICE_DB) $(SLICE_OPENROAD) scripts/check_floorplan.tcl
 
-# layout pictures of the placed and the routed slice
+# layout pictures of the placed slice and of the round of its repair that sign-off judges
 SLICE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
@@ -144,6 +145,6 @@ slice-image:
 	$(PYTHON) flow/common/layout_image.py $(SLICE_WORK)/enq_slice_placed.def $(SLICE_WORK)/enq_slice_placed.png $(SLICE_LEFS)
 
 slice-image-routed:
-	DESIGN_DB=$(SLICE_WORK)/enq_slice_routed.odb DESIGN_DEF=$(SLICE_WORK)/enq_slice_routed.def \
+	DESIGN_DB=$(SLICE_FINAL)/6_final.odb DESIGN_DEF=$(SLICE_WORK)/enq_slice_routed.def \
 	  $(SLICE_OPENROAD) flow/common/write_def.tcl
 	$(PYTHON) flow/common/layout_image.py $(SLICE_WORK)/enq_slice_routed.def $(SLICE_WORK)/enq_slice_routed.png $(SLICE_LEFS)

@@ -1,4 +1,5 @@
 include flow/common/orfs.mk
+include flow/common/final_round.mk
 
 TOP_WORK    := build/enq_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/enq_top/base
@@ -136,10 +137,10 @@ TOP_ECO3 := $(TOP_WORK)/results/asap7/enq_top/eco3
 top-eco3: $(PLATFORM_OUT)/platform.mk
 	$(call top_eco_round,eco3,$(TOP_ECO2)/6_final.odb,$(TOP_ECO2)/6_final.spef,$(TOP_ECO2)/eco_route_drc.rpt,40,ECO_SLEW_REPAIR=0 openroad -no_init -no_splash -threads 10 -exit)
 
-# hand-off views of the routed top, after its repair stage where there is one, one session for
-# each corner
+# hand-off views of the routed top, from the round of its repair that sign-off judges
+# (flow/common/final_round.mk), one session for each corner
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_FINAL ?= $(firstword $(patsubst %/6_final.odb,%,$(wildcard $(TOP_ECO3)/6_final.odb $(TOP_ECO2)/6_final.odb $(TOP_ECO)/6_final.odb)) $(TOP_RESULTS))
+TOP_FINAL = $(TOP_WORK)/results/asap7/enq_top/$(TOP_VARIANT)
 TOP_VIEW_ENV = $(TOP_ENV) TOP_DB=$(TOP_FINAL)/6_final.odb TOP_SDC=constraints/enq_top.func.sdc \
   VIEW_DIR=$(TOP_VIEWS) SLICE_VIEW_DIR=$(SLICE_VIEW)
 

@@ -525,9 +525,10 @@ lvs            OPEN      no open and no short; the 3,272 n-wells of the slices t
 The project's own checks on the same database: the well taps (``make -f flow/checks.mk
 checks-wells``) pass, 4,823 n-well regions each with an n tap; the summed drop (``make -f
 flow/checks.mk checks-ir``) passes, 1.819% on ``VDD`` and 1.825% on ``VSS`` with the slice's
-0.381% and 0.362%, against 2.5%; the scan shift through the top's ten chains (``make
-scan-shift-top``) passes. Flat timing (``make -f flow/checks.mk checks-flat-timing``) at SS:
-setup -696.5 ps over 279 endpoints, hold +5.3 ps, clk_q insertion 600.6 ps (the top's
+0.381% and 0.362%, against 2.5%. The scan shift that ``make scan-shift-top`` ran beside these
+checks, and that passed, was of the second round's netlist: its netlist selection named eco2,
+eco and base and not eco3. The third round's netlist has not been shifted. Flat timing
+(``make -f flow/checks.mk checks-flat-timing``) at SS: setup -696.5 ps over 279 endpoints, hold +5.3 ps, clk_q insertion 600.6 ps (the top's
 ``u_ovf.part_q[178]``) to 722.6 ps (inside ``u_slice3``), skew 122.0 ps; at FF setup -377.1
 ps over 26 endpoints, hold +0.8 ps, insertion 397.8 to 498.2 ps and skew 100.3 ps, 0.3 ps
 over the limit. The hand-off views were written from the third round (``make -f
@@ -545,4 +546,5 @@ Not run
 A repair of setup and slew on the long nets in the channels, which needs their route on M6
 and M7 and so a new route of the top, and of the clock's insertion and skew across the
 hierarchy, which needs a new tree. The 2 M2 markers at ``u_slice7``'s east edge were not read
-beyond the router's report.
+beyond the router's report. The scan shift through the third round's netlist, which ``make
+scan-shift-top`` now reads.

@@ -3,6 +3,7 @@ design = "designs/enq_slice.json"
 
 # the routed slice after its repair stage (its third round, fix); -D variant=base judges the route before it
 [vars]
+# the makefiles take the final round from the variant line below (flow/common/final_round.mk)
 variant = "fix"
 
 [files]

@@ -6,6 +6,7 @@ patience = 4
 # the routed top after the third round of its repair stage (variant eco3); -D variant=eco2 and
 # -D variant=eco judge the earlier rounds and -D variant=base the route before them
 [vars]
+# the makefiles take the final round from the variant line below (flow/common/final_round.mk)
 slice_views = "build/enq_slice/views"
 top_work = "build/enq_top"
 variant = "eco3"

@@ -1,13 +1,10 @@
 VERIFY_OUT := $(BUILD)/verify
 
-# the slice after its repair stage's last round where there is one
-SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/enq_slice/results/asap7/enq_slice/fix/6_final.v \
-  $(BUILD)/enq_slice/results/asap7/enq_slice/eco/6_final.v) \
-  $(BUILD)/enq_slice/results/asap7/enq_slice/base/6_final.v)
-# the top after its repair stage's last round where there is one
-TOP_NETLIST   ?= $(firstword $(wildcard $(BUILD)/enq_top/results/asap7/enq_top/eco2/6_final.v \
-  $(BUILD)/enq_top/results/asap7/enq_top/eco/6_final.v) \
-  $(BUILD)/enq_top/results/asap7/enq_top/base/6_final.v)
+include flow/common/final_round.mk
+
+# each level's netlist of the round of its repair that sign-off judges (flow/common/final_round.mk)
+SLICE_NETLIST ?= $(BUILD)/enq_slice/results/asap7/enq_slice/$(SLICE_VARIANT)/6_final.v
+TOP_NETLIST   ?= $(BUILD)/enq_top/results/asap7/enq_top/$(TOP_VARIANT)/6_final.v
 
 # chain lists that the stitch writes beside each database, compared with the traced chains
 SLICE_CHAINS ?= $(wildcard $(BUILD)/enq_slice/results/asap7/enq_slice/base/*scan_chains.txt)

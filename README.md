@@ -56,7 +56,7 @@ slice, the strips and the channels.
 | write latency without contention | at most 8 cycles | 7 (slices 0, 2, 4 and 7) | bench run `latency` |
 | lines with several lanes to one queue | no stall | 1.000 lines per cycle with one, two, three and four lanes to one queue while its drain port reads | bench run `same_queue` |
 | bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs at both levels; slice 30 of 30 and 19 of 20, with survivor 105 equivalent to the design by the argument in runs/mutants.rst (the tool's proof stops undecided); top 30 of 30 and 20 of 20, no survivors; 100% and 100% at both levels (`--only mutants,coverage` on the current testbench) | runs/mutants.rst, CI |
-| scan shift through every chain | every bit of every chain | slice netlist after the repair stage's third round (the signed-off route): one chain of 8,853 flops, PASS; at `REPLAY_DEPTH` 2 the chain had 7,579; routed top (twenty-seventh run after the third round of its repair) with the slices' final netlists: ten chains (8 x 8,853, 15,762, 60), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top`, runs/top_twentyseventh_run.rst |
+| scan shift through every chain | every bit of every chain | slice netlist after the repair stage's third round (the signed-off route): one chain of 8,853 flops, PASS; at `REPLAY_DEPTH` 2 the chain had 7,579; routed top, twenty-seventh run: not run on the third round of its repair (variant eco3), the round that sign-off judges and the views are written from; the second round's netlist (eco2) with the slices' final netlists: ten chains (8 x 8,853, 15,762, 60), PASS; 74 crossing receivers of the top are on no chain | `make scan-shift-slice`, `make scan-shift-top`, runs/top_twentyseventh_run.rst |
 | four-state reset run | no control output unknown after reset | PASS: 700 clk_q and 508 clk_f edges with traffic, each reset alone in mid-traffic | `make xcheck` |
 | skew and insertion across the hierarchy | at most 100 ps and 600 ps | not met. Flat timing of the twenty-seventh run after the third round of its repair at SS: insertion 600.6 ps (the top's registers) to 722.6 ps (inside `u_slice3`), skew 122.0 ps; the slices' registers 643.9 to 722.6 ps; at FF skew 100.3 ps. Twenty-second run, on its global route: spread 68.0 ps, insertion 648.5 ps | runs/top_seventeenth_run.rst, runs/flat_timing.rst, runs/top_twentyseventh_run.rst |
 | slice utilization | 54% | not met at `REPLAY_DEPTH` 4: 60.3% after global placement, 61.1% after the placement repair (fifth pass; core sized at 54% for depth 2); listed in signoff/pending | `make -f flow/slice.mk slice-check-floorplan`, runs/slice_fifth_pass.rst, doc/plan.rst |
@@ -258,7 +258,7 @@ Known weaknesses found so far and not yet settled:
 | `make model` | both Murphi models (about five minutes, outside CI) |
 | `make -f flow/slice.mk slice-place slice-cts slice-grt slice-route slice-final slice-rail slice-eco slice-fix slice-views` | the slice to GDS, a scripted repair on its routed database in three rounds (the last buffers the worst stage of each endpoint still below zero), and its hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) in build/enq_slice/views |
 | `make -f flow/top.mk top-slice-view top-place top-cts top-grt top-route top-eco top-eco2 top-eco3 top-views` | the top on the slice's views, to GDS after three rounds of repair on its routed database, and its hand-off views in build/enq_top/views; every stage copies the slice's views first (`top-final` gives the route's own final stage, variant base) |
-| `make -f flow/top.mk top-route-report top-eco top-eco2 top-eco3` | the routed top's timing on its OpenRCX extraction, then a scripted repair on the routed database in three rounds, each on the previous one's result (flow/enq_top/eco.tcl): the grid built again from flow/enq_top/pdn.tcl (flow/enq_top/eco_grid.tcl); slew and capacitance (left out in the third round); setup and hold with the clock network held; the resets' removal as the shift mode times it; new cells legalized in place; their nets, every detoured or open net, the nets at the detailed router's remaining markers and those under M7 screens over the slices' pin edges routed again. Each round writes the final report and GDS as the variant eco, eco2 and eco3; the views, the checks, the scan shift and sign-off read the last. The first round ran on the twenty-seventh run before the slew repair, the open-net test and the screens were added, the first two before the grid rebuild and the removal repair (runs/top_twentyseventh_run.rst) |
+| `make -f flow/top.mk top-route-report top-eco top-eco2 top-eco3` | the routed top's timing on its OpenRCX extraction, then a scripted repair on the routed database in three rounds, each on the previous one's result (flow/enq_top/eco.tcl): the grid built again from flow/enq_top/pdn.tcl (flow/enq_top/eco_grid.tcl); slew and capacitance (left out in the third round); setup and hold with the clock network held; the resets' removal as the shift mode times it; new cells legalized in place; their nets, every detoured or open net, the nets at the detailed router's remaining markers and those under M7 screens over the slices' pin edges routed again. Each round writes the final report and GDS as the variant eco, eco2 and eco3. The views, the layout pictures, the checks and the scan shift read the variant that the level's sign-off configuration names (eco3 at the top, fix at the slice), through flow/common/final_round.mk; `TOP_VARIANT=NAME` or `SLICE_VARIANT=NAME` selects another. The recorded third round was built in steps: the twenty-seventh run's route with the flow at commit 3f75543, then the first round at 9824b00, the second at aa0475e and the third at 30fb8de (runs/top_twentyseventh_run.rst). No single commit rebuilds it, since from 30fb8de on the floorplan builds the grid that the third round builds again, and from 4e34094 on the tree is the reworked one of the twenty-eighth run, on whose route no round has run |
 | `make -f flow/top.mk top-bumps` | the bumps' feed points for sign-off's drop analysis, written to signoff/enq_top.bumps.toml from the top's grid |
 | `make signoff` | both levels from a clean checkout to GDS and views, sign-off of each, then `make checks`, `make scan-shift-slice`, `make scan-shift-top` and `make xcheck`; it fails when a sign-off or any of these fails (hours) |
 | `make checks`, `make scan-shift-slice`, `make scan-shift-top` | the project's own layout checks (flat timing, utilization and channels, SLVT, RC and margin correlation, cell lists, well taps) and the scan shift simulation |
