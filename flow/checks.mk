@@ -139,6 +139,13 @@ guide-map:
 	DESIGN_DB=$(GUIDE_MAP_DB) DESIGN_GUIDE=$(GUIDE_MAP_GUIDE) MAP_OUT=$(GUIDE_MAP_OUT) MAP_BOXES=$(GUIDE_MAP_BOXES) \
 	  openroad -python -no_init -no_splash -threads $(CHECKS_THREADS) flow/common/guide_map.py
 
+# Layers of the long nets, in all and by region, and the detoured nets, from the same guides
+# (flow/common/guide_layers.py); for diagnosis like the map, and left out of the checks target.
+.PHONY: guide-layers
+guide-layers:
+	DESIGN_DB=$(GUIDE_MAP_DB) DESIGN_GUIDE=$(GUIDE_MAP_GUIDE) MAP_BOXES=$(GUIDE_MAP_BOXES) \
+	  openroad -python -no_init -no_splash flow/common/guide_layers.py
+
 # n-well regions of the flattened layout against n taps, with the slice placements counted apart
 WELLS_GDS   ?= $(CHECKS_TOP_FINAL)/6_final.gds
 WELLS_TOP   ?= enq_top

@@ -689,3 +689,33 @@ tree on. Overflow is global-route overflow; DRC counts are the router's.
      - 278,270 (L)
      - 63,781 global route
      - top_twentyeighth_run.rst
+   * - top, a tree stage at the current flow on views from the slice's own global route (a work folder of its own), grt stage with the platform's capacities and its hold repair
+     - global route (repair and full reroute)
+     - tree -11.2; -1,168.4 on the full reroute
+     - global route -18,089.3
+     - global route -13.0 SS (2), -24.0 FF (6)
+     - 14 (CUGR, reroute)
+     - not run
+     - 278,270 (L)
+     - 65,917 global route
+     - top_grt_stage_trials.rst
+   * - top, the same tree, grt stage with M5 and M6 at their full tracks, M2 at 0.4 and its hold repair
+     - global route (repair and full reroute)
+     - -597.1 on the full reroute (-80.4 outside six detoured nets)
+     - global route -3,768.5
+     - global route +9.1 SS, -21.0 FF (239)
+     - 1 (CUGR, reroute)
+     - not run
+     - 278,270 (L)
+     - 66,494 global route
+     - top_grt_stage_trials.rst
+   * - top, the same tree, grt stage with M5 and M6 at their full tracks, M2 at 0.4 and no hold repair (the flow's settings since)
+     - global route (repair and full reroute)
+     - -71.9 on the full reroute
+     - global route -1,318.1
+     - global route -1.5 SS (1), -40.8 FF (1,311)
+     - 0 (CUGR, reroute)
+     - not run
+     - 278,270 (L)
+     - 64,799 global route
+     - top_grt_stage_trials.rst

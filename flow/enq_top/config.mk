@@ -105,7 +105,17 @@ export MAX_ROUTING_LAYER = M7
 # FastRoute's layer assignment put the north bus over N0 on the blocked M3 and M5 (251 of 275
 # nets at its middle) while M7 stayed at 2% use; CUGR routes in three dimensions and takes M7.
 export GLOBAL_ROUTE_ARGS = -use_cugr -congestion_iterations 30 -verbose
-export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/global_route_layers.tcl
+# Capacity adjustments of the global-route stage alone (global_route_layers.tcl), as pairs of
+# layer and adjustment over the platform's 0.25 on M2 to M7: M5 and M6 at their full tracks and
+# M2 at 0.4, which lift the long nets in the channels and strips off M2 and M3. The stage's hold
+# repair is left to the repair on the routed database (0; 1 runs it), since on the incremental
+# routes of the stage's repair it chased misses that the full reroute does not have and its
+# buffers drew detours at the slices' drain pins. On one tree the full reroute then read -71.9 ps
+# at SS with no wire overflow and no detour, against -1,168.4 ps, 14 units and 20 detours with
+# the platform's capacities and the hold repair (runs/top_grt_stage_trials.rst).
+export TOP_LAYER_ADJUST_GRT ?= M2 0.4 M5 0 M6 0
+export TOP_HOLD_REPAIR_GRT ?= 0
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 # The repair after global routing is the project's (post_global_route.tcl): the flow's own
 # stopped on RSZ-0074, where the resizer could not rebuild a net from CUGR's route (third,

@@ -41,9 +41,14 @@ if {$::env(SKIP_INCREMENTAL_REPAIR)} {
   lappend held {*}[repair_holding_unbuilt_nets {repair_timing_helper -setup -skip_buffer_removal -skip_pin_swap}]
   legalize_repair congestion_post_repair_setup.rpt
   estimate_parasitics -global_routing
-  lappend held {*}[repair_holding_unbuilt_nets {repair_timing_helper -hold}]
-  legalize_repair congestion_post_repair_timing.rpt
-  estimate_parasitics -global_routing
+  # TOP_HOLD_REPAIR_GRT=0 leaves hold to the repair on the routed database (eco.tcl).
+  if {$::env(TOP_HOLD_REPAIR_GRT)} {
+    lappend held {*}[repair_holding_unbuilt_nets {repair_timing_helper -hold}]
+    legalize_repair congestion_post_repair_timing.rpt
+    estimate_parasitics -global_routing
+  } else {
+    utl::info FLW 980 "global route repair: hold repair left to the routed database"
+  }
   foreach name $held {
     [held_net $name] setDoNotTouch 0
   }

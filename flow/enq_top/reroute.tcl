@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_CTS)
 
 # layers and capacities as for the first route
-source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
+source $::env(TOP_FLOW_DIR)/global_route_layers.tcl
 
 # This route orders its nets by slack on the placement estimate, with 30% of them critical: on
 # the tenth run's repaired netlist setup read -859.3 ps on such a route against -981.0 ps in

@@ -30,7 +30,11 @@ straps, meets hold at every corner, the resets' removal in the shift mode, the d
 over the slew limit, and its clock reaches 722.6 ps of insertion and 122.0 ps of skew across
 the hierarchy. Its worst paths are long nets beside slice 5 whose wire runs on M2 to M5 in
 the channels between the slices, and its worst slew misses are on nets of that kind.
-runs/index.rst lists every run with its record.
+The top's global-route stage now lifts the long nets to M5 and M6 and leaves hold to the
+repair on the routed database: on one trial tree, built on views from the slice's own global
+route, its full reroute had no overflow, no detour and setup -71.9 ps at SS, against
+-1,168.4 ps with the earlier settings (runs/top_grt_stage_trials.rst). No top has been
+detail-routed with these settings. runs/index.rst lists every run with its record.
 
 What failed is listed in signoff/pending and in the run records. Figures that cross the SRAM
 rest on its typical view alone and are estimates. Each figure below names the run or check
@@ -64,7 +68,7 @@ slice, the strips and the channels.
 | channels between slices | at most 12 um | 10 um channels, 12 um seam | doc/plan.rst, Floorplan |
 | outline (die area, bounding box) | slice at most 20,440 um2, top at most 371,030 um2 | slice 91.206 x 224.1 um = 20,439 um2; top 609.12 x 609.12 um = 371,027 um2 (the L 278,270 um2) | doc/plan.rst, Floorplan |
 | cell lists | only production cells, only clock cells on clock nets | slice synthesized and after the repair stage's third round: PASS (0 off the list, 0 clock-net misses; run on the two slice netlists alone, since the top has no routed netlist at present); top third pass routed and synthesized: PASS; the second-pass slice had 71 lowest-drive buffers from its placement repair | `make -f flow/checks.mk checks-cells` |
-| top global route | no overflow | not met: twenty-eighth run, with the new grid and clock trunk, 7 units of CUGR overflow after the full reroute and setup -725.0 ps at SS on that route (runs/top_twentyeighth_run.rst); twenty-seventh run, on the signed-off slice's hand-off views, after the repair and the full reroute, 5 units of CUGR overflow and 31 on 84 edges in the guide map (27 on M2, 1 on M3, 2 on M7), with setup -506.6 ps at SS on that route (twenty-sixth run: 8 units, 25 on 55 edges, -237.7 ps). The flow screens M7 to its real tracks outside N0's column for the router; before the screen the twenty-fourth run left 150 units, 134 on M7, and the twenty-fifth, with it, 17 units, 3 on M7 | runs/top_twentyseventh_run.rst, runs/top_twentysixth_run.rst, runs/top_twentyfifth_run.rst, runs/top_twentyfourth_run.rst, runs/top_m7_capacity.rst, `make -f flow/checks.mk guide-map` |
+| top global route | no overflow | not met on a top built on the slice's hand-off views. The global-route stage's current settings (M5 and M6 at their full tracks, M2 at 0.4, hold left to the routed database) handed on a full reroute with no wire overflow and no detoured net, setup -71.9 ps at SS, on one trial tree built on views from the slice's own global route; with the earlier settings the same tree left 14 units and read -1,168.4 ps (runs/top_grt_stage_trials.rst). Twenty-eighth run, with the new grid and clock trunk, 7 units of CUGR overflow after the full reroute and setup -725.0 ps at SS on that route (runs/top_twentyeighth_run.rst); twenty-seventh run, on the signed-off slice's hand-off views, after the repair and the full reroute, 5 units of CUGR overflow and 31 on 84 edges in the guide map (27 on M2, 1 on M3, 2 on M7), with setup -506.6 ps at SS on that route (twenty-sixth run: 8 units, 25 on 55 edges, -237.7 ps). The flow screens M7 to its real tracks outside N0's column for the router; before the screen the twenty-fourth run left 150 units, 134 on M7, and the twenty-fifth, with it, 17 units, 3 on M7 | runs/top_grt_stage_trials.rst, runs/top_twentyseventh_run.rst, runs/top_twentysixth_run.rst, runs/top_twentyfifth_run.rst, runs/top_twentyfourth_run.rst, runs/top_m7_capacity.rst, `make -f flow/checks.mk guide-map` |
 | planned size | slice 36,000 cells, top 45,000 own (sign-off allows 48,000 and 90,000) | slice 36,302 at synthesis (`REPLAY_DEPTH` 4, fifth pass, 302 over the plan; 29,796 at depth 2), 38,870 routed (third pass, depth 2); top 44,978 counted cells at synthesis (buffers and ties aside), 52,623 placed (fourth pass) | doc/plan.rst, Sizes; runs/top_size.rst |
 | static IR drop | at most 2.5% (0.5% slice, 2.0% top) | slice met: 0.381% on VDD and 0.362% on VSS in the recorded sign-off of the fifth pass (repair stage's third round), with each clock buffer on a rail segment of its own; top met: twenty-seventh run after the third round of its repair, with M8 and M9 straps every 5 um (recorded sign-off), from its bumps, 1.44% on VDD and 1.46% on VSS (2.55% and 2.75% with one strap of each net every 25 um, second round); whole block met: 1.819% on VDD and 1.825% on VSS, the sum of both levels (`make -f flow/checks.mk checks-ir`) | runs/slice_fifth_pass.rst, runs/top_signoff.rst, runs/top_twentyseventh_run.rst |
 | layer RC against OpenRCX | within 5% on the routed slice | not met on the third routed slice: M6 capacitance 10.9% low on 2,696 um of wire (second pass 14.3% high, unscaled); M2 to M5 within 3.3%, R within 0.2% | `make checks-rc`, runs/slice_calibration.rst |
@@ -163,7 +167,15 @@ Known weaknesses found so far and not yet settled:
   routes, so that repair inserts about a fifth more hold buffers than one on the route (6,580
   against 5,525 in the database, nineteenth and eighteenth runs). On the plain placement
   estimate the tree is not balanced, and the tree stage's own report, which reads it, shows
-  hold misses that the route does not have (runs/top_seventeenth_run.rst).
+  hold misses that the route does not have (runs/top_seventeenth_run.rst). The global-route
+  stage leaves hold to the repair on the routed database (`TOP_HOLD_REPAIR_GRT=0`): on one
+  trial tree its hold repair, on the incremental routes of its repair, began at -729.4 ps on a
+  scan input that holds by +797.0 ps at FF on the full reroute, inserted 1,005 buffers, 44 of
+  them on that input, and the path then missed setup by 1,168.4 ps; with M5 and M6 at their
+  full tracks its 1,695 buffers north of slice 4 drew six of port 4's drain nets into 609 to
+  629 um detours. Without it the full reroute misses hold at FF on 1,311 endpoints, by 40.8 ps
+  at most, which the routed database's repair has not yet been run on
+  (runs/top_grt_stage_trials.rst).
 - The full reroute that the top's global-route stage hands on gives a few dozen nets long
   detours, and which nets changes from route to route: -169.9 ps at SS in the eighteenth run
   and -548.1 ps in the nineteenth, against -132.7 and -199.2 ps on the repair's own routes.
@@ -206,7 +218,11 @@ Known weaknesses found so far and not yet settled:
   have three to four times M7's resistance, and the two worst nets of the third round carry
   no M7. The repair stage prices the nets it changes on the placement estimate, which does not
   see this: its setup repair read -139.3 ps in the third round, and the extraction after the
-  route -696.4 ps. The global route's layer assignment is where this has to change.
+  route -696.4 ps. The global route's layer assignment is where this has to change. The
+  global-route stage now gives M5 and M6 their full tracks and M2 0.4 of its tracks
+  (`TOP_LAYER_ADJUST_GRT`); on one trial tree that put 32.7% of the long nets' wire on M5 and
+  M6, against 16.7%, and the full reroute read -71.9 ps at SS (runs/top_grt_stage_trials.rst).
+  No top built with it has been detail-routed.
 - The top's repair stage runs its setup repair without buffer removal: after the slew repair,
   the second removal stopped with GRT-0703 when the global router joined the two nets' routes.
 - The top's repair stage meets the resets' removal at the synchronizers' first stages by a hold
@@ -264,6 +280,7 @@ Known weaknesses found so far and not yet settled:
 | `make checks`, `make scan-shift-slice`, `make scan-shift-top` | the project's own layout checks (flat timing, utilization and channels, SLVT, RC and margin correlation, cell lists, well taps) and the scan shift simulation |
 | `make views` | hand-off views of both levels: build/enq_slice/views and build/enq_top/views, each with GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF at slow and fast (the kit's one extraction corner), SDC of the func and shift modes |
 | `make guide-map` | the use of each routing layer by gcell from the route guides, as pictures and a report (GUIDE_MAP_DB names the database; the top's global route by default) |
+| `make guide-layers` | the layers of the nets with over 100 um of guides, in all and by region, and the detoured nets of at most four pins, from the same guides |
 
 Results go to build/, which is never committed. A stage is rebuilt when the content of
 its inputs changes, not their dates.
